@@ -1,0 +1,424 @@
+Interface
+=========
+
+This chapter defines what is seen at the ports of ``ckd_top`` and ``ckd_part``
+and in the register file, cycle by cycle where it matters. It is written so that
+a testbench can be built from it alone. Arithmetic of the code is given in the
+specification chapter, section "Code and decoding".
+
+Conventions
+-----------
+
+All ports of the core domain are sampled and driven on the rising edge of
+``clk_core``. A cycle is one ``clk_core`` period. A transfer on a valid/ready
+port happens at the rising edge where both valid and ready are high. Every
+output of the core domain is driven from a register, so no output depends on an
+input of the same cycle. Every payload output keeps its last value while its
+valid is low.
+
+The top's channel ports carry the channel number ``N`` (0 to 7) after the
+interface prefix, so the partition port ``rdi_valid`` is ``rdi_chN_valid`` at
+the top and ``ret_cor_tag`` is ``ret_chN_cor_tag``. The partition's pins connect
+to the top's ports with no register between them, so all latencies below hold at
+both levels.
+
+Ports of the partition
+----------------------
+
+Clocks, reset and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===== ==============================================================
+Port           Dir   Width Description
+============== ===== ===== ==============================================================
+clk_core       in    1     Core clock, 800 MHz
+rst_core_n     in    1     Synchronized core reset, active low; registered again at the pin
+scan_en        in    1     Scan shift enable
+test_mode      in    1     Test mode; bypasses reset synchronizers, holds SRAMs disabled
+scan_in        in    16    Scan chain inputs
+scan_out       out   16    Scan chain outputs (low in the RTL; stitched in the layout)
+============== ===== ===== ==============================================================
+
+DFI read data
+~~~~~~~~~~~~~
+
+One set for each subchannel ``x`` = ``a``, ``b``.
+
+=================== ===== ===== ============================================================
+Port                Dir   Width Description
+=================== ===== ===== ============================================================
+dfi_rddata_x        in    320   Eight beats of 40 bits; bit ``40*b + 4*d + k`` is beat ``b`` of
+                                the cycle, device ``d`` (0 to 9), DQ bit ``k``
+dfi_rddata_valid_x  in    1     Data valid
+=================== ===== ===== ============================================================
+
+Read issue
+~~~~~~~~~~
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+rdi_valid       in    1     A read has been scheduled on this channel
+rdi_sub         in    1     Subchannel: 0 for A, 1 for B
+rdi_tag         in    10    Fabric tag, returned with the data and the verdict
+rdi_rank        in    2     Rank
+rdi_bank        in    5     Bank (bank group and bank)
+rdi_row         in    5     Row region (upper row address bits)
+rdi_retry       in    1     This read is the re-issue of a retry request
+rdi_ready       out   1     A new read (``rdi_retry`` = 0) can be taken
+rdi_retry_ready out   1     A re-issued read (``rdi_retry`` = 1) can be taken
+=============== ===== ===== ==============================================================
+
+Retry request
+~~~~~~~~~~~~~
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+rty_valid       out   1     A read must be issued again
+rty_sub         out   1     Subchannel of the read
+rty_tag         out   10    Tag of the read
+rty_rank        out   2     Rank
+rty_bank        out   5     Bank
+rty_row         out   5     Row region
+rty_ready       in    1     The scheduler takes the request
+=============== ===== ===== ==============================================================
+
+Return and correction
+~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+ret_valid       out   1     A line is returned (speculative, not yet corrected)
+ret_tag         out   10    Tag of the read
+ret_status      out   2     0 first attempt, 1 retried read, 2 framing error, 3 not used
+ret_data        out   512   Beat ``n``'s 32 data bits at ``32*n + 4*d + k`` (devices 0 to 7)
+ret_cor_valid   out   1     The verdict of a returned line
+ret_cor_tag     out   10    Tag of the read
+ret_cor_verdict out   2     0 clean, 1 corrected, 2 retry, 3 poison
+ret_cor_device  out   4     Failed device (0 to 9) when corrected, else 0
+ret_cor_data    out   64    Byte ``i``: the device's corrected symbol of codeword ``i``
+                            when corrected, else 0
+=============== ===== ===== ==============================================================
+
+The fabric applies a correction by writing the low nibble of byte ``i`` of
+``ret_cor_data`` into beat ``2i`` and the high nibble into beat ``2i+1`` of the
+named device, when the device is 0 to 7. A correction of device 8 or 9 changes
+no data bit. There is no backpressure on the return port.
+
+Error report (partition to top)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+err_valid       out   1     An error event
+err_kind        out   2     0 corrected, 1 retry, 2 poison, 3 dropped data
+err_sub         out   1     Subchannel
+err_rank        out   2     Rank of the read (0 for dropped data)
+err_bank        out   5     Bank of the read (0 for dropped data)
+err_row         out   5     Row region of the read (0 for dropped data)
+err_device      out   4     Located device when corrected; 15 for a poison caused by a
+                            framing error; 0 otherwise
+=============== ===== ===== ==============================================================
+
+Erasure map access (top to partition)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+mrk_valid       in    1     An access to the erasure map
+mrk_ready       out   1     The access can be taken
+mrk_write       in    1     1 write, 0 read
+mrk_index       in    8     Entry: ``{subchannel, rank[1:0], row[4:0]}``
+mrk_wdata       in    32    Entry to write
+mrk_rvalid      out   1     Read data of the oldest outstanding read
+mrk_rdata       out   32    Entry read
+=============== ===== ===== ==============================================================
+
+Ports of the top
+----------------
+
+The top has each channel's DFI, read-issue, retry, return and correction ports
+under the channel names above, and the following.
+
+=============== ===== ===== ==============================================================
+Port            Dir   Width Description
+=============== ===== ===== ==============================================================
+clk_core        in    1     Core clock, 800 MHz
+rst_core_n      in    1     Core reset, asynchronous, active low
+pclk            in    1     APB clock, 100 MHz, asynchronous to ``clk_core``
+presetn         in    1     APB reset, asynchronous, active low
+scan_en         in    1     Scan shift enable
+test_mode       in    1     Test mode
+scan_in         in    17    Chains 0 to 15 run through the partitions, chain 16 holds
+                            the ``pclk`` registers
+scan_out        out   17    Scan chain outputs
+apb_psel        in    1     APB4 select
+apb_penable     in    1     APB4 enable
+apb_pwrite      in    1     APB4 write
+apb_paddr       in    12    Byte address
+apb_pwdata      in    32    Write data
+apb_pstrb       in    4     Byte strobes of a write
+apb_pprot       in    3     Protection type, ignored
+apb_prdata      out   32    Read data
+apb_pready      out   1     End of the access phase
+apb_pslverr     out   1     The access had no effect
+=============== ===== ===== ==============================================================
+
+Decoding
+--------
+
+A burst is the pair of valid cycles on one subchannel. Beats 0 to 7 arrive in
+the first, beats 8 to 15 in the second. Symbol ``j`` of codeword ``i`` (0 to 7)
+is device ``j``'s byte, with the nibble of beat ``2i`` as its low half and the
+nibble of beat ``2i+1`` as its high half. Codewords 0 to 3 therefore lie in the
+first half and codewords 4 to 7 in the second.
+
+Each codeword has the syndromes ``S0`` (the sum of its ten symbols) and ``S1``
+(the sum of ``alpha^j`` times symbol ``j``) over GF(2^8) with the polynomial
+0x11D and ``alpha`` = 0x02. A codeword is classified as follows.
+
+======================= ============================================================
+Classification          Condition
+======================= ============================================================
+clean                   ``S0`` = 0 and ``S1`` = 0
+single error at ``j``   ``S0`` /= 0 and ``S1`` = ``alpha^j`` ``S0`` for a ``j`` in 0 to 9
+uncorrectable           any other pair
+======================= ============================================================
+
+In erasure mode, used only for a retried read whose erasure map entry is marked
+with a device ``m`` of 0 to 9, a single error counts only at ``j`` = ``m``; a
+single error at another device is uncorrectable.
+
+A burst is clean when all eight codewords are clean. It is corrected when every
+codeword that is not clean has a single error and all of them name the same
+device. Otherwise it is uncorrectable. The error value of a codeword is ``S0``,
+so its corrected symbol at the device is the received symbol plus ``S0``; the
+corrected symbol of a clean codeword is the received one.
+
+===================================== ==================== ==============
+Burst                                 ``ret_cor_verdict``  ``ret_status``
+===================================== ==================== ==============
+clean, first attempt                  clean                first attempt
+corrected, first attempt              corrected            first attempt
+uncorrectable, first attempt          retry                first attempt
+clean or corrected, retried read      clean or corrected   retried read
+uncorrectable, retried read           poison               retried read
+framing error                         poison               framing error
+===================================== ==================== ==============
+
+DFI framing
+-----------
+
+A valid cycle that follows an idle cycle, or follows the second half of a
+burst, is the first half of a burst. The valid cycle after it is the second
+half. A first half followed by an idle cycle is a framing error. The PHY
+delivers every burst as two consecutive valid cycles, so a PHY that loses one
+valid cycle inside a back-to-back stream misframes every following burst until
+the next idle cycle, and no syndrome shows it. This is a stated limit of the
+design.
+
+Each subchannel's reads are returned by the DRAM in issue order, so each burst
+belongs to the oldest read of its subchannel that has not yet received data.
+
+==================================== =====================================================
+Event                                Outcome
+==================================== =====================================================
+Burst with a read in flight          One ``ret`` and one ``ret_cor`` with the read's tag
+First half, idle, read in flight     The read is finished: one ``ret`` with status
+                                     framing error (``ret_data`` not defined) and one
+                                     ``ret_cor`` with verdict poison; error report
+                                     poison with device 15
+Burst or lone first half, no read    Dropped; error report dropped data
+Any valid cycle during reset or the  Dropped silently
+post-reset clear
+==================================== =====================================================
+
+Latency
+-------
+
+Cycle 0 is the cycle in which a burst's second half is at the DFI port. For a
+framing error, cycle 0 is the idle cycle that follows the first half.
+
+=========================================== ================= =====================
+Output                                      Cycle, alone      Cycle, at most
+=========================================== ================= =====================
+``ret_valid`` with the line                 2                 3
+``ret_cor_valid`` with the verdict          5                 6
+``err_valid`` with the event                5                 6
+``rty_valid`` with the request              5                 6, if the retry port
+                                                              holds no other request
+=========================================== ================= =====================
+
+When bursts of both subchannels reach cycle 0 in the same cycle, subchannel A is
+served at the first cycle in the table and B one cycle later, on every output.
+Returns, verdicts and error events of one subchannel leave in burst order.
+Verdicts of A and B of the same cycle leave A first. The fabric sees each read's
+``ret`` before its ``ret_cor``.
+
+Read-issue port
+---------------
+
+A read is taken at a rising edge where ``rdi_valid`` is high and the ready of
+its kind is high: ``rdi_ready`` when ``rdi_retry`` is 0, ``rdi_retry_ready``
+when it is 1. ``rdi_valid`` and the payload need not wait for a ready and may
+change while no read is taken, so the scheduler can replace a new read that was
+not taken with a re-issued one. The scheduler issues the read to the DRAM only
+after the transfer.
+
+Both readies are registers. A ready at cycle ``t+1`` reflects every transfer up
+to cycle ``t``.
+
+The scheduler keeps these rules.
+
+- At most one read of each subchannel is taken every two cycles, which is
+  DDR5's burst spacing at 6400 MT/s. Reads of the other subchannel may be taken
+  in between.
+- The first valid cycle of a read's burst comes at least 12 cycles after the
+  read is taken. This shortest round trip covers the read-ahead of the
+  in-flight table and, for a re-issued read, the erasure map lookup.
+- A re-issued read carries the subchannel, tag, rank, bank and row of a retry
+  request that was taken, and requests are re-issued in the order in which they
+  were taken.
+
+``rdi_ready`` is low during reset and the post-reset clear, while either
+in-flight table has fewer than two free entries, and from the cycle in which a
+retry request is first presented until every retry request presented so far has
+been re-issued. No new read of the channel is therefore taken between a retry
+request and its re-issue, so the re-issued read comes ahead of every younger
+read to its bank. Reads taken before the request are already at the DRAM and
+are not reordered.
+
+``rdi_retry_ready`` is high while at least one retry request that was taken
+waits to be re-issued, and low during reset and the clear. Neither
+``rty_ready`` nor the re-issue depends on ``rdi_ready``.
+
+Retry port
+----------
+
+A retry request is presented with ``rty_valid`` and keeps ``rty_valid`` and its
+payload until it is taken at a rising edge where ``rty_ready`` is high. The
+scheduler may hold ``rty_ready`` low for any time. A failing first attempt
+always gets a retry request, whatever the number of requests that wait: no read
+is poisoned before its second attempt. Requests of one subchannel are presented
+in the order in which their reads were issued; the order between the two
+subchannels is free.
+
+Writes and retries
+------------------
+
+A retried read returns the data of the line as it stands when the read is
+issued again. The fabric sends no write to a line until every older read of
+that line has its final verdict (clean, corrected or poison). A verdict of
+retry is not final.
+
+Erasure map port
+----------------
+
+An access is taken at a rising edge where ``mrk_valid`` and ``mrk_ready`` are
+high. A read's entry comes back on ``mrk_rdata`` with ``mrk_rvalid`` at least
+two cycles later. Reads complete in the order in which they were taken.
+
+The entry format is below. Bits 31 to 6 are stored as written. An entry counts
+as marked only when its state is 1 and its device is 0 to 9.
+
+========= ======== =========================================================
+Bits      Field    Meaning
+========= ======== =========================================================
+3:0       device   Marked device
+5:4       state    0 not marked, 1 marked, 2 and 3 not marked (stored as written)
+31:6      spare    Stored as written
+========= ======== =========================================================
+
+A retried read looks its entry up (index ``{subchannel, rank, row}``) when its
+in-flight table entry is read ahead. A write taken at least four cycles before
+the re-issued read is taken is seen by its lookup; a write taken after the first
+valid cycle of its burst is not; in between the order is free.
+
+Reset and clear
+---------------
+
+``rst_core_n`` resets the core domain alone. While it is low and for 256 cycles
+after the partition's own registered copy of it rises, the partition clears the
+256 erasure map entries to 0, one a cycle. During reset and the clear,
+``rdi_ready``, ``rdi_retry_ready`` and ``mrk_ready`` are low, every valid output
+is low, and DFI data is dropped. A core reset drops every read in flight: their
+bursts, if they arrive, are dropped during the clear or reported as dropped
+data after it.
+
+``presetn`` resets the ``pclk`` domain alone. The register values of the core
+domain survive it. An access in progress is ended, and the crossing returns to
+idle without repeating any access.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Register file
+-------------
+
+APB4 accesses take at least two ``pclk`` cycles. Registers other than ``ID``
+and ``STATUS`` live in the core domain, and ``apb_pready`` stays low while the
+access crosses to it and back. While the core domain is in reset or clearing its
+map, such an access ends at once with ``apb_pslverr`` high and no effect. A
+write changes only the bytes whose ``apb_pstrb`` bit is set. An address not
+listed reads 0 and ignores writes, without error. ``apb_pprot`` is ignored.
+
+======== ============== ====== ========================================================
+Address  Name           Access Content
+======== ============== ====== ========================================================
+0x000    ID             RO     0x434B_0001
+0x004    STATUS         RO     Bit 0: core domain ready (out of reset, clear done)
+0x008    CONTROL        RW     Bit 0: marking enable (reset 1)
+0x00C    THRESHOLD      RW     Bits 7:0: count at which a device is marked (reset 4);
+                               0 disables marking
+0x010    LEAK_INTERVAL  RW     Bits 23:0: cycles between leak steps (reset 0: no leak)
+0x020    MAP_SELECT     RW     Bits 10:8 channel, bits 7:0 entry index
+0x024    MAP_DATA       RW     A write writes the selected entry; a read reads it
+0x100    RANK_COUNT     RO     64 words at ``0x100 + 4*(8*channel + 4*sub + rank)``:
+                               bits 3:0 device 0, 11:4 count 0, 19:16 device 1,
+                               27:20 count 1
+0x200    ERROR_COUNT    RO     32 words at ``0x200 + 16*channel + 4*n``, n = 0 corrected,
+                               1 retry, 2 poison, 3 dropped data; 16-bit saturating
+0x300    LOG_DATA       RO     Oldest logged event, removed by the read: bit 31 valid,
+                               29:28 kind, 26:24 channel, 23 sub, 22:21 rank,
+                               20:16 bank, 12:8 row, 3:0 device; 0 when empty
+0x304    LOG_OVERFLOW   RO     Bits 15:0: saturating count of events not logged
+======== ============== ====== ========================================================
+
+The ``ERROR_COUNT``, ``RANK_COUNT``, log and core registers are reset by
+``rst_core_n`` alone.
+
+Rank counters
+-------------
+
+Each rank of each subchannel of each channel has a counter with two pairs of a
+device and a count. On an error report of kind corrected naming device ``d``:
+
+1. A pair with a nonzero count and device ``d`` counts up by one, saturating at
+   255.
+2. Otherwise a pair whose count is 0 takes device ``d`` with count 1, pair 0
+   first.
+3. Otherwise the report is not counted. A device never restarts the count of
+   another.
+
+When marking is enabled and ``THRESHOLD`` is nonzero, a pair whose count reaches
+``THRESHOLD`` marks its device: the entry ``{sub, rank, row}`` of the report
+that reached it is written with state 1 and the device, and the pair's count
+returns to 0. Each channel queues up to four marks for its partition; a mark
+that finds the queue full is lost, and the pair still returns to 0.
+
+Every ``LEAK_INTERVAL`` cycles, when it is nonzero, each nonzero count counts
+down by one, except a count that counts up in the same cycle.
+
+A counter mark and an APB write that reach the same channel's arbiter in the
+same cycle are both performed, the mark first, so the APB value remains.
+
+Report unit
+-----------
+
+Each error report counts in its channel's ``ERROR_COUNT`` word of its kind.
+Events of kind retry, poison and dropped data also enter a 16-entry log. The
+log takes at most one event a cycle, the lowest channel number first; an event
+that is not taken, or that finds the log full, counts in ``LOG_OVERFLOW``.

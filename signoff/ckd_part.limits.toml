@@ -1,0 +1,31 @@
+# Partition ckd_part: one DDR5 channel, hardened once and placed eight times.
+kind = "block"
+kit = "asap7"
+
+# Planned 23,000 cells; synthesis settings alone move the count by half.
+cells = 46000
+
+# 3% per rail at 1.25 times peak is 2.4% at peak, shared 0.4% partition and 2.0% top.
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift at 100 MHz.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# One codeword per lane per cycle, eight lanes: DDR5-6400 on both subchannels with no bubble.
+[[goal]]
+figure = "bench_codewords_per_kcycle"
+min = 8000
