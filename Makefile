@@ -1,0 +1,14 @@
+# Ochre-CKD build: RTL to GDS for ckd_part and ckd_top
+
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all help
+
+all: help
+
+help:
+	@echo "targets: sim, synth, place, model, signoff-early, check (see README.md)"
+
+include $(sort $(wildcard tools/*.mk))

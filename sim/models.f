@@ -1,0 +1,3 @@
+sim/fakeram7_64x28.sv
+sim/fakeram7_256x32.sv
+sim/ICGx1_ASAP7_75t_R.sv
