@@ -12,3 +12,7 @@ help:
 	@echo "targets: sim, synth, place, model, signoff-early, check (see README.md)"
 
 include $(sort $(wildcard tools/*.mk))
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

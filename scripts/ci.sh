@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# runs each continuous-integration step, keeps going after a failure, and counts them
+set -u
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-build}"
+log_dir="$build/ci"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local started=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name: pass ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name: FAIL ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+signoff_only() {
+  local level="$1" checks="$2" out="$3"
+  signoff run "signoff/$level.toml" -j "${THREADS:-4}" --only "$checks" --out "$out"
+}
+
+signoff_early() {
+  local level="$1" database="$2" out="$3"
+  signoff run "signoff/$level.toml" -j "${THREADS:-4}" --early "$database" --out "$out"
+}
+
+source scripts/ci_steps.sh
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
