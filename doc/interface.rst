@@ -293,8 +293,9 @@ read to its bank. Reads taken before the request are already at the DRAM and
 are not reordered.
 
 ``rdi_retry_ready`` is high while at least one retry request that was taken
-waits to be re-issued, and low during reset and the clear. Neither
-``rty_ready`` nor the re-issue depends on ``rdi_ready``.
+waits to be re-issued, and low during reset and the clear. It does not depend
+on ``rdi_ready``, and the scheduler must not make ``rty_ready`` or a re-issue
+wait for ``rdi_ready``, or the two ports can deadlock.
 
 Retry port
 ----------
@@ -355,6 +356,11 @@ idle without repeating any access.
 
 No port takes a transfer while the logic behind it is in reset.
 
+At the top, ``rst_core_n`` passes two synchronizer stages and the partition's
+pin register, so the outputs and readies of the core domain go low within four
+cycles of the pin falling, and the clear ends between 256 and 264 cycles after
+the pin rises.
+
 Register file
 -------------
 
@@ -363,7 +369,8 @@ and ``STATUS`` live in the core domain, and ``apb_pready`` stays low while the
 access crosses to it and back. While the core domain is in reset or clearing its
 map, such an access ends at once with ``apb_pslverr`` high and no effect. A
 write changes only the bytes whose ``apb_pstrb`` bit is set. An address not
-listed reads 0 and ignores writes, without error. ``apb_pprot`` is ignored.
+listed reads 0 and ignores writes, without error. Bits outside the listed fields
+read 0, and an address whose two low bits are not 0 counts as not listed. ``apb_pprot`` is ignored.
 
 ======== ============== ====== ========================================================
 Address  Name           Access Content
@@ -403,11 +410,12 @@ device and a count. On an error report of kind corrected naming device ``d``:
 3. Otherwise the report is not counted. A device never restarts the count of
    another.
 
-When marking is enabled and ``THRESHOLD`` is nonzero, a pair whose count reaches
-``THRESHOLD`` marks its device: the entry ``{sub, rank, row}`` of the report
+When marking is enabled and ``THRESHOLD`` is nonzero, a pair whose count
+reaches ``THRESHOLD`` or more after counting up marks its device: the entry ``{sub, rank, row}`` of the report
 that reached it is written with state 1 and the device, and the pair's count
-returns to 0. Each channel queues up to four marks for its partition; a mark
-that finds the queue full is lost, and the pair still returns to 0.
+returns to 0. The mark writes the whole entry, with bits 31 to 6 at 0. Each
+channel queues up to four marks for its partition; a mark that finds the queue
+full is lost, and the pair still returns to 0.
 
 Every ``LEAK_INTERVAL`` cycles, when it is nonzero, each nonzero count counts
 down by one, except a count that counts up in the same cycle.

@@ -1,0 +1,169 @@
+Design review
+=============
+
+This table keeps the faults that were shown in the plan before design work
+(R1 to R14) and in a second pass over it (cases 1 to 4). Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset released between the two halves of a burst, or the bursts
+       of reads issued before the reset, pair with the table entries of new
+       reads. Each half holds whole codewords, so the mixed line decodes clean
+       under another read's tag.
+     - serious
+     - The map is cleared for 256 cycles after reset with both readies low and
+       DFI dropped, which drains old bursts. A core reset drops every read in
+       flight. A first half followed by an idle cycle is a framing error, and
+       valid data with no read in flight is dropped and reported. A lost valid
+       cycle inside a back-to-back stream is a stated limit.
+     - ``+test=core_reset``, ``+test=framing``
+   * - R2
+     - After an odd number of accesses, ``presetn`` alone resets the request
+       toggle while the core's acknowledge stays, so the core replays the last
+       access and every later read returns the data of the access before it.
+       An access during a core reset never ends.
+     - serious
+     - A four-phase level handshake that either reset returns to idle, each
+       side's reset state synchronized to the other, ``apb_pslverr`` at once
+       while the core is in reset or clearing, and core-read registers kept in
+       the core domain.
+     - ``+test=apb_reset``
+   * - R3
+     - A combinational ready for each bank leaves 1250 - 560 - 560 - 35 = 95 ps
+       for two band crossings and a bank compare. A queued retry's bank still
+       took younger reads, and a younger read held on the port could not be
+       withdrawn for the retried read, so the ports could wait on each other.
+     - serious
+     - Two registered readies, no new read of the channel from a retry request
+       to its re-issue, and ``rty_ready`` and the re-issue independent of
+       ``rdi_ready``.
+     - ``make model`` (``ckd_retry_messages.m``), ``+test=retry``
+   * - R4
+     - At DDR5-6400 each single-port table needs a write and a read every two
+       cycles. Letting the head read win and lowering the ready lost 300 to
+       4,000 codewords per 1,000 cycles.
+     - serious
+     - The issue write always takes the port, the head is read ahead two deep
+       in the write-free cycle, a write to an empty table is passed to the
+       head, and the erasure lookup moves to the read-ahead.
+     - ``+test=workload`` (``codewords_per_kcycle`` 8,000),
+       ``+test=random`` with seeds 1 and 2 (random round trips)
+   * - R5
+     - The erasure map is never initialized, so after power-up a retried read
+       finds a random marked device and a correctable burst returns poison.
+       Scan shift drives the SRAM enables from scan data and writes the arrays.
+     - serious
+     - The post-reset clear of R1. The SRAM wrappers hold the enables low
+       while ``scan_en`` or ``test_mode`` is high, and leaving test mode needs
+       both resets.
+     - ``+test=test_mode``, the four-state run after reset
+   * - R6
+     - The top's 642 DFI ports a partition were wired straight to the
+       partition's pins through a 1 um gap, with no room and no cell count for
+       the buffer that sign-off wants at every port.
+     - serious
+     - A 4 um band of rows along the south edge for the DFI buffers, the north
+       port buffers in the top's band, and about 10,500 port buffers counted
+       apart from the 13,000 logic cells.
+     - Top floorplan and placement with buffered ports, signoff electrical
+   * - R7
+     - Only M3 and M5 run along the strip, about 1,700 usable tracks, and the
+       640 hold-bus bits, the 512-bit line and the lane results needed about
+       1,264, more with B's waiting line in the north.
+     - serious
+     - The raw bytes stay in the lanes, the agreement beside them returns the
+       device, each lane sends its corrected bytes north, and B's waiting line
+       is held at the south end, so about 640 tracks run north.
+     - Global route of ``ckd_part`` with the congestion map
+   * - R8
+     - At about 2 W/mm2 and 14 mA a bump, the top's own drop scales to about
+       3% on a stock grid, while the plan gave the larger share of the limit
+       to the partition, whose own drop is a few tenths of a percent.
+     - serious
+     - Partition 0.4% and top 2.0% at peak (3% / 1.25 = 2.4%), with M7 to M9
+       sized by a grid-only flat analysis at 1.25 times the estimated peak.
+     - Grid-only flat IR analysis, then signoff ir and the flat IR script
+   * - R9
+     - The erased device cannot be written into the table entry at issue,
+       because the map answers a cycle later.
+     - minor
+     - The lookup is made at the read-ahead of R4.
+     - ``+test=marks``, ``+test=retry``
+   * - R10
+     - With six lanes the codeword queue adds a cycle and the verdict reaches
+       cycle 7.
+     - minor
+     - With fewer than eight lanes, the agreement and the correction select
+       share cycle 3.
+     - Not run, because the design is built with eight lanes. The latency
+       assertions of every bench run would cover a smaller build.
+   * - R11
+     - Two retry requests raised in the same cycle cannot both be presented by
+       cycle 6 while ``rty_ready`` is low.
+     - minor
+     - None in the logic. The bound is stated for a scheduler that takes a
+       request in the cycle it is presented.
+     - ``+test=retry``
+   * - R12
+     - The synchronized core reset crosses the die at 800 MHz from one
+       synchronizer to every partition.
+     - minor
+     - The reset is registered again at each partition's pin and timed as an
+       ordinary path.
+     - Signoff timing of ``ckd_top``, ``+test=core_reset``
+   * - R13
+     - Table A's pins faced the core edge, with no room for their hold
+       buffers.
+     - minor
+     - Table A is mirrored so that both tables face the logic, with room for
+       hold buffers.
+     - Floorplan check script
+   * - R14
+     - The outline was off the row and site grid.
+     - minor
+     - The outline is snapped to 0.27 um rows and 0.054 um sites.
+     - Floorplan check script
+   * - Case 1
+     - A scheduler that raises ``rdi_valid`` only when the ready is high closes
+       a loop through both 560 ps port budgets in one cycle, which leaves 95 ps
+       before any logic.
+     - serious
+     - The read-issue port is plain valid/ready. A read is taken when valid
+       and the ready of its kind are high at the same edge, and the scheduler
+       may replace an untaken new read with a re-issued one.
+     - ``make model`` (``ckd_retry_messages.m``), ``+test=retry``,
+       ``+test=random`` with seeds 1 and 2
+   * - Case 2
+     - While ``rty_ready`` is held low, a fifth first failure finds the
+       four-entry retry queue full and is poisoned without the re-read that the
+       requirements ask for.
+     - serious
+     - No first failure is poisoned. A failed read keeps its table slot,
+       flagged, until its request is taken, and the oldest pending retry is
+       read back from the slot at the release pointer.
+     - ``make model`` (``ckd_retry_pipeline.m``), ``+test=retry``
+   * - Case 3
+     - A read gets the verdict retry, the fabric then writes the line, and the
+       re-issued read returns the newer data as the older read's result.
+     - serious
+     - The fabric sends no write to a line until every older read of it has a
+       final verdict, and retry is not final.
+     - ``make model`` (``ckd_retry_messages.m``), ``+test=write_hazard``
+   * - Case 4
+     - Two partly failed devices of one rank whose corrections alternate
+       restart each other's count, so neither reaches the threshold and neither
+       is marked.
+     - serious
+     - Each rank counter holds two device-and-count pairs, both leaking, and a
+       device never restarts another device's count.
+     - ``+test=marks``
