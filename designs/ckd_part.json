@@ -39,6 +39,7 @@
       "rtl/ckd_mark_arbiter.sv",
       "rtl/ckd_top.sv",
       "model/ckd_ref_pkg.sv",
+      "tb/ckd_tb_pkg.sv",
       "tb/ckd_tb.sv"
     ],
     "inc": [],

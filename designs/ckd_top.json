@@ -51,6 +51,7 @@
     "top": "ckd_tb",
     "files": [
       "model/ckd_ref_pkg.sv",
+      "tb/ckd_tb_pkg.sv",
       "tb/ckd_tb.sv"
     ],
     "inc": [],
@@ -73,6 +74,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ckd_ref_pkg.sv",
   "macros": [
+    "ckd_part",
     "fakeram7_64x28",
     "fakeram7_256x32"
   ],

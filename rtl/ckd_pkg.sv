@@ -49,4 +49,38 @@ package ckd_pkg;
   // erasure map entry states
   localparam logic [1:0] MAP_STATE_MARKED = 2'd1;
 
+  // subchannels and codeword layout
+  localparam int SUBS = 2;
+  localparam int HALF_CODEWORDS = CODEWORDS / 2;
+  localparam int LANES_PER_SUB = LANES / SUBS;
+  localparam int BEATS_PER_HALF = 8;
+  localparam int BEAT_WIDTH = DFI_WIDTH / BEATS_PER_HALF;
+  localparam int DATA_DEVICES = 8;
+  localparam int BEAT_DATA_WIDTH = 4 * DATA_DEVICES;
+  localparam int HALF_LINE_WIDTH = LINE_WIDTH / 2;
+  localparam int SYMBOL_WIDTH = 8;
+
+  // GF(2^8) with x^8 + x^4 + x^3 + x^2 + 1, low byte of the polynomial
+  localparam logic [7:0] GF_POLY_LOW = 8'h1D;
+
+  // in-flight table pointers carry one wrap bit above the slot index
+  localparam int SLOT_PTR_WIDTH = TABLE_ADDR_WIDTH + 1;
+
+  // in-flight table entry fields
+  localparam int ENTRY_TAG = 0;
+  localparam int ENTRY_RANK = ENTRY_TAG + TAG_WIDTH;
+  localparam int ENTRY_BANK = ENTRY_RANK + RANK_WIDTH;
+  localparam int ENTRY_ROW = ENTRY_BANK + BANK_WIDTH;
+  localparam int ENTRY_RETRIED = ENTRY_ROW + ROW_WIDTH;
+  localparam int ENTRY_MARKED = ENTRY_RETRIED + 1;
+  localparam int ENTRY_DEVICE = ENTRY_MARKED + 1;
+  localparam int ENTRY_USED = ENTRY_DEVICE + DEVICE_WIDTH;
+
+  // read payload of a retry request: tag, rank, bank and row
+  localparam int REQUEST_WIDTH = TAG_WIDTH + RANK_WIDTH + BANK_WIDTH + ROW_WIDTH;
+
+  // erasure map entry fields
+  localparam int MAP_DEVICE = 0;
+  localparam int MAP_STATE = MAP_DEVICE + DEVICE_WIDTH;
+
 endpackage

@@ -1,0 +1,1673 @@
+`timescale 1ns/1ps
+
+module ckd_tb;
+
+  import ckd_ref_pkg::*;
+  import ckd_tb_pkg::*;
+
+  // clocks, resets and test inputs
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  // channel ports
+  logic [HALF_WIDTH-1:0] dfi_rddata_a [CHANNELS];
+  logic                  dfi_rddata_valid_a [CHANNELS];
+  logic [HALF_WIDTH-1:0] dfi_rddata_b [CHANNELS];
+  logic                  dfi_rddata_valid_b [CHANNELS];
+  logic                  rdi_valid [CHANNELS];
+  logic                  rdi_sub [CHANNELS];
+  logic [9:0]            rdi_tag [CHANNELS];
+  logic [1:0]            rdi_rank [CHANNELS];
+  logic [4:0]            rdi_bank [CHANNELS];
+  logic [4:0]            rdi_row [CHANNELS];
+  logic                  rdi_retry [CHANNELS];
+  logic                  rdi_ready [CHANNELS];
+  logic                  rdi_retry_ready [CHANNELS];
+  logic                  rty_valid [CHANNELS];
+  logic                  rty_sub [CHANNELS];
+  logic [9:0]            rty_tag [CHANNELS];
+  logic [1:0]            rty_rank [CHANNELS];
+  logic [4:0]            rty_bank [CHANNELS];
+  logic [4:0]            rty_row [CHANNELS];
+  logic                  rty_ready [CHANNELS];
+  logic                  ret_valid [CHANNELS];
+  logic [9:0]            ret_tag [CHANNELS];
+  logic [1:0]            ret_status [CHANNELS];
+  logic [LINE_WIDTH-1:0] ret_data [CHANNELS];
+  logic                  ret_cor_valid [CHANNELS];
+  logic [9:0]            ret_cor_tag [CHANNELS];
+  logic [1:0]            ret_cor_verdict [CHANNELS];
+  logic [3:0]            ret_cor_device [CHANNELS];
+  logic [63:0]           ret_cor_data [CHANNELS];
+
+  // APB
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  ckd_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+
+    .dfi_ch0_rddata_a(dfi_rddata_a[0]),
+    .dfi_ch0_rddata_valid_a(dfi_rddata_valid_a[0]),
+    .dfi_ch0_rddata_b(dfi_rddata_b[0]),
+    .dfi_ch0_rddata_valid_b(dfi_rddata_valid_b[0]),
+    .rdi_ch0_valid(rdi_valid[0]),
+    .rdi_ch0_sub(rdi_sub[0]),
+    .rdi_ch0_tag(rdi_tag[0]),
+    .rdi_ch0_rank(rdi_rank[0]),
+    .rdi_ch0_bank(rdi_bank[0]),
+    .rdi_ch0_row(rdi_row[0]),
+    .rdi_ch0_retry(rdi_retry[0]),
+    .rdi_ch0_ready(rdi_ready[0]),
+    .rdi_ch0_retry_ready(rdi_retry_ready[0]),
+    .rty_ch0_valid(rty_valid[0]),
+    .rty_ch0_sub(rty_sub[0]),
+    .rty_ch0_tag(rty_tag[0]),
+    .rty_ch0_rank(rty_rank[0]),
+    .rty_ch0_bank(rty_bank[0]),
+    .rty_ch0_row(rty_row[0]),
+    .rty_ch0_ready(rty_ready[0]),
+    .ret_ch0_valid(ret_valid[0]),
+    .ret_ch0_tag(ret_tag[0]),
+    .ret_ch0_status(ret_status[0]),
+    .ret_ch0_data(ret_data[0]),
+    .ret_ch0_cor_valid(ret_cor_valid[0]),
+    .ret_ch0_cor_tag(ret_cor_tag[0]),
+    .ret_ch0_cor_verdict(ret_cor_verdict[0]),
+    .ret_ch0_cor_device(ret_cor_device[0]),
+    .ret_ch0_cor_data(ret_cor_data[0]),
+
+    .dfi_ch1_rddata_a(dfi_rddata_a[1]),
+    .dfi_ch1_rddata_valid_a(dfi_rddata_valid_a[1]),
+    .dfi_ch1_rddata_b(dfi_rddata_b[1]),
+    .dfi_ch1_rddata_valid_b(dfi_rddata_valid_b[1]),
+    .rdi_ch1_valid(rdi_valid[1]),
+    .rdi_ch1_sub(rdi_sub[1]),
+    .rdi_ch1_tag(rdi_tag[1]),
+    .rdi_ch1_rank(rdi_rank[1]),
+    .rdi_ch1_bank(rdi_bank[1]),
+    .rdi_ch1_row(rdi_row[1]),
+    .rdi_ch1_retry(rdi_retry[1]),
+    .rdi_ch1_ready(rdi_ready[1]),
+    .rdi_ch1_retry_ready(rdi_retry_ready[1]),
+    .rty_ch1_valid(rty_valid[1]),
+    .rty_ch1_sub(rty_sub[1]),
+    .rty_ch1_tag(rty_tag[1]),
+    .rty_ch1_rank(rty_rank[1]),
+    .rty_ch1_bank(rty_bank[1]),
+    .rty_ch1_row(rty_row[1]),
+    .rty_ch1_ready(rty_ready[1]),
+    .ret_ch1_valid(ret_valid[1]),
+    .ret_ch1_tag(ret_tag[1]),
+    .ret_ch1_status(ret_status[1]),
+    .ret_ch1_data(ret_data[1]),
+    .ret_ch1_cor_valid(ret_cor_valid[1]),
+    .ret_ch1_cor_tag(ret_cor_tag[1]),
+    .ret_ch1_cor_verdict(ret_cor_verdict[1]),
+    .ret_ch1_cor_device(ret_cor_device[1]),
+    .ret_ch1_cor_data(ret_cor_data[1]),
+
+    .dfi_ch2_rddata_a(dfi_rddata_a[2]),
+    .dfi_ch2_rddata_valid_a(dfi_rddata_valid_a[2]),
+    .dfi_ch2_rddata_b(dfi_rddata_b[2]),
+    .dfi_ch2_rddata_valid_b(dfi_rddata_valid_b[2]),
+    .rdi_ch2_valid(rdi_valid[2]),
+    .rdi_ch2_sub(rdi_sub[2]),
+    .rdi_ch2_tag(rdi_tag[2]),
+    .rdi_ch2_rank(rdi_rank[2]),
+    .rdi_ch2_bank(rdi_bank[2]),
+    .rdi_ch2_row(rdi_row[2]),
+    .rdi_ch2_retry(rdi_retry[2]),
+    .rdi_ch2_ready(rdi_ready[2]),
+    .rdi_ch2_retry_ready(rdi_retry_ready[2]),
+    .rty_ch2_valid(rty_valid[2]),
+    .rty_ch2_sub(rty_sub[2]),
+    .rty_ch2_tag(rty_tag[2]),
+    .rty_ch2_rank(rty_rank[2]),
+    .rty_ch2_bank(rty_bank[2]),
+    .rty_ch2_row(rty_row[2]),
+    .rty_ch2_ready(rty_ready[2]),
+    .ret_ch2_valid(ret_valid[2]),
+    .ret_ch2_tag(ret_tag[2]),
+    .ret_ch2_status(ret_status[2]),
+    .ret_ch2_data(ret_data[2]),
+    .ret_ch2_cor_valid(ret_cor_valid[2]),
+    .ret_ch2_cor_tag(ret_cor_tag[2]),
+    .ret_ch2_cor_verdict(ret_cor_verdict[2]),
+    .ret_ch2_cor_device(ret_cor_device[2]),
+    .ret_ch2_cor_data(ret_cor_data[2]),
+
+    .dfi_ch3_rddata_a(dfi_rddata_a[3]),
+    .dfi_ch3_rddata_valid_a(dfi_rddata_valid_a[3]),
+    .dfi_ch3_rddata_b(dfi_rddata_b[3]),
+    .dfi_ch3_rddata_valid_b(dfi_rddata_valid_b[3]),
+    .rdi_ch3_valid(rdi_valid[3]),
+    .rdi_ch3_sub(rdi_sub[3]),
+    .rdi_ch3_tag(rdi_tag[3]),
+    .rdi_ch3_rank(rdi_rank[3]),
+    .rdi_ch3_bank(rdi_bank[3]),
+    .rdi_ch3_row(rdi_row[3]),
+    .rdi_ch3_retry(rdi_retry[3]),
+    .rdi_ch3_ready(rdi_ready[3]),
+    .rdi_ch3_retry_ready(rdi_retry_ready[3]),
+    .rty_ch3_valid(rty_valid[3]),
+    .rty_ch3_sub(rty_sub[3]),
+    .rty_ch3_tag(rty_tag[3]),
+    .rty_ch3_rank(rty_rank[3]),
+    .rty_ch3_bank(rty_bank[3]),
+    .rty_ch3_row(rty_row[3]),
+    .rty_ch3_ready(rty_ready[3]),
+    .ret_ch3_valid(ret_valid[3]),
+    .ret_ch3_tag(ret_tag[3]),
+    .ret_ch3_status(ret_status[3]),
+    .ret_ch3_data(ret_data[3]),
+    .ret_ch3_cor_valid(ret_cor_valid[3]),
+    .ret_ch3_cor_tag(ret_cor_tag[3]),
+    .ret_ch3_cor_verdict(ret_cor_verdict[3]),
+    .ret_ch3_cor_device(ret_cor_device[3]),
+    .ret_ch3_cor_data(ret_cor_data[3]),
+
+    .dfi_ch4_rddata_a(dfi_rddata_a[4]),
+    .dfi_ch4_rddata_valid_a(dfi_rddata_valid_a[4]),
+    .dfi_ch4_rddata_b(dfi_rddata_b[4]),
+    .dfi_ch4_rddata_valid_b(dfi_rddata_valid_b[4]),
+    .rdi_ch4_valid(rdi_valid[4]),
+    .rdi_ch4_sub(rdi_sub[4]),
+    .rdi_ch4_tag(rdi_tag[4]),
+    .rdi_ch4_rank(rdi_rank[4]),
+    .rdi_ch4_bank(rdi_bank[4]),
+    .rdi_ch4_row(rdi_row[4]),
+    .rdi_ch4_retry(rdi_retry[4]),
+    .rdi_ch4_ready(rdi_ready[4]),
+    .rdi_ch4_retry_ready(rdi_retry_ready[4]),
+    .rty_ch4_valid(rty_valid[4]),
+    .rty_ch4_sub(rty_sub[4]),
+    .rty_ch4_tag(rty_tag[4]),
+    .rty_ch4_rank(rty_rank[4]),
+    .rty_ch4_bank(rty_bank[4]),
+    .rty_ch4_row(rty_row[4]),
+    .rty_ch4_ready(rty_ready[4]),
+    .ret_ch4_valid(ret_valid[4]),
+    .ret_ch4_tag(ret_tag[4]),
+    .ret_ch4_status(ret_status[4]),
+    .ret_ch4_data(ret_data[4]),
+    .ret_ch4_cor_valid(ret_cor_valid[4]),
+    .ret_ch4_cor_tag(ret_cor_tag[4]),
+    .ret_ch4_cor_verdict(ret_cor_verdict[4]),
+    .ret_ch4_cor_device(ret_cor_device[4]),
+    .ret_ch4_cor_data(ret_cor_data[4]),
+
+    .dfi_ch5_rddata_a(dfi_rddata_a[5]),
+    .dfi_ch5_rddata_valid_a(dfi_rddata_valid_a[5]),
+    .dfi_ch5_rddata_b(dfi_rddata_b[5]),
+    .dfi_ch5_rddata_valid_b(dfi_rddata_valid_b[5]),
+    .rdi_ch5_valid(rdi_valid[5]),
+    .rdi_ch5_sub(rdi_sub[5]),
+    .rdi_ch5_tag(rdi_tag[5]),
+    .rdi_ch5_rank(rdi_rank[5]),
+    .rdi_ch5_bank(rdi_bank[5]),
+    .rdi_ch5_row(rdi_row[5]),
+    .rdi_ch5_retry(rdi_retry[5]),
+    .rdi_ch5_ready(rdi_ready[5]),
+    .rdi_ch5_retry_ready(rdi_retry_ready[5]),
+    .rty_ch5_valid(rty_valid[5]),
+    .rty_ch5_sub(rty_sub[5]),
+    .rty_ch5_tag(rty_tag[5]),
+    .rty_ch5_rank(rty_rank[5]),
+    .rty_ch5_bank(rty_bank[5]),
+    .rty_ch5_row(rty_row[5]),
+    .rty_ch5_ready(rty_ready[5]),
+    .ret_ch5_valid(ret_valid[5]),
+    .ret_ch5_tag(ret_tag[5]),
+    .ret_ch5_status(ret_status[5]),
+    .ret_ch5_data(ret_data[5]),
+    .ret_ch5_cor_valid(ret_cor_valid[5]),
+    .ret_ch5_cor_tag(ret_cor_tag[5]),
+    .ret_ch5_cor_verdict(ret_cor_verdict[5]),
+    .ret_ch5_cor_device(ret_cor_device[5]),
+    .ret_ch5_cor_data(ret_cor_data[5]),
+
+    .dfi_ch6_rddata_a(dfi_rddata_a[6]),
+    .dfi_ch6_rddata_valid_a(dfi_rddata_valid_a[6]),
+    .dfi_ch6_rddata_b(dfi_rddata_b[6]),
+    .dfi_ch6_rddata_valid_b(dfi_rddata_valid_b[6]),
+    .rdi_ch6_valid(rdi_valid[6]),
+    .rdi_ch6_sub(rdi_sub[6]),
+    .rdi_ch6_tag(rdi_tag[6]),
+    .rdi_ch6_rank(rdi_rank[6]),
+    .rdi_ch6_bank(rdi_bank[6]),
+    .rdi_ch6_row(rdi_row[6]),
+    .rdi_ch6_retry(rdi_retry[6]),
+    .rdi_ch6_ready(rdi_ready[6]),
+    .rdi_ch6_retry_ready(rdi_retry_ready[6]),
+    .rty_ch6_valid(rty_valid[6]),
+    .rty_ch6_sub(rty_sub[6]),
+    .rty_ch6_tag(rty_tag[6]),
+    .rty_ch6_rank(rty_rank[6]),
+    .rty_ch6_bank(rty_bank[6]),
+    .rty_ch6_row(rty_row[6]),
+    .rty_ch6_ready(rty_ready[6]),
+    .ret_ch6_valid(ret_valid[6]),
+    .ret_ch6_tag(ret_tag[6]),
+    .ret_ch6_status(ret_status[6]),
+    .ret_ch6_data(ret_data[6]),
+    .ret_ch6_cor_valid(ret_cor_valid[6]),
+    .ret_ch6_cor_tag(ret_cor_tag[6]),
+    .ret_ch6_cor_verdict(ret_cor_verdict[6]),
+    .ret_ch6_cor_device(ret_cor_device[6]),
+    .ret_ch6_cor_data(ret_cor_data[6]),
+
+    .dfi_ch7_rddata_a(dfi_rddata_a[7]),
+    .dfi_ch7_rddata_valid_a(dfi_rddata_valid_a[7]),
+    .dfi_ch7_rddata_b(dfi_rddata_b[7]),
+    .dfi_ch7_rddata_valid_b(dfi_rddata_valid_b[7]),
+    .rdi_ch7_valid(rdi_valid[7]),
+    .rdi_ch7_sub(rdi_sub[7]),
+    .rdi_ch7_tag(rdi_tag[7]),
+    .rdi_ch7_rank(rdi_rank[7]),
+    .rdi_ch7_bank(rdi_bank[7]),
+    .rdi_ch7_row(rdi_row[7]),
+    .rdi_ch7_retry(rdi_retry[7]),
+    .rdi_ch7_ready(rdi_ready[7]),
+    .rdi_ch7_retry_ready(rdi_retry_ready[7]),
+    .rty_ch7_valid(rty_valid[7]),
+    .rty_ch7_sub(rty_sub[7]),
+    .rty_ch7_tag(rty_tag[7]),
+    .rty_ch7_rank(rty_rank[7]),
+    .rty_ch7_bank(rty_bank[7]),
+    .rty_ch7_row(rty_row[7]),
+    .rty_ch7_ready(rty_ready[7]),
+    .ret_ch7_valid(ret_valid[7]),
+    .ret_ch7_tag(ret_tag[7]),
+    .ret_ch7_status(ret_status[7]),
+    .ret_ch7_data(ret_data[7]),
+    .ret_ch7_cor_valid(ret_cor_valid[7]),
+    .ret_ch7_cor_tag(ret_cor_tag[7]),
+    .ret_ch7_cor_verdict(ret_cor_verdict[7]),
+    .ret_ch7_cor_device(ret_cor_device[7]),
+    .ret_ch7_cor_data(ret_cor_data[7]),
+
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // register addresses
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h008;
+  localparam logic [11:0] ADDRESS_THRESHOLD = 12'h00C;
+  localparam logic [11:0] ADDRESS_LEAK = 12'h010;
+  localparam logic [11:0] ADDRESS_MAP_SELECT = 12'h020;
+  localparam logic [11:0] ADDRESS_MAP_DATA = 12'h024;
+  localparam logic [11:0] ADDRESS_RANK_COUNT = 12'h100;
+  localparam logic [11:0] ADDRESS_ERROR_COUNT = 12'h200;
+  localparam logic [11:0] ADDRESS_LOG_DATA = 12'h300;
+  localparam logic [11:0] ADDRESS_LOG_OVERFLOW = 12'h304;
+  localparam logic [31:0] ID_VALUE = 32'h434B_0001;
+  localparam logic [31:0] LOG_MASK = 32'hB7FF_1F0F;
+  localparam logic [31:0] RANK_MASK = 32'h0FF0_0FF0;
+  localparam int APB_TIMEOUT = 200;
+
+  // The end of the clear reaches the pclk side through a synchronizer, so STATUS
+  // and pslverr follow it by a few pclk cycles; the bench waits 5 of them.
+  localparam int APB_SETTLE = 40;
+
+  // bench state
+  real core_period = 1.25;
+  real pclk_period = 10.0;
+  string test_name = "";
+  int seed = 1;
+  ckd_top_model top;
+  ckd_channel channels [CHANNELS];
+  ckd_random apb_random;
+  channel_in_t drive [CHANNELS];
+  channel_out_t sample [CHANNELS];
+  bit stepping = 0;
+  int core_cycle = 0;
+  int watchdog_cycles = 60000;
+  int log_overflow_base = 0;
+  int apb_accesses = 0;
+  event step_done;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.25;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.3;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  // one cycle of every channel, between the edges
+  always @(negedge clk_core) begin
+    core_cycle++;
+    bench_cycle = core_cycle;
+    if (stepping) begin
+      sample_outputs();
+      for (int channel = 0; channel < CHANNELS; channel++)
+        channels[channel].step(core_cycle, sample[channel], drive[channel]);
+      drive_inputs();
+    end
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_bench();
+    end
+    if (bench_errors > 200)
+      finish_bench();
+    -> step_done;
+  end
+
+  function automatic void sample_outputs();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sample[channel].rdi_ready = rdi_ready[channel];
+      sample[channel].rdi_retry_ready = rdi_retry_ready[channel];
+      sample[channel].rty_valid = rty_valid[channel];
+      sample[channel].rty_sub = rty_sub[channel];
+      sample[channel].rty_tag = rty_tag[channel];
+      sample[channel].rty_rank = rty_rank[channel];
+      sample[channel].rty_bank = rty_bank[channel];
+      sample[channel].rty_row = rty_row[channel];
+      sample[channel].ret_valid = ret_valid[channel];
+      sample[channel].ret_tag = ret_tag[channel];
+      sample[channel].ret_status = ret_status[channel];
+      sample[channel].ret_data = ret_data[channel];
+      sample[channel].ret_cor_valid = ret_cor_valid[channel];
+      sample[channel].ret_cor_tag = ret_cor_tag[channel];
+      sample[channel].ret_cor_verdict = ret_cor_verdict[channel];
+      sample[channel].ret_cor_device = ret_cor_device[channel];
+      sample[channel].ret_cor_data = ret_cor_data[channel];
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dfi_rddata_a[channel] = drive[channel].dfi_a;
+      dfi_rddata_valid_a[channel] = drive[channel].dfi_valid_a;
+      dfi_rddata_b[channel] = drive[channel].dfi_b;
+      dfi_rddata_valid_b[channel] = drive[channel].dfi_valid_b;
+      rdi_valid[channel] = drive[channel].rdi_valid;
+      rdi_sub[channel] = drive[channel].rdi_sub;
+      rdi_tag[channel] = drive[channel].rdi_tag;
+      rdi_rank[channel] = drive[channel].rdi_rank;
+      rdi_bank[channel] = drive[channel].rdi_bank;
+      rdi_row[channel] = drive[channel].rdi_row;
+      rdi_retry[channel] = drive[channel].rdi_retry;
+      rty_ready[channel] = drive[channel].rty_ready;
+    end
+  endfunction
+
+  function automatic void quiet_inputs();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      drive[channel] = '0;
+    end
+    drive_inputs();
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(step_done);
+  endtask
+
+  task automatic finish_bench();
+    int reads = 0;
+    int reissues = 0;
+    int verdict_counts [4] = '{0, 0, 0, 0};
+    int framing = 0;
+    int dropped = 0;
+    int writes = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reads += channels[channel].reads_new;
+      reissues += channels[channel].reads_retried;
+      for (int verdict = 0; verdict < 4; verdict++)
+        verdict_counts[verdict] += channels[channel].verdicts[verdict];
+      framing += channels[channel].framing_errors;
+      dropped += channels[channel].dropped;
+      writes += channels[channel].writes;
+    end
+    $display("SUMMARY test=%s seed=%0d cycles=%0d reads=%0d reissues=%0d clean=%0d corrected=%0d retry=%0d poison=%0d framing=%0d dropped=%0d writes=%0d apb=%0d errors=%0d",
+             test_name, seed, core_cycle, reads, reissues, verdict_counts[0], verdict_counts[1], verdict_counts[2],
+             verdict_counts[3], framing, dropped, writes, apb_accesses, bench_errors);
+    if (bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // core reset seen at the input; the DUT takes it at the next edge
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    top.core_reset();
+    log_overflow_base = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channels[channel].reset_fall(core_cycle);
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1'b1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channels[channel].reset_rise_at(core_cycle);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    core_reset_assert();
+    cycles(length);
+    core_reset_release();
+  endtask
+
+  function automatic bit all_running();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel].phase != PHASE_RUN)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_clear();
+    int limit = core_cycle + CLEAR_CYCLES + 64;
+    while (!all_running()) begin
+      if (core_cycle > limit) begin
+        fail("the post-reset clear did not end");
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  function automatic bit all_idle();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (!channels[channel].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic stop_traffic();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].issue_percent = 0;
+      channels[channel].full_rate = 0;
+      channels[channel].rty_hold_low = 0;
+      channels[channel].rty_ready_percent = 100;
+      channels[channel].write_percent = 0;
+      channels[channel].half_loss_percent = 0;
+    end
+  endtask
+
+  task automatic drain(int limit = 4000);
+    int end_cycle = core_cycle + limit;
+    stop_traffic();
+    while (!all_idle()) begin
+      if (core_cycle > end_cycle) begin
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (!channels[channel].idle())
+            fail($sformatf("channel %0d did not drain: %0d and %0d in flight, %0d expected returns, %0d retries",
+                           channel, channels[channel].inflight[0].size(), channels[channel].inflight[1].size(),
+                           channels[channel].expect_cor.size(),
+                           channels[channel].expect_rty[0].size() + channels[channel].expect_rty[1].size()));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(24);
+  endtask
+
+  // APB master; an access begins at a falling edge of pclk
+  logic [31:0] apb_rdata;
+  bit apb_error;
+  bit apb_aborted;
+  int apb_waits;
+  int apb_start_cycle;
+  int apb_end_cycle;
+  realtime apb_free_at = -1.0;
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    if ($realtime != apb_free_at || presetn !== 1'b1)
+      @(negedge pclk);
+    while (presetn !== 1'b1)
+      @(negedge pclk);
+    apb_accesses++;
+    apb_aborted = 0;
+    apb_error = 0;
+    apb_waits = 0;
+    apb_start_cycle = core_cycle;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : apb_random.word();
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'(apb_random.below(8));
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      #(pclk_period / 2.0 - 1.0);
+      if (presetn !== 1'b1) begin
+        apb_aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready unknown in an access");
+      apb_waits++;
+      if (apb_waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h never ended", address));
+        apb_aborted = 1;
+        break;
+      end
+      @(negedge pclk);
+    end
+    apb_rdata = apb_prdata;
+    apb_error = apb_pslverr === 1'b1;
+    if (!apb_aborted && apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+      fail("apb_pslverr unknown at the end of an access");
+    if (apb_aborted) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_free_at = -1.0;
+      apb_end_cycle = core_cycle;
+      return;
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_free_at = $realtime;
+    apb_end_cycle = core_cycle;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    apb_access(0, address, '0, 4'h0);
+    data = apb_rdata;
+    if (apb_aborted || apb_error)
+      fail($sformatf("APB read of %h ended with %s", address, apb_aborted ? "no answer" : "pslverr"));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    apb_access(1, address, data, strobe);
+    if (apb_aborted || apb_error)
+      fail($sformatf("APB write of %h ended with %s", address, apb_aborted ? "no answer" : "pslverr"));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s reads %h, expected %h", what, data & mask, expected & mask));
+  endtask
+
+  // core registers and the model together
+  task automatic write_threshold(int value);
+    apb_write(ADDRESS_THRESHOLD, 32'(value));
+    top.threshold = value;
+  endtask
+
+  task automatic write_control(bit marking);
+    apb_write(ADDRESS_CONTROL, {31'd0, marking});
+    top.marking = marking;
+  endtask
+
+  task automatic write_leak(int interval);
+    apb_write(ADDRESS_LEAK, 32'(interval));
+    top.leak_interval = interval;
+    if (interval != 0)
+      top.leak_used = 1;
+  endtask
+
+  task automatic map_write(int channel, int index, logic [31:0] value);
+    apb_write(ADDRESS_MAP_SELECT, {21'd0, 3'(channel), 8'(index)});
+    apb_write(ADDRESS_MAP_DATA, value);
+    top.map_write(channel, index, value, apb_start_cycle, apb_end_cycle + APB_WRITE_LATENCY);
+  endtask
+
+  task automatic map_read(int channel, int index, output logic [31:0] value);
+    apb_write(ADDRESS_MAP_SELECT, {21'd0, 3'(channel), 8'(index)});
+    apb_read(ADDRESS_MAP_DATA, value);
+  endtask
+
+  task automatic map_expect(int channel, int index, logic [31:0] expected, string what);
+    logic [31:0] value;
+    map_read(channel, index, value);
+    if (value !== expected)
+      fail($sformatf("%s: map entry %0d of channel %0d reads %h, expected %h", what, index, channel, value,
+                     expected));
+  endtask
+
+  // ERROR_COUNT words against the model
+  task automatic check_error_counts(int channel_low = 0, int channel_high = CHANNELS - 1);
+    for (int channel = channel_low; channel <= channel_high; channel++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        logic [31:0] data;
+        apb_read(ADDRESS_ERROR_COUNT + 12'(16 * channel + 4 * kind), data);
+        if (data[15:0] < top.error_low[channel][kind] || data[15:0] > top.error_high[channel][kind])
+          fail($sformatf("ERROR_COUNT channel %0d kind %0d reads %0d, expected %0d to %0d", channel, kind,
+                         data[15:0], top.error_low[channel][kind], top.error_high[channel][kind]));
+      end
+    end
+  endtask
+
+  // RANK_COUNT words; a device is compared only while its count is nonzero
+  function automatic bit rank_matches(logic [31:0] data, int counts [2], bit [3:0] devices [2]);
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [15:0] field = data[16*pair +: 16];
+      if (field[11:4] != 8'(counts[pair]))
+        return 0;
+      if (counts[pair] != 0 && field[3:0] != devices[pair])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_rank_counts(int channel_low = 0, int channel_high = CHANNELS - 1);
+    logic [31:0] words [CHANNELS][2][4];
+    if (top.leak_used) begin
+      $display("NOTE: RANK_COUNT not compared exactly after a nonzero LEAK_INTERVAL");
+      return;
+    end
+    for (int channel = channel_low; channel <= channel_high; channel++)
+      for (int sub = 0; sub < 2; sub++)
+        for (int rank = 0; rank < 4; rank++)
+          apb_read(ADDRESS_RANK_COUNT + 12'(4 * (8 * channel + 4 * sub + rank)), words[channel][sub][rank]);
+
+    if (top.switch_low < 0) begin
+      for (int channel = channel_low; channel <= channel_high; channel++)
+        for (int sub = 0; sub < 2; sub++)
+          for (int rank = 0; rank < 4; rank++) begin
+            int counts [2];
+            bit [3:0] devices [2];
+            for (int pair = 0; pair < 2; pair++) begin
+              counts[pair] = top.pair_count[channel][sub][rank][pair];
+              devices[pair] = top.pair_device[channel][sub][rank][pair];
+            end
+            if (!rank_matches(words[channel][sub][rank], counts, devices))
+              fail($sformatf("RANK_COUNT channel %0d sub %0d rank %0d reads %h, expected %h", channel, sub, rank,
+                             words[channel][sub][rank], top.rank_word(channel, sub, rank)));
+          end
+      return;
+    end
+
+    // THRESHOLD changed under traffic: some single switch cycle must explain every word
+    begin
+      int counts_all [CHANNELS][2][4][2];
+      bit [3:0] devices_all [CHANNELS][2][4][2];
+      int found = -1;
+      for (int switch_cycle = top.switch_low; switch_cycle <= top.switch_high && found < 0; switch_cycle++) begin
+        bit all = 1;
+        top.replay(switch_cycle, counts_all, devices_all);
+        for (int channel = channel_low; channel <= channel_high; channel++)
+          for (int sub = 0; sub < 2; sub++)
+            for (int rank = 0; rank < 4; rank++) begin
+              int counts [2];
+              bit [3:0] devices [2];
+              for (int pair = 0; pair < 2; pair++) begin
+                counts[pair] = counts_all[channel][sub][rank][pair];
+                devices[pair] = devices_all[channel][sub][rank][pair];
+              end
+              if (!rank_matches(words[channel][sub][rank], counts, devices))
+                all = 0;
+            end
+        if (all)
+          found = switch_cycle;
+      end
+      if (found < 0)
+        fail($sformatf("RANK_COUNT words fit no cycle of the THRESHOLD change from %0d to %0d in cycles %0d to %0d",
+                       top.switch_before, top.switch_after, top.switch_low, top.switch_high));
+      else
+        $display("NOTE: THRESHOLD change from %0d to %0d fits cycle %0d of %0d to %0d", top.switch_before,
+                 top.switch_after, found, top.switch_low, top.switch_high);
+    end
+  endtask
+
+  // log: read until empty and match the model's events
+  task automatic check_log();
+    logic [31:0] entries[$];
+    logic [31:0] data;
+    ckd_event expected[$];
+    bit matched[$];
+    int overflow;
+    int certain = 0;
+    int total;
+    int last_strict = -1;
+
+    for (int count = 0; count < 40; count++) begin
+      apb_read(ADDRESS_LOG_DATA, data);
+      if (!data[31])
+        break;
+      entries.push_back(data);
+    end
+    apb_read(ADDRESS_LOG_OVERFLOW, data);
+    overflow = int'(data[15:0]) - log_overflow_base;
+    log_overflow_base = int'(data[15:0]);
+
+    // events in the order the log takes them
+    expected = top.log_events;
+    expected.sort() with (item.cycle_low * 8 + item.channel);
+    total = expected.size();
+    foreach (expected[index]) begin
+      matched.push_back(0);
+      if (!expected[index].optional)
+        certain++;
+    end
+
+    foreach (entries[entry]) begin
+      int found = -1;
+      foreach (expected[index])
+        if (found < 0 && !matched[index] && (expected[index].log_word() & LOG_MASK) == (entries[entry] & LOG_MASK))
+          found = index;
+      if (found < 0) begin
+        fail($sformatf("log entry %h matches no error report", entries[entry]));
+        continue;
+      end
+      matched[found] = 1;
+      if (!log_loose(expected, found)) begin
+        if (found < last_strict)
+          fail($sformatf("log entry %h out of order", entries[entry]));
+        last_strict = found;
+      end
+    end
+
+    // an event is missing only where the log was full or another channel took its cycle
+    if (entries.size() < 16)
+      foreach (expected[index])
+        if (!matched[index] && !expected[index].optional && !log_loose(expected, index))
+          fail($sformatf("error report not in the log: %s", expected[index].name()));
+    if (entries.size() + overflow < certain || entries.size() + overflow > total)
+      fail($sformatf("log holds %0d events and LOG_OVERFLOW grew by %0d, expected %0d to %0d events in all",
+                     entries.size(), overflow, certain, total));
+    top.log_events.delete();
+  endtask
+
+  function automatic bit log_loose(ref ckd_event events[$], input int index);
+    ckd_event this_event = events[index];
+    if (this_event.optional || this_event.cycle_low != this_event.cycle_high)
+      return 1;
+    foreach (events[other])
+      if (other != index && events[other].channel < this_event.channel &&
+          events[other].cycle_low <= this_event.cycle_high && this_event.cycle_low <= events[other].cycle_high)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_reports(int channel_low = 0, int channel_high = CHANNELS - 1);
+    check_error_counts(channel_low, channel_high);
+    check_rank_counts(channel_low, channel_high);
+    check_log();
+  endtask
+
+  // both resets, clocks running, then the clear
+  task automatic start_bench();
+    quiet_inputs();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    cycles(12);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channels[channel].reset_fall(core_cycle - RESET_GRACE);
+    stepping = 1;
+    cycles(4);
+    presetn = 1'b1;
+    core_reset_release();
+    wait_clear();
+    cycles(APB_SETTLE);
+    apb_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS after the clear");
+  endtask
+
+  function automatic void traffic(int channel, int issue, int rank_low = 0, int rank_high = 3, int row_low = 0,
+                                  int row_high = 31);
+    channels[channel].issue_percent = issue;
+    channels[channel].rank_low = rank_low;
+    channels[channel].rank_high = rank_high;
+    channels[channel].row_low = row_low;
+    channels[channel].row_high = row_high;
+  endfunction
+
+  function automatic void failing_ranks(int channel);
+    for (int sub = 0; sub < 2; sub++)
+      for (int rank = 0; rank < 4; rank++)
+        channels[channel].set_failing_rank(sub, rank, channels[channel].random.below(DEVICES));
+  endfunction
+
+  // run 1: the sustained peak workload
+  task automatic test_workload();
+    int window = 2000;
+    int lowest = -1;
+    int figure;
+    start_bench();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].full_rate = 1;
+      channels[channel].max_pending = 4;
+      channels[channel].round_trip_low = 16;
+      channels[channel].round_trip_high = 16;
+      channels[channel].idle_junk = 0;
+      failing_ranks(channel);
+    end
+    cycles(200);
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].window_low = core_cycle + 1;
+      channels[channel].window_high = core_cycle + 1 + window;
+      channels[channel].stall_cycles = 0;
+    end
+    cycles(window + 1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (lowest < 0 || channels[channel].window_verdicts < lowest)
+        lowest = channels[channel].window_verdicts;
+      if (channels[channel].stall_cycles != 0)
+        fail($sformatf("channel %0d lost %0d issue slots in the window", channel, channels[channel].stall_cycles));
+    end
+    figure = lowest * CODEWORDS * 1000 / window;
+    $display("FIGURE codewords_per_kcycle %0d", figure);
+    if (figure < 8000)
+      fail($sformatf("sustained rate %0d codewords per 1000 cycles, below 8000", figure));
+
+    drain();
+    check_reports();
+  endtask
+
+  // run 2: retries
+  task automatic test_retry();
+    start_bench();
+
+    // first failures and second failures, no marked device
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 45, 0, 3, 0, 7);
+      channels[channel].transient_percent = 30;
+      channels[channel].retry_fail_percent = 30;
+      channels[channel].rty_ready_percent = 70;
+      channels[channel].reissue_delay_high = 6;
+      channels[channel].new_over_retry_percent = 25;
+      channels[channel].round_trip_high = 30;
+      channels[channel].gap_percent = 20;
+      channels[channel].set_failing_rank(0, 0, channels[channel].random.below(DEVICES));
+      channels[channel].set_failing_rank(1, 1, channels[channel].random.below(DEVICES));
+    end
+    cycles(1200);
+    drain();
+
+    // marked devices: re-issues decode in erasure mode
+    for (int channel = 0; channel < 4; channel++)
+      for (int sub = 0; sub < 2; sub++)
+        for (int row = 0; row < 2; row++) begin
+          int device = channels[channel].random.below(DEVICES);
+          channels[channel].fail_device[sub][2][row] = device;
+          map_write(channel, {sub[0], 2'd2, 5'(row)}, {26'd0, 2'b01, 4'(device)});
+        end
+    cycles(40);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 45, 2, 2, 0, 1);
+      channels[channel].transient_percent = 40;
+      channels[channel].retry_fail_percent = 0;
+      channels[channel].retry_stray_percent = 40;
+      channels[channel].rty_ready_percent = 70;
+    end
+    cycles(1000);
+
+    // many failures while rty_ready stays low
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 60, 0, 3, 0, 7);
+      channels[channel].transient_percent = 60;
+      channels[channel].retry_stray_percent = 0;
+      channels[channel].retry_fail_percent = 20;
+      channels[channel].rty_hold_low = 300 + 20 * channel;
+    end
+    cycles(700);
+    drain();
+
+    // both subchannels finish bursts in the same cycle
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].full_rate = 1;
+      channels[channel].max_pending = 4;
+      channels[channel].round_trip_high = MIN_ROUND_TRIP;
+      channels[channel].round_trip_extra[0] = 1;
+      channels[channel].gap_percent = 0;
+      channels[channel].transient_percent = 15;
+      channels[channel].retry_fail_percent = 20;
+      channels[channel].reissue_delay_high = 0;
+      channels[channel].new_over_retry_percent = 0;
+    end
+    cycles(600);
+    drain();
+    check_reports();
+  endtask
+
+  // reset of the core at one offset from the first half of a burst of channel 0
+  task automatic reset_at_offset(int offset);
+    int target = -1;
+    while (target < 0) begin
+      foreach (channels[0].dfi_items[0][index]) begin
+        dfi_item_t item = channels[0].dfi_items[0][index];
+        if (target < 0 && !item.second && item.cycle + offset - 1 > core_cycle)
+          target = item.cycle + offset - 1;
+      end
+      if (target < 0)
+        cycles(1);
+    end
+    cycles(target - core_cycle);
+    core_reset_pulse(2 + apb_random.below(14));
+  endtask
+
+  // run 3: core reset in mid-traffic
+  task automatic test_core_reset();
+    int length;
+    int predicted;
+    bit waiting [CHANNELS];
+    start_bench();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 50);
+      channels[channel].transient_percent = 15;
+      channels[channel].retry_fail_percent = 20;
+      channels[channel].rty_ready_percent = 80;
+      channels[channel].round_trip_high = 40;
+      channels[channel].gap_percent = 10;
+      channels[channel].reissue_delay_high = 4;
+      channels[channel].set_failing_rank(channel % 2, 0, channels[channel].random.below(DEVICES));
+    end
+    channels[0].full_rate = 1;
+    channels[0].max_pending = 4;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      cycles(40 + apb_random.below(40));
+      reset_at_offset(offset);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        waiting[channel] = 0;
+      while (!all_running()) begin
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (channels[channel].reset_rise >= 0 &&
+              channels[channel].pending[0].size() + channels[channel].pending[1].size() > 0)
+            waiting[channel] = 1;
+        cycles(1);
+        if (core_cycle > channels[0].reset_rise + CLEAR_CYCLES + 64) begin
+          fail("the post-reset clear did not end");
+          break;
+        end
+      end
+
+      // a read that waits is taken in the first cycle the ready allows
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (waiting[channel] && channels[channel].first_take != channels[channel].clear_end)
+          fail($sformatf("channel %0d: first read after the clear taken at cycle %0d, ready from %0d", channel,
+                         channels[channel].first_take, channels[channel].clear_end));
+    end
+
+    // DFI data around the end of the clear, whose length is now known
+    drain();
+    length = channels[0].clear_length;
+    core_reset_pulse(6);
+    predicted = core_cycle + length;
+    channels[1].schedule_item(0, predicted - 1, apb_random.half(), 1, 0);
+    channels[2].schedule_item(0, predicted - 1, apb_random.half(), 1, 0);
+    channels[2].schedule_item(0, predicted, apb_random.half(), 1, 1);
+    channels[3].schedule_item(0, predicted + 1, apb_random.half(), 0, 0);
+    channels[3].schedule_item(0, predicted + 2, apb_random.half(), 0, 1);
+    channels[4].schedule_item(1, predicted + 3, apb_random.half(), 0, 0);
+    channels[5].schedule_item(0, predicted + 3, apb_random.half(), 0, 0);
+    channels[5].schedule_item(1, predicted + 3, apb_random.half(), 0, 0);
+    void'(channels[6].add_read(0, 1, 1, 1, 1, PLAN_FAILING));
+    void'(channels[6].add_read(1, 1, 1, 1, 1, PLAN_UNCORRECTABLE, PLAN_CLEAN));
+    wait_clear();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel].clear_end != predicted)
+        fail($sformatf("channel %0d: clear ended at cycle %0d, the previous clear predicted %0d", channel,
+                       channels[channel].clear_end, predicted));
+    if (channels[6].first_take != channels[6].clear_end)
+      fail("channel 6: first read after the clear not taken in the first ready cycle");
+    cycles(60);
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      traffic(channel, 50);
+    cycles(300);
+    drain();
+    check_reports();
+  endtask
+
+  // core-domain access with its outcome and times
+  typedef struct {
+    int start;
+    int finish;
+    bit error;
+    bit aborted;
+    int waits;
+    logic [11:0] address;
+    bit write;
+    logic [31:0] data;
+  } access_t;
+
+  task automatic apb_sequence(int count, ref int fails);
+    logic [31:0] select_value = '0;
+    bit select_known = 0;
+    for (int index = 0; index < count; index++) begin
+      case (index % 4)
+        0: begin
+          logic [31:0] value = {21'd0, 11'(apb_random.word())};
+          apb_access(1, ADDRESS_MAP_SELECT, value, 4'hF);
+          select_known = !apb_aborted && !apb_error;
+          select_value = value;
+        end
+        1: begin
+          apb_access(0, ADDRESS_MAP_SELECT, '0, 4'h0);
+          if (!apb_aborted && select_known && apb_rdata[10:0] !== select_value[10:0]) begin
+            fail($sformatf("MAP_SELECT reads %h after writing %h", apb_rdata[10:0], select_value[10:0]));
+            fails++;
+          end
+        end
+        2: begin
+          apb_access(0, ADDRESS_ID, '0, 4'h0);
+          if (!apb_aborted && apb_rdata !== ID_VALUE) begin
+            fail($sformatf("ID reads %h", apb_rdata));
+            fails++;
+          end
+        end
+        default: begin
+          apb_access(0, ADDRESS_THRESHOLD, '0, 4'h0);
+          if (!apb_aborted && apb_rdata[7:0] !== 8'(top.threshold)) begin
+            fail($sformatf("THRESHOLD reads %0d, expected %0d", apb_rdata[7:0], top.threshold));
+            fails++;
+          end
+        end
+      endcase
+      if (!apb_aborted && apb_error) begin
+        fail($sformatf("pslverr on an access to %h with the core running", apb_paddr));
+        fails++;
+      end
+    end
+  endtask
+
+  task automatic pulse_presetn(real delay, int length);
+    #(delay);
+    presetn = 1'b0;
+    repeat (length) @(negedge pclk);
+    #2.0;
+    presetn = 1'b1;
+  endtask
+
+  // run 4: APB across each reset alone, and THRESHOLD under traffic
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    int fails = 0;
+    int reset_rise;
+    int clear_end;
+    access_t accesses[$];
+    logic [31:0] log_expected[$];
+    logic [31:0] log_read[$];
+    int aborted_pops = 0;
+    logic [11:0] unlisted [7] = '{12'h014, 12'h018, 12'h028, 12'h0FC, 12'h308, 12'h400, 12'hFFC};
+    start_bench();
+
+    // register file
+    apb_expect(ADDRESS_CONTROL, 32'h1, 32'h1, "CONTROL after reset");
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFF, "THRESHOLD after reset");
+    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFF_FFFF, "LEAK_INTERVAL after reset");
+    apb_write(ADDRESS_THRESHOLD, 32'h0000_0507, 4'b0010);
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFF, "THRESHOLD after a write without its byte strobe");
+    apb_write(ADDRESS_LEAK, 32'h0012_3400, 4'b0001);
+    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFF_FFFF, "LEAK_INTERVAL after a write of a zero byte alone");
+    apb_write(ADDRESS_MAP_SELECT, 32'h0000_0312);
+    apb_write(ADDRESS_MAP_SELECT, 32'h0000_0745, 4'b0001);
+    apb_expect(ADDRESS_MAP_SELECT, 32'h0000_0345, 32'h7FF, "MAP_SELECT after a write of byte 0 alone");
+    apb_write(ADDRESS_MAP_SELECT, 32'h0000_0645, 4'b0010);
+    apb_expect(ADDRESS_MAP_SELECT, 32'h0000_0645, 32'h7FF, "MAP_SELECT after a write of byte 1 alone");
+    foreach (unlisted[index]) begin
+      logic [11:0] address = unlisted[index];
+      apb_write(address, 32'hFFFF_FFFF);
+      apb_expect(address, 32'd0, 32'hFFFF_FFFF, $sformatf("unlisted address %h", address));
+    end
+    apb_access(1, ADDRESS_ID, 32'd0, 4'hF);
+    apb_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+
+    // presetn alone across back-to-back accesses, with corrected reports flowing
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 40);
+      failing_ranks(channel);
+    end
+    cycles(100);
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      fork
+        apb_sequence(16, fails);
+        pulse_presetn(pclk_period * (3 + 5 * pulse) + 1.3 * pulse, 2 + pulse % 3);
+      join
+      apb_sequence(4, fails);
+    end
+    drain();
+    check_reports();
+
+    // log pops across presetn: no entry twice, at most the interrupted one lost
+    for (int index = 0; index < 10; index++)
+      void'(channels[0].add_read(index % 2, 0, 2, index, 0, PLAN_UNCORRECTABLE, PLAN_CLEAN));
+    drain();
+    foreach (top.log_events[index])
+      log_expected.push_back(top.log_events[index].log_word());
+    top.log_events.delete();
+    fork
+      begin
+        for (int index = 0; index < 14; index++) begin
+          apb_access(0, ADDRESS_LOG_DATA, '0, 4'h0);
+          if (apb_aborted)
+            aborted_pops++;
+          else if (apb_rdata[31])
+            log_read.push_back(apb_rdata);
+        end
+      end
+      pulse_presetn(pclk_period * 9 + 2.7, 3);
+    join
+    begin
+      int position = 0;
+      int skipped = 0;
+      foreach (log_read[entry]) begin
+        while (position < log_expected.size() && (log_expected[position] & LOG_MASK) != (log_read[entry] & LOG_MASK)) begin
+          position++;
+          skipped++;
+        end
+        if (position >= log_expected.size())
+          fail($sformatf("log entry %h read twice or out of order across presetn", log_read[entry]));
+        position++;
+      end
+      skipped += log_expected.size() - position;
+      if (skipped > aborted_pops)
+        fail($sformatf("%0d log entries lost across presetn with %0d accesses ended by it", skipped, aborted_pops));
+      if (log_expected.size() != 10)
+        fail($sformatf("bench: %0d retry events, expected 10", log_expected.size()));
+    end
+    apb_read(ADDRESS_LOG_OVERFLOW, data);
+    log_overflow_base = int'(data[15:0]);
+
+    // rst_core_n alone across back-to-back accesses
+    fork
+      begin
+        for (int index = 0; index < 60; index++) begin
+          access_t access;
+          int kind = index % 4;
+          access.address = kind == 0 ? ADDRESS_THRESHOLD : kind == 1 ? ADDRESS_MAP_SELECT :
+                           kind == 2 ? ADDRESS_ID : ADDRESS_STATUS;
+          access.write = kind == 0 && index % 8 == 0;
+          apb_access(access.write, access.address, 32'd4, 4'hF);
+          access.start = apb_start_cycle;
+          access.finish = apb_end_cycle;
+          access.error = apb_error;
+          access.aborted = apb_aborted;
+          access.waits = apb_waits;
+          access.data = apb_rdata;
+          accesses.push_back(access);
+        end
+      end
+      begin
+        cycles(100);
+        core_reset_pulse(20);
+        reset_rise = core_cycle;
+        wait_clear();
+        clear_end = channels[0].clear_end;
+      end
+    join
+
+    // accesses inside reset or clear end at once with pslverr; after it they work
+    foreach (accesses[index]) begin
+      access_t access = accesses[index];
+      bit core_register = access.address != ADDRESS_ID && access.address != ADDRESS_STATUS;
+      bit in_reset = access.start > reset_rise - 20 + 40 && access.finish + 16 < clear_end;
+      bit past_clear = access.start > clear_end + APB_SETTLE;
+      if (access.aborted)
+        fail("APB access ended by nothing during the core reset test");
+      if (in_reset && core_register && (!access.error || access.waits > 3))
+        fail($sformatf("access to %h inside core reset or clear: pslverr %0b after %0d wait states", access.address,
+                       access.error, access.waits));
+      if ((in_reset || past_clear) && !core_register && access.error)
+        fail($sformatf("pslverr on %h during the core reset test", access.address));
+      if (past_clear && access.error)
+        fail($sformatf("pslverr on %h after the clear", access.address));
+      if (access.address == ADDRESS_ID && access.data !== ID_VALUE)
+        fail("ID wrong during the core reset test");
+      if (access.address == ADDRESS_STATUS && in_reset && access.data[0] !== 1'b0)
+        fail("STATUS reads ready during core reset or clear");
+      if (access.address == ADDRESS_STATUS && past_clear && access.data[0] !== 1'b1)
+        fail("STATUS reads not ready after the clear");
+      if (access.address == ADDRESS_THRESHOLD && !access.write && past_clear && access.data[7:0] !== 8'd4)
+        fail($sformatf("THRESHOLD reads %0d after the core reset, expected 4", access.data[7:0]));
+    end
+
+    // an access in the first cycle after rst_core_n rises, and after the clear
+    core_reset_assert();
+    cycles(8);
+    @(negedge pclk);
+    #1.0;
+    core_reset_release_async();
+    apb_access(1, ADDRESS_THRESHOLD, 32'd7, 4'hF);
+    if (!apb_error || apb_waits > 3)
+      fail($sformatf("write of THRESHOLD in the first cycle after rst_core_n rose: pslverr %0b after %0d wait states",
+                     apb_error, apb_waits));
+    while (1) begin
+      apb_access(0, ADDRESS_STATUS, '0, 4'h0);
+      if (apb_rdata[0] === 1'b1 || core_cycle > reset_rise + 2 * CLEAR_CYCLES + 2000)
+        break;
+    end
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFF, "THRESHOLD in the first access after the clear");
+    wait_clear();
+
+    // THRESHOLD changes under traffic
+    write_threshold(3);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 60);
+      failing_ranks(channel);
+      channels[channel].row_high = 3;
+    end
+    cycles(150);
+    top.switch_before = 3;
+    top.switch_after = 12;
+    apb_write(ADDRESS_THRESHOLD, 32'd12);
+    top.switch_low = apb_start_cycle - 8;
+    top.switch_high = apb_end_cycle + 8;
+    top.threshold = 12;
+    cycles(150);
+    drain();
+    check_reports();
+  endtask
+
+  task automatic core_reset_release_async();
+    rst_core_n = 1'b1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channels[channel].reset_rise_at(core_cycle + 1);
+  endtask
+
+  // run 5: framing errors
+  task automatic test_framing();
+    ckd_read read;
+    int base;
+    start_bench();
+
+    // a first half and an idle cycle, with a read in flight, on each subchannel
+    read = channels[0].add_read(0, 1, 2, 3, 4, PLAN_CLEAN);
+    read.lose_half = 1;
+    read = channels[0].add_read(1, 1, 2, 3, 4, PLAN_FAILING);
+    read.lose_half = 1;
+
+    // a lone first half and a whole burst with no read in flight
+    base = core_cycle + 10;
+    channels[1].schedule_item(0, base, apb_random.half(), 0, 0);
+    channels[1].schedule_item(1, base + 20, apb_random.half(), 0, 0);
+    channels[1].schedule_item(1, base + 21, apb_random.half(), 0, 1);
+    channels[2].schedule_item(0, base, apb_random.half(), 0, 0);
+    channels[2].schedule_item(0, base + 1, apb_random.half(), 0, 1);
+
+    // a lost second half inside a back-to-back stream misframes until the next idle cycle
+    read = channels[3].add_read(0, 0, 1, 1, 1, PLAN_CLEAN);
+    read.round_trip = 14;
+    read = channels[3].add_read(0, 0, 1, 1, 2, PLAN_CLEAN);
+    read.round_trip = 14;
+    read.lose_half = 1;
+    read = channels[3].add_read(0, 0, 1, 1, 3, PLAN_CLEAN);
+    read.round_trip = 13;
+
+    // both subchannels lose a second half in the same cycle
+    read = channels[4].add_read(0, 2, 1, 1, 1, PLAN_CLEAN);
+    read.round_trip = 13;
+    read.lose_half = 1;
+    read = channels[4].add_read(1, 2, 1, 1, 1, PLAN_CLEAN);
+    read.round_trip = 12;
+    read.lose_half = 1;
+    cycles(80);
+    drain();
+    check_reports();
+
+    // random framing errors and gaps, with retries
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 45);
+      channels[channel].half_loss_percent = 8;
+      channels[channel].gap_percent = 40;
+      channels[channel].round_trip_high = 20;
+      channels[channel].transient_percent = 15;
+      channels[channel].retry_fail_percent = 20;
+      channels[channel].set_failing_rank(1, 2, channels[channel].random.below(DEVICES));
+    end
+    cycles(1000);
+    drain();
+    check_reports();
+  endtask
+
+  // run 6: counters mark devices
+  task automatic test_marks();
+    int first_device [4];
+    int second_device [4];
+    logic [31:0] data;
+    start_bench();
+    write_threshold(3);
+
+    // two partly failed devices of one rank, in different row regions, take both pairs
+    for (int channel = 0; channel < 4; channel++) begin
+      int sub = channel % 2;
+      first_device[channel] = channels[channel].random.below(DEVICES);
+      second_device[channel] = (first_device[channel] + 1 + channels[channel].random.below(DEVICES - 1)) % DEVICES;
+      channels[channel].fail_device[sub][1][4] = first_device[channel];
+      channels[channel].fail_device[sub][1][9] = second_device[channel];
+      for (int index = 0; index < 3; index++) begin
+        void'(channels[channel].add_read(sub, 1, index, 4, index, PLAN_FAILING));
+        void'(channels[channel].add_read(sub, 1, index, 9, index, PLAN_FAILING));
+      end
+    end
+
+    // a third device finds both pairs taken and is not counted
+    channels[4].fail_device[0][0][1] = 2;
+    channels[4].fail_device[0][0][2] = 5;
+    channels[4].fail_device[0][0][3] = 8;
+    for (int index = 0; index < 2; index++) begin
+      void'(channels[4].add_read(0, 0, 0, 1, index, PLAN_FAILING));
+      void'(channels[4].add_read(0, 0, 0, 2, index, PLAN_FAILING));
+    end
+    void'(channels[4].add_read(0, 0, 0, 3, 0, PLAN_FAILING));
+    drain();
+    check_rank_counts(0, 4);
+    for (int channel = 0; channel < 4; channel++) begin
+      map_expect(channel, {channel[0], 2'd1, 5'd4}, {26'd0, 2'b01, 4'(first_device[channel])}, "mark of the first pair");
+      map_expect(channel, {channel[0], 2'd1, 5'd9}, {26'd0, 2'b01, 4'(second_device[channel])}, "mark of the second pair");
+    end
+    map_expect(4, {1'b0, 2'd0, 5'd1}, 32'd0, "entry below THRESHOLD");
+
+    // re-issues of marked entries decode in erasure mode
+    for (int channel = 0; channel < 4; channel++) begin
+      int sub = channel % 2;
+      void'(channels[channel].add_read(sub, 1, 7, 4, 0, PLAN_UNCORRECTABLE, PLAN_DEVICE, (first_device[channel] + 3) % DEVICES));
+      void'(channels[channel].add_read(sub, 1, 7, 4, 1, PLAN_UNCORRECTABLE, PLAN_FAILING));
+      void'(channels[channel].add_read(sub, 1, 7, 9, 2, PLAN_UNCORRECTABLE, PLAN_DEVICE, second_device[channel]));
+      void'(channels[channel].add_read(sub, 1, 7, 5, 3, PLAN_UNCORRECTABLE, PLAN_DEVICE, (first_device[channel] + 3) % DEVICES));
+    end
+    drain();
+    for (int channel = 0; channel < 4; channel++)
+      if (channels[channel].verdicts[VERDICT_POISON] != 1)
+        fail($sformatf("channel %0d: %0d poisoned re-issues, expected the one with a stray device", channel,
+                       channels[channel].verdicts[VERDICT_POISON]));
+
+    // entries that are not marked, and spare bits stored as written
+    map_write(5, {1'b0, 2'd2, 5'd3}, 32'hABCD_E023);
+    map_write(5, {1'b0, 2'd2, 5'd4}, 32'h0000_001C);
+    map_write(5, {1'b0, 2'd2, 5'd5}, 32'h1234_5817);
+    map_expect(5, {1'b0, 2'd2, 5'd3}, 32'hABCD_E023, "entry with state 2");
+    map_expect(5, {1'b0, 2'd2, 5'd4}, 32'h0000_001C, "entry with device 12");
+    map_expect(5, {1'b0, 2'd2, 5'd5}, 32'h1234_5817, "entry with spare bits");
+    cycles(20);
+    void'(channels[5].add_read(0, 2, 1, 3, 0, PLAN_UNCORRECTABLE, PLAN_DEVICE, 6));
+    void'(channels[5].add_read(0, 2, 1, 4, 0, PLAN_UNCORRECTABLE, PLAN_DEVICE, 6));
+    void'(channels[5].add_read(0, 2, 1, 5, 0, PLAN_UNCORRECTABLE, PLAN_DEVICE, 6));
+    void'(channels[5].add_read(0, 2, 1, 5, 1, PLAN_UNCORRECTABLE, PLAN_DEVICE, 7));
+    drain();
+    if (channels[5].verdicts[VERDICT_POISON] != 1 || channels[5].verdicts[VERDICT_CORRECTED] != 3)
+      fail($sformatf("channel 5: %0d poison and %0d corrected, expected 1 and 3", channels[5].verdicts[VERDICT_POISON],
+                     channels[5].verdicts[VERDICT_CORRECTED]));
+
+    // marking disabled, then THRESHOLD 0
+    write_control(0);
+    channels[6].fail_device[1][3][6] = 4;
+    for (int index = 0; index < 4; index++)
+      void'(channels[6].add_read(1, 3, index, 6, 0, PLAN_FAILING));
+    drain();
+    map_expect(6, {1'b1, 2'd3, 5'd6}, 32'd0, "entry with marking disabled");
+    write_control(1);
+    write_threshold(0);
+    channels[7].fail_device[0][3][7] = 9;
+    for (int index = 0; index < 4; index++)
+      void'(channels[7].add_read(0, 3, index, 7, 0, PLAN_FAILING));
+    drain();
+    map_expect(7, {1'b0, 2'd3, 5'd7}, 32'd0, "entry with THRESHOLD 0");
+    write_threshold(3);
+    check_rank_counts();
+    check_error_counts();
+    check_log();
+
+    // leak: a count of two leaks to zero
+    write_leak(400);
+    channels[0].fail_device[0][3][10] = 6;
+    for (int index = 0; index < 2; index++)
+      void'(channels[0].add_read(0, 3, index, 10, 0, PLAN_FAILING));
+    drain();
+    apb_read(ADDRESS_RANK_COUNT + 12'(4 * 3), data);
+    if (data[11:4] < 8'd1 || data[11:4] > 8'd2 || data[3:0] != 4'd6)
+      fail($sformatf("RANK_COUNT before the leak reads %h, expected device 6 with count 1 or 2", data));
+    cycles(900);
+    apb_read(ADDRESS_RANK_COUNT + 12'(4 * 3), data);
+    if (data[11:4] != 8'd0)
+      fail($sformatf("RANK_COUNT after two leak intervals reads %h, expected count 0", data));
+    check_error_counts();
+  endtask
+
+  // run 7: scan shift with clocks running, then both resets
+  task automatic test_test_mode();
+    start_bench();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 40);
+      channels[channel].transient_percent = 10;
+      failing_ranks(channel);
+    end
+    map_write(0, 17, 32'h0000_0015);
+    map_write(3, 200, 32'hFFFF_FFFF);
+    cycles(200);
+    drain();
+
+    // outputs are not judged in test mode
+    stepping = 0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    for (int count = 0; count < 200; count++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        drive[channel].dfi_a = apb_random.half();
+        drive[channel].dfi_b = apb_random.half();
+        {drive[channel].dfi_valid_a, drive[channel].dfi_valid_b, drive[channel].rdi_valid, drive[channel].rdi_sub,
+         drive[channel].rdi_tag, drive[channel].rdi_rank, drive[channel].rdi_bank, drive[channel].rdi_row,
+         drive[channel].rdi_retry, drive[channel].rty_ready} = 28'(apb_random.word());
+      end
+      drive_inputs();
+      @(step_done);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    // leaving test mode takes both resets
+    quiet_inputs();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    top.core_reset();
+    log_overflow_base = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].forget();
+      channels[channel].reset_fall(core_cycle - RESET_GRACE);
+    end
+    cycles(12);
+    stepping = 1;
+    cycles(4);
+    presetn = 1'b1;
+    core_reset_release();
+    wait_clear();
+    cycles(APB_SETTLE);
+    apb_expect(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS after test mode and both resets");
+    map_expect(0, 17, 32'd0, "entry written before test mode");
+    map_expect(3, 200, 32'd0, "entry written before test mode");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      map_expect(channel, apb_random.below(MAP_ENTRIES), 32'd0, "entry after test mode");
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      traffic(channel, 40);
+      channels[channel].transient_percent = 25;
+      channels[channel].retry_stray_percent = 30;
+    end
+    cycles(600);
+    drain();
+    check_reports();
+  endtask
+
+  // run 8: a write waits for the final verdict of every older read of its line
+  task automatic test_write_hazard();
+    ckd_read first;
+    ckd_read second;
+    ckd_read later;
+    line_t old_data;
+    line_t new_data;
+    int address;
+    int limit;
+    start_bench();
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      traffic(channel, 50, 0, 1, 0, 1);
+      channels[channel].bank_high = 1;
+      channels[channel].line_high = 1;
+      channels[channel].write_percent = 30;
+      channels[channel].transient_percent = 20;
+      channels[channel].retry_fail_percent = 10;
+      channels[channel].rty_ready_percent = 60;
+    end
+
+    channels[0].rty_hold_low = 120;
+    first = channels[0].add_read(0, 0, 3, 2, 5, PLAN_UNCORRECTABLE, PLAN_CLEAN);
+    second = channels[0].add_read(0, 0, 3, 2, 5, PLAN_CLEAN);
+    address = first.address();
+    old_data = channels[0].line_data(address);
+    new_data = apb_random.line();
+    limit = core_cycle + 400;
+    while (channels[0].verdicts[VERDICT_RETRY] == 0 && core_cycle < limit)
+      cycles(1);
+    if (channels[0].write_line(address, new_data))
+      fail("bench: a write went ahead of a read with verdict retry");
+    while (!channels[0].write_line(address, new_data) && core_cycle < limit)
+      cycles(1);
+    if (first.reissue == null || first.reissue.taken_cycle < 0)
+      fail("the read with verdict retry was not re-issued before the write");
+    else if (first.reissue.data !== old_data)
+      fail("the re-issued read did not see the line as it stood at its re-issue");
+    later = channels[0].add_read(0, 0, 3, 2, 5, PLAN_FAILING);
+    drain();
+    if (later.data !== new_data)
+      fail("a read after the write did not see the written line");
+    for (int channel = 1; channel < CHANNELS; channel++)
+      traffic(channel, 50, 0, 1, 0, 1);
+    cycles(800);
+    drain();
+    check_reports();
+  endtask
+
+  // runs 9 and 10: random mixes
+  task automatic test_random();
+    int steady = seed % CHANNELS;
+    start_bench();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ckd_channel mix = channels[channel];
+      mix.issue_percent = mix.random.range(20, 90);
+      mix.max_pending = mix.random.range(2, 8);
+      mix.round_trip_high = mix.random.range(MIN_ROUND_TRIP, 60);
+      mix.gap_percent = mix.random.range(0, 30);
+      mix.transient_percent = mix.random.range(0, 30);
+      mix.retry_fail_percent = mix.random.range(0, 40);
+      mix.retry_stray_percent = mix.random.range(0, 30);
+      mix.rty_ready_percent = mix.random.range(40, 100);
+      mix.reissue_delay_high = mix.random.range(0, 8);
+      mix.new_over_retry_percent = mix.random.range(0, 30);
+      mix.write_percent = mix.random.range(0, 20);
+      mix.half_loss_percent = mix.random.range(0, 3);
+      mix.row_high = mix.random.range(0, 31);
+      mix.line_high = mix.random.range(0, 15);
+      for (int sub = 0; sub < 2; sub++)
+        for (int rank = 0; rank < 4; rank++)
+          if (mix.random.percent(50))
+            mix.set_failing_rank(sub, rank, mix.random.below(DEVICES));
+    end
+
+    // full rate with random round trips: no issue slot is lost while rdi_ready is high
+    channels[steady].full_rate = 1;
+    channels[steady].max_pending = 4;
+    channels[steady].round_trip_high = 40;
+    channels[steady].gap_percent = 0;
+    channels[steady].transient_percent = 0;
+    channels[steady].half_loss_percent = 0;
+    channels[steady].stall_cycles = 0;
+
+    for (int phase = 0; phase < 6; phase++) begin
+      cycles(500);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (channel != steady && channels[channel].random.percent(30))
+          channels[channel].rty_hold_low = channels[channel].random.range(20, 200);
+      if (seed % 2 == 0 && phase == 2) begin
+        core_reset_pulse(5 + apb_random.below(20));
+        wait_clear();
+      end
+    end
+    if (channels[steady].stall_cycles != 0)
+      fail($sformatf("channel %0d lost %0d issue slots at full rate with random round trips", steady,
+                     channels[steady].stall_cycles));
+    drain();
+    check_reports();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    bench_errors = 0;
+    top = new();
+    apb_random = new(64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      channels[channel] = new(channel, 64'(seed) * 64'h9E37_79B9 + 64'(channel), top);
+    quiet_inputs();
+
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 12000;
+        test_workload();
+      end
+      "retry": begin
+        watchdog_cycles = 20000;
+        test_retry();
+      end
+      "core_reset": begin
+        watchdog_cycles = 20000;
+        test_core_reset();
+      end
+      "apb_reset": begin
+        watchdog_cycles = 30000;
+        test_apb_reset();
+      end
+      "framing": begin
+        watchdog_cycles = 12000;
+        test_framing();
+      end
+      "marks": begin
+        watchdog_cycles = 20000;
+        test_marks();
+      end
+      "test_mode": begin
+        watchdog_cycles = 15000;
+        test_test_mode();
+      end
+      "write_hazard": begin
+        watchdog_cycles = 12000;
+        test_write_hazard();
+      end
+      "random": begin
+        watchdog_cycles = 20000;
+        test_random();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+endmodule
