@@ -1,0 +1,109 @@
+set design ckd_top
+set platform_dir $::env(PLATFORM_DIR)
+set netlist $::env(TOP_NETLIST)
+set sdc_file $::env(TOP_SDC)
+set build_dir $::env(TOP_BUILD)
+set part_views $::env(PART_VIEWS)
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $part_views/ckd_part.lef]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [list $part_views/ckd_part_slow.lib]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set partition_count 8
+set site asap7sc7p5t
+# partition origins on a 0.432 um grid, which holds the sites and the M3 and M5 tracks, so that the
+# partitions' pins lie on the top's tracks
+set part_step 0.432
+set channel 4.0
+set south_rows 15
+set north_rows 74
+set margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ports of the top's own logic at the middle of the north edge
+set centre_layers {M3 M5}
+set centre_pin_width 60.0
+
+# fences
+# the centre's fence spreads over three and a half partitions' width, so that each partition keeps rows
+# for its port buffers between its own fence and the centre's
+set centre_fence_width 180.0
+# registers of each channel by name, with the divisor that turns the index into the channel; the rank
+# counters and their selects are indexed 8 * channel + 4 * subchannel + rank, and the marks' index and
+# device bits 8 * channel + bit and 4 * channel + bit
+set channel_registers {
+  {^g_map\[([0-9]+)\]\.} 1
+  {^g_report\[([0-9]+)\]\.} 1
+  {^u_rank_counters\.g_counter\[([0-9]+)\]\.} 8
+  {^u_rank_counters\.mark_valid\[([0-9]+)\]} 1
+  {^u_rank_counters\.mark_index\[([0-9]+)\]} 8
+  {^u_rank_counters\.mark_device\[([0-9]+)\]} 4
+  {^count_select\[([0-9]+)\]} 8
+}
+
+# registers at the centre, the rank counters' shared ones among them
+set centre_registers {
+  {^u_apb\.} {^u_cdc\.} {^u_registers\.} {^u_report\.} {^u_apb_reset_sync\.} {^u_core_reset_sync\.}
+  {^u_rank_counters\.} {^kind_select\[}
+}
+
+# power grid
+# rails and the bands' M5 and M6 straps feed the top's rows, with a pair of M6 straps in the south band;
+# M7 lands on the partitions' M6 pins, and M8 and M9 spread the bumps' current, so that a 16 um pad
+# covers three M9 straps of its own net
+set rail_width 0.018
+set band_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set band_m6 {-width 0.288 -spacing 1.0 -pitch 4.05 -offset 1.0}
+set strap_m7 {-width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0}
+set strap_m8 {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0}
+set strap_m9 {-width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.5}
+
+# via arrays keep the deck's cut spacing, 0.045 um on V6 and V7 and 0.057 um on V8
+set cut_pitch_v6 0.078
+set cut_pitch_v7 0.078
+set cut_pitch_v8 0.114
+
+# bumps
+set bump_file [file dirname [info script]]/bumps.csv
+
+# grid-only analysis
+# the platform gives M8 and M9 no resistance; sign-off takes 0.01 kilohm per micron at least width and
+# the extraction rules 0.0084 and 0.0089, so the larger value stands for both
+set upper_layer_resistance 0.01
+set supply_volts 0.70
+set peak_factor 1.25
+set drop_limit_pct 2.5
+
+# peak power estimate
+# each partition draws 20 mW with its two tables at 1.0 mW and its map at 2.0 mW; the south band holds
+# 5,136 DFI port buffers at about 1 uW each with random data, and the north band 5,300 port buffers
+# and the top's logic, whose counters take every burst's correction
+set partition_watts 0.020
+set south_band_watts 0.005
+set north_band_watts 0.011
+set load_pitch 2.16
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.65
