@@ -1,0 +1,84 @@
+TOP_BUILD = $(BUILD)/ckd_top
+TOP_NETLIST ?= $(TOP_BUILD)/synth/ckd_top.v
+TOP_SDC = constraints/ckd_top_func.sdc
+PART_VIEWS = $(BUILD)/ckd_part/views
+TOP_FLOW = flow/ckd_top/setup.tcl flow/common/stage.tcl flow/common/top_floorplan.tcl
+
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_BUILD) \
+  PART_VIEWS=$(PART_VIEWS)
+TOP_LAYPNR = laypnr -threads $(THREADS) -exit
+
+.PHONY: views-part floorplan-top place-top picture-top bumps ir-grid ir-grid-case
+
+# partition views from its latest database, by stage
+# the views are made only on request or when missing, so that the top never rebuilds the partition; the
+# driving cell is left out of their constraints, because the timing model would count it into every arc
+PART_STAGES = floorplan place cts route final
+PART_DB = $(lastword $(wildcard $(foreach stage,$(PART_STAGES),$(BUILD)/ckd_part/$(stage)/ckd_part.odb)))
+
+views-part:
+	rm -f $(PART_VIEWS)/ckd_part.lef
+	$(MAKE) --no-print-directory $(PART_VIEWS)/ckd_part.lef
+
+$(PART_VIEWS)/ckd_part.lef:
+	@test -n "$(PART_DB)" || { echo "views-part: no database of ckd_part under $(BUILD)/ckd_part"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/ckd_part_func.sdc >$(@D)/ckd_part.views.sdc
+	for corner in fast slow; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(PART_DB) PART_VIEWS=$(@D) VIEW_CORNER=$$corner \
+	    $(TOP_LAYPNR) flow/ckd_top/part_views.tcl >$(@D)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	@echo "views-part: $(PART_DB)" | tee $(@D)/source.txt
+
+# floorplan, pins, taps and grid
+floorplan-top: $(TOP_BUILD)/floorplan/ckd_top.odb
+
+$(TOP_BUILD)/floorplan/ckd_top.odb: $(TOP_NETLIST) $(TOP_SDC) \
+    $(PART_VIEWS)/ckd_part.lef $(TOP_FLOW) flow/ckd_top/floorplan.tcl flow/ckd_top/pdn.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/floorplan.tcl >$(@D)/floorplan.log 2>&1 \
+	  || { tail -n 20 $(@D)/floorplan.log; exit 1; }
+	@grep '^floorplan:' $(@D)/floorplan.log
+
+# bump map over the die of the floorplan
+bumps: $(TOP_BUILD)/floorplan/ckd_top.odb scripts/bump_map.py
+	python3 scripts/bump_map.py --def $(TOP_BUILD)/floorplan/ckd_top.def -o flow/ckd_top/bumps.csv
+
+# grid-only static drop at 1.25 times the estimated peak power
+# IR_GRID_CASE names a file of other grid settings for a trial
+IR_GRID_CASE ?=
+IR_GRID_FILES = $(PART_VIEWS)/ckd_part.lef flow/ckd_top/bumps.csv scripts/ir_grid.tcl $(TOP_FLOW) flow/ckd_top/pdn.tcl
+
+ir-grid: $(IR_GRID_FILES)
+	mkdir -p $(TOP_BUILD)/ir_grid
+	$(TOP_ENV) IR_GRID_DIR=$(TOP_BUILD)/ir_grid IR_GRID_CASE=$(IR_GRID_CASE) \
+	  $(TOP_LAYPNR) scripts/ir_grid.tcl >$(TOP_BUILD)/ir_grid/ir_grid.log 2>&1; status=$$?; \
+	  grep -h '^ir_grid\|^FLOW FAIL\|ERROR\|^Error' $(TOP_BUILD)/ir_grid/ir_grid.log; \
+	  cat $(TOP_BUILD)/ir_grid/ir_grid.rpt 2>/dev/null; exit $$status
+
+# the analysis must fail on the thinned grid of the case, for its drop
+IR_CASE = tests/cases/ir_grid_thinned
+ir-grid-case: $(IR_GRID_FILES) $(IR_CASE)/grid.tcl
+	mkdir -p $(TOP_BUILD)/ir_grid_case
+	$(TOP_ENV) IR_GRID_DIR=$(TOP_BUILD)/ir_grid_case IR_GRID_CASE=$(IR_CASE)/grid.tcl \
+	  $(TOP_LAYPNR) scripts/ir_grid.tcl >$(TOP_BUILD)/ir_grid_case/ir_grid.log 2>&1; status=$$?; \
+	  grep -h '^ir_grid: V\|^FLOW FAIL' $(TOP_BUILD)/ir_grid_case/ir_grid.log; \
+	  test $$status -eq 1 && grep -q '^FLOW FAIL: static drop' $(TOP_BUILD)/ir_grid_case/ir_grid.log
+
+# port buffers, placement and timing at the slow corner
+place-top: $(TOP_BUILD)/place/ckd_top.odb
+
+$(TOP_BUILD)/place/ckd_top.odb: $(TOP_BUILD)/floorplan/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/place.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/place.tcl >$(@D)/place.log 2>&1 \
+	  || { tail -n 20 $(@D)/place.log; exit 1; }
+	@grep '^place:\|^worst slack\|^tns' $(@D)/place.log
+
+# picture of the placed top
+picture-top: $(TOP_BUILD)/place/ckd_top.png
+
+$(TOP_BUILD)/place/ckd_top.png: $(TOP_BUILD)/place/ckd_top.odb flow/common/picture.tcl
+	$(TOP_ENV) PICTURE_SETTINGS=flow/ckd_top/setup.tcl PICTURE_DEF=$(TOP_BUILD)/place/ckd_top.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl >$(@D)/picture.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture.log; exit 1; }
