@@ -6,6 +6,33 @@ synth = "build/ckd_part/synth/ckd_part.v"
 def = "build/ckd_part/final/ckd_part.def"
 gds = "build/ckd_part/final/ckd_part.gds"
 
+# port budgets of the partition, derived from the top's in the specification, section Timing budgets
+[[timing.port]]
+name = "dfi_*"
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "rdi_*"
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "rty_*"
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "ret_*"
+output_ns = [0.0, 0.75]
+
+# the error report, map port, reset and scan face the top's own registers
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ckd_part_func.sdc"]

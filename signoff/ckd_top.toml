@@ -27,3 +27,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# the hardened partition, placed eight times; its views come from its own layout
+[[macro]]
+name = "ckd_part"
+lef = "build/ckd_part/views/ckd_part.lef"
+
+# scan ports: the inner half period in the functional mode, half the shift period in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# the functional budgets hold in shift too, since the ports keep their delays there
+[[timing.port]]
+name = "dfi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "rdi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "rty_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
