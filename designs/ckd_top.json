@@ -17,6 +17,7 @@
     "rtl/ckd_reset_sync.sv",
     "rtl/ckd_apb.sv",
     "rtl/ckd_cdc.sv",
+    "rtl/ckd_registers.sv",
     "rtl/ckd_rank_counters.sv",
     "rtl/ckd_report.sv",
     "rtl/ckd_mark_arbiter.sv",

@@ -253,8 +253,9 @@ Output                                      Cycle, alone      Cycle, at most
                                                               holds no other request
 =========================================== ================= =====================
 
-When bursts of both subchannels reach cycle 0 in the same cycle, subchannel A is
-served at the first cycle in the table and B one cycle later, on every output.
+When both subchannels have an event at cycle 0 in the same cycle (a burst, a
+framing error or dropped data), subchannel A is served at the first cycle in
+the table and B one cycle later, on every output.
 Returns, verdicts and error events of one subchannel leave in burst order.
 Verdicts of A and B of the same cycle leave A first. The fabric sees each read's
 ``ret`` before its ``ret_cor``.
@@ -285,12 +286,12 @@ The scheduler keeps these rules.
   were taken.
 
 ``rdi_ready`` is low during reset and the post-reset clear, while either
-in-flight table has fewer than two free entries, and from the cycle in which a
-retry request is first presented until every retry request presented so far has
-been re-issued. No new read of the channel is therefore taken between a retry
-request and its re-issue, so the re-issued read comes ahead of every younger
-read to its bank. Reads taken before the request are already at the DRAM and
-are not reordered.
+in-flight table has fewer than two free entries, and from the cycle after a
+verdict of retry until every read that failed so far has been re-issued. It is
+therefore low no later than the cycle in which the retry request is first
+presented. No new read of the channel is taken between a retry request and its
+re-issue, so the re-issued read comes ahead of every younger read to its bank.
+Reads taken before the verdict are already at the DRAM and are not reordered.
 
 ``rdi_retry_ready`` is high while at least one retry request that was taken
 waits to be re-issued, and low during reset and the clear. It does not depend
@@ -334,8 +335,9 @@ Bits      Field    Meaning
 31:6      spare    Stored as written
 ========= ======== =========================================================
 
-A retried read looks its entry up (index ``{subchannel, rank, row}``) when its
-in-flight table entry is read ahead. A write taken at least four cycles before
+A retried read looks its entry up (index ``{subchannel, rank, row}``) one cycle
+after the re-issued read is taken, and the marked device is kept in its
+in-flight table entry. A write taken at least four cycles before
 the re-issued read is taken is seen by its lookup; a write taken after the first
 valid cycle of its burst is not; in between the order is free.
 
@@ -352,7 +354,8 @@ data after it.
 
 ``presetn`` resets the ``pclk`` domain alone. The register values of the core
 domain survive it. An access in progress is ended, and the crossing returns to
-idle without repeating any access.
+idle without repeating any access. From the second ``pclk`` edge after
+``presetn`` falls until it rises, ``apb_pready`` and ``apb_pslverr`` are low.
 
 No port takes a transfer while the logic behind it is in reset.
 
