@@ -286,10 +286,10 @@ The scheduler keeps these rules.
   were taken.
 
 ``rdi_ready`` is low during reset and the post-reset clear, while either
-in-flight table has fewer than two free entries, and from the cycle after a
-verdict of retry until every read that failed so far has been re-issued. It is
-therefore low no later than the cycle in which the retry request is first
-presented. No new read of the channel is taken between a retry request and its
+in-flight table has fewer than two free entries, and from the cycle in which
+``ret_cor_verdict`` shows retry until every read that failed so far has been
+re-issued. It is therefore low no later than the cycle in which the retry
+request is first presented. No new read of the channel is taken between a retry request and its
 re-issue, so the re-issued read comes ahead of every younger read to its bank.
 Reads taken before the verdict are already at the DRAM and are not reordered.
 
@@ -348,9 +348,12 @@ Reset and clear
 after the partition's own registered copy of it rises, the partition clears the
 256 erasure map entries to 0, one a cycle. During reset and the clear,
 ``rdi_ready``, ``rdi_retry_ready`` and ``mrk_ready`` are low, every valid output
-is low, and DFI data is dropped. A core reset drops every read in flight: their
-bursts, if they arrive, are dropped during the clear or reported as dropped
-data after it.
+is low, and DFI data is dropped. A core reset drops every read in flight, and
+their bursts are dropped during the clear. The PHY must deliver every burst of
+a read taken before the reset before the clear ends, because a burst that comes
+later is taken as the data of the oldest new read. The scheduler discards the
+retry requests it took before the reset, since ``rdi_retry_ready`` will not
+rise for them.
 
 ``presetn`` resets the ``pclk`` domain alone. The register values of the core
 domain survive it. An access in progress is ended, and the crossing returns to
