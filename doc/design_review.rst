@@ -149,8 +149,9 @@ that covers it.
        requirements ask for.
      - serious
      - No first failure is poisoned. A failed read keeps its table slot,
-       flagged, until its request is taken, and the oldest pending retry is
-       read back from the slot at the release pointer.
+       flagged, until its request is taken. A failure that finds an older
+       request of its subchannel waiting, or the retry queue full, waits in its
+       slot and is read back from the table in a free cycle.
      - ``make model`` (``ckd_retry_pipeline.m``), ``+test=retry``
    * - Case 3
      - A read gets the verdict retry, the fabric then writes the line, and the

@@ -18,9 +18,10 @@ type
   count_t : 0..TAGS;
   value_t : 0..1;
 
-  -- line is bank 0 of subchannel A, the only line that is written
+  -- line is bank 0 of subchannel A, the only line that is written, and a
+  -- correctable burst stands for a clean one too
   target_t : enum { line, other_bank, other_sub };
-  burst_t : enum { intact, uncorrectable, lone_half };
+  burst_t : enum { correctable, uncorrectable, lone_half };
   fabric_state_t : enum { free, queued, issued };
   entry_state_t : enum { awaiting_data, request_waiting, request_presented, finished };
 
@@ -309,7 +310,7 @@ ruleset s : sub_t; kind : burst_t do
           fabric[t].retrying := true;
           present_request(s);
         else
-          if kind = intact & fabric[t].target = line then
+          if kind = correctable & fabric[t].target = line then
             assert read.value = fabric[t].expect "read returned a line the fabric does not expect";
           end;
           table[s].entry[head].state := finished;

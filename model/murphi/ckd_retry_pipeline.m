@@ -2,14 +2,12 @@
 
 const
   DEPTH : 4;
+  RETRY_QUEUE : 2;
 
   -- a burst may come any time after this, so every longer round trip is covered
   ROUND_TRIP : 3;
 
-  -- cycles after a burst's first half at which the lanes use the entry, the
-  -- agreement uses the marked device, and the verdict registers load
-  ENTRY_NEEDED : 2;
-  DEVICE_NEEDED : 4;
+  -- cycles from a burst's first half to the loading of its verdict registers
   VERDICT_STAGE : 5;
 
   DRAIN_LIMIT : 64;
@@ -23,30 +21,34 @@ type
   fill_t : 0..DEPTH;
   age_t : 1..ROUND_TRIP;
   stage_t : 1..VERDICT_STAGE;
-  queue_slot_t : 0..2 * DEPTH - 1;
-  queue_fill_t : 0..2 * DEPTH;
+  queue_slot_t : 0..RETRY_QUEUE - 1;
+  queue_fill_t : 0..RETRY_QUEUE;
+  count_t : 0..2 * DEPTH;
   issue_t : enum { no_issue, new_a, new_b, reissue };
 
-  -- reading: sram read under way; map_wait: a retried entry waits for the map port
-  fetch_t : enum { reading, map_wait, map_reading, usable };
-
   side_t : record
-    -- slot offsets from the release pointer, verdict <= data <= ahead <= used
+    -- slot offsets from the release pointer, scan <= verdict <= head <= read <= written <= used
     used : fill_t;
-    ahead : fill_t;
-    data : fill_t;
+    written : fill_t;
+    read : fill_t;
+    head : fill_t;
     verdict : fill_t;
-    unwritten : boolean;
+    scan : fill_t;
+    head_count : 0..2;
+    ahead_pending : boolean;
     retried : array [slot_t] of boolean;
     pending : array [slot_t] of boolean;
     request_owed : array [slot_t] of boolean;
     age : array [slot_t] of age_t;
-    fetch : array [slot_t] of fetch_t;
     stage : array [stage_t] of boolean;
-    stage_fetch : array [stage_t] of fetch_t;
-    stage_retried : array [stage_t] of boolean;
     waiting : fill_t;
     issued_last : boolean;
+  end;
+
+  -- the issue and write registers of the read-issue port
+  transfer_t : record
+    valid : boolean;
+    sub : sub_t;
   end;
 
   request_t : record
@@ -55,23 +57,27 @@ type
     slot : slot_t;
   end;
 
-  readback_t : record
-    valid : boolean;
-    sub : sub_t;
+  retry_queue_t : record
+    entry : array [queue_slot_t] of request_t;
+    fill : queue_fill_t;
   end;
 
   reissue_queue_t : record
-    sub : array [queue_slot_t] of sub_t;
-    fill : queue_fill_t;
+    sub : array [0..2 * DEPTH - 1] of sub_t;
+    fill : count_t;
   end;
 
 var
   side : array [sub_t] of side_t;
+  issue_stage : transfer_t;
+  write_stage : transfer_t;
   verdict_b_held : boolean;
   retry_register : request_t;
-  readback : readback_t;
-  outstanding : queue_fill_t;
-  taken : queue_fill_t;
+  taken_last : request_t;
+  readback : request_t;
+  retry_queue : retry_queue_t;
+  outstanding : count_t;
+  taken : count_t;
   rdi_ready : boolean;
   rdi_retry_ready : boolean;
   reissue_queue : reissue_queue_t;
@@ -106,10 +112,10 @@ end;
 function start_legal(s : sub_t) : boolean;
 begin
   -- a cycle after a first half carries its second half
-  if side[s].stage[1] | side[s].data >= side[s].used then
+  if side[s].stage[1] | side[s].head >= side[s].used then
     return false;
   end;
-  return side[s].age[side[s].data] = ROUND_TRIP;
+  return side[s].age[side[s].head] = ROUND_TRIP;
 end;
 
 function verdict_now(s : sub_t) : boolean;
@@ -127,41 +133,31 @@ end;
 
 -- partition
 
-function buffered(s : sub_t) : fill_t;
+function room_next(issue : issue_t) : boolean;
+var
+  used : fill_t;
 begin
-  return side[s].ahead - side[s].data;
+  for x : sub_t do
+    used := side[x].used;
+    if issue != no_issue & issue_sub(issue) = x then
+      if used + 1 > DEPTH - 2 then
+        return false;
+      end;
+    elsif used > DEPTH - 2 then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
-function reads_ahead_now(s : sub_t) : boolean;
+function scan_pending(s : sub_t) : boolean;
 begin
-  return !side[s].unwritten & side[s].ahead < side[s].used & buffered(s) < 2;
+  return side[s].scan < side[s].verdict & side[s].pending[side[s].scan];
 end;
 
-function presented(s : sub_t; slot : slot_t) : boolean;
-begin
-  return retry_register.valid & retry_register.sub = s & retry_register.slot = slot;
-end;
-
--- the oldest waiting request sits at the release pointer, which stops at pending slots
 function readback_wanted(s : sub_t) : boolean;
 begin
-  if side[s].waiting = 0 | side[s].verdict = 0 then
-    return false;
-  end;
-  if !side[s].pending[0] | presented(s, 0) then
-    return false;
-  end;
-  return !side[s].unwritten & !reads_ahead_now(s);
-end;
-
-function releases_now(s : sub_t) : boolean;
-begin
-  return side[s].verdict > 0 & !side[s].pending[0];
-end;
-
-function free_slots(s : sub_t) : fill_t;
-begin
-  return DEPTH - side[s].used;
+  return FAULT != 4 & side[s].waiting > 0 & scan_pending(s);
 end;
 
 function oldest_request(s : sub_t; slot : slot_t) : boolean;
@@ -171,22 +167,10 @@ begin
   end;
 end;
 
-procedure advance_fetch(var state : fetch_t; retried : boolean; granted : boolean);
+procedure move_slot(var request : request_t; s : sub_t);
 begin
-  switch state
-  case reading:
-    if retried then
-      state := map_wait;
-    else
-      state := usable;
-    end;
-  case map_wait:
-    if granted then
-      state := map_reading;
-    end;
-  case map_reading:
-    state := usable;
-  case usable:
+  if request.valid & request.sub = s then
+    request.slot := request.slot - 1;
   end;
 end;
 
@@ -202,15 +186,10 @@ begin
         undefine side[s].pending[i];
         undefine side[s].request_owed[i];
       end;
-      if i + 1 >= side[s].data then
+      if i + 1 >= side[s].head then
         side[s].age[i] := side[s].age[i + 1];
       else
         undefine side[s].age[i];
-      end;
-      if i + 1 >= side[s].data & i + 1 < side[s].ahead then
-        side[s].fetch[i] := side[s].fetch[i + 1];
-      else
-        undefine side[s].fetch[i];
       end;
     end;
   end;
@@ -219,12 +198,20 @@ begin
   undefine side[s].pending[side[s].used];
   undefine side[s].request_owed[side[s].used];
   undefine side[s].age[side[s].used];
-  undefine side[s].fetch[side[s].used];
-  side[s].ahead := side[s].ahead - 1;
-  side[s].data := side[s].data - 1;
+  side[s].written := side[s].written - 1;
+  side[s].read := side[s].read - 1;
+  side[s].head := side[s].head - 1;
   side[s].verdict := side[s].verdict - 1;
-  if retry_register.valid & retry_register.sub = s then
-    retry_register.slot := retry_register.slot - 1;
+  if side[s].scan > 0 then
+    side[s].scan := side[s].scan - 1;
+  end;
+  move_slot(retry_register, s);
+  move_slot(taken_last, s);
+  move_slot(readback, s);
+  for i : queue_slot_t do
+    if i < retry_queue.fill then
+      move_slot(retry_queue.entry[i], s);
+    end;
   end;
 end;
 
@@ -233,222 +220,216 @@ procedure cycle(issue : issue_t; rty_ready : boolean; start_a : boolean; start_b
 var
   take : boolean;
   hold_b : boolean;
-  outstanding_before : queue_fill_t;
+  outstanding_before : count_t;
   verdict : array [sub_t] of boolean;
   fail : array [sub_t] of boolean;
   start : array [sub_t] of boolean;
-  write : array [sub_t] of boolean;
+  write_here : array [sub_t] of boolean;
   read_ahead : array [sub_t] of boolean;
+  bypass : array [sub_t] of boolean;
+  push : array [sub_t] of boolean;
+  serve : array [sub_t] of boolean;
   release_now : array [sub_t] of boolean;
-  fast : boolean;
-  fast_sub : sub_t;
-  readback_issue : boolean;
-  readback_sub : sub_t;
-  granted : boolean;
-  grant_sub : sub_t;
-  grant_stage : 0..VERDICT_STAGE;
-  grant_slot : slot_t;
+  readback_request : array [sub_t] of boolean;
+  failing : boolean;
+  fail_sub : sub_t;
+  fail_slot : slot_t;
+  eligible : boolean;
+  direct : boolean;
+  arriving : boolean;
+  readback_allowed : boolean;
+  candidate : boolean;
+  pop : boolean;
+  answer : request_t;
+  fresh : request_t;
+  room : boolean;
+  full : array [sub_t] of boolean;
+  scan_before : array [sub_t] of fill_t;
+  line : array [0..RETRY_QUEUE + 1] of request_t;
+  line_fill : 0..RETRY_QUEUE + 2;
   s : sub_t;
   v : slot_t;
-  head : fetch_t;
 begin
   -- decisions from the registers at the start of the cycle
   take := retry_register.valid & rty_ready;
   hold_b := side[1].stage[VERDICT_STAGE] & side[0].stage[VERDICT_STAGE];
   outstanding_before := outstanding;
+  room := room_next(issue);
   fail[0] := fail_a;
   fail[1] := fail_b;
   start[0] := start_a;
   start[1] := start_b;
+  failing := false;
   for x : sub_t do
     verdict[x] := verdict_now(x);
-    write[x] := side[x].unwritten;
-    read_ahead[x] := reads_ahead_now(x);
-    release_now[x] := releases_now(x);
+    if fail[x] then
+      failing := true;
+      fail_sub := x;
+      fail_slot := side[x].verdict;
+    end;
+    write_here[x] := write_stage.valid & write_stage.sub = x;
+    read_ahead[x] := !write_here[x] & side[x].read < side[x].written
+                     & side[x].head_count + (side[x].ahead_pending ? 1 : 0) < 2;
+    bypass[x] := write_here[x] & side[x].read = side[x].written & !side[x].ahead_pending
+                 & side[x].head_count < 2 & FAULT != 6;
+    push[x] := side[x].ahead_pending | bypass[x];
+    release_now[x] := side[x].verdict > 0 & !side[x].pending[0];
+    full[x] := side[x].used = DEPTH;
+    scan_before[x] := side[x].scan;
   end;
 
+  -- retry requests: straight from the verdict, or read back from the table
+  eligible := failing & (side[fail_sub].waiting = 0 | FAULT = 3);
+  arriving := readback.valid;
+  direct := eligible & (retry_queue.fill + (arriving ? 1 : 0) < RETRY_QUEUE | FAULT = 2);
+  readback_allowed := !arriving & retry_queue.fill + (eligible ? 1 : 0) < RETRY_QUEUE;
+  readback_request[0] := readback_allowed & readback_wanted(0);
+  readback_request[1] := readback_allowed & readback_wanted(1) & !readback_wanted(0);
   for x : sub_t do
-    if side[x].stage[ENTRY_NEEDED] then
-      assert side[x].stage_fetch[ENTRY_NEEDED] != reading "entry late for its burst";
-    end;
-    if side[x].stage[DEVICE_NEEDED] then
-      assert side[x].stage_fetch[DEVICE_NEEDED] = usable "marked device late for its burst";
-    end;
+    serve[x] := !write_here[x] & !read_ahead[x] & readback_request[x];
   end;
+  candidate := retry_queue.fill > 0 | arriving | direct;
+  pop := (!retry_register.valid | rty_ready) & candidate;
 
-  -- a first failure goes straight to the retry register when nothing waits before it
-  fast := false;
+  -- a burst takes the entry at its table head with the first half
   for x : sub_t do
-    if verdict[x] & fail[x] & side[x].waiting = 0 & !readback.valid
-       & (!retry_register.valid | take) then
-      fast := true;
-      fast_sub := x;
+    if start[x] then
+      assert side[x].head_count > 0 "burst found no entry at the head of its table";
     end;
   end;
 
-  readback_issue := false;
-  if !readback.valid & !fast & (!retry_register.valid | take) then
-    for x : sub_t do
-      if !readback_issue & readback_wanted(x) then
-        readback_issue := true;
-        readback_sub := x;
-      end;
-    end;
-  end;
-
-  -- map port: bursts under way, oldest first, then the read-ahead heads, a before b
-  granted := false;
-  for k := DEVICE_NEEDED to 1 by -1 do
-    for x : sub_t do
-      if !granted & side[x].stage[k] then
-        if side[x].stage_fetch[k] = map_wait then
-          granted := true;
-          grant_sub := x;
-          grant_stage := k;
-        end;
-      end;
-    end;
-  end;
-  for position : 0..1 do
-    for x : sub_t do
-      if !granted & side[x].data + position < side[x].ahead then
-        if side[x].fetch[side[x].data + position] = map_wait then
-          granted := true;
-          grant_sub := x;
-          grant_stage := 0;
-          grant_slot := side[x].data + position;
-        end;
-      end;
-    end;
-  end;
-
-  -- fetches under way
+  -- table ports: the issue write, else the read-ahead, else the read-back
   for x : sub_t do
-    for k := DEVICE_NEEDED to 1 by -1 do
-      if side[x].stage[k] then
-        advance_fetch(side[x].stage_fetch[k], side[x].stage_retried[k],
-                      granted & grant_sub = x & grant_stage = k);
-      end;
+    if write_here[x] then
+      assert side[x].written < side[x].used "write without a slot";
+      side[x].written := side[x].written + 1;
     end;
-    for i : slot_t do
-      if i >= side[x].data & i < side[x].ahead then
-        advance_fetch(side[x].fetch[i], side[x].retried[i],
-                      granted & grant_sub = x & grant_stage = 0 & grant_slot = i);
-      end;
+    if read_ahead[x] | bypass[x] then
+      side[x].read := side[x].read + 1;
     end;
-  end;
-
-  -- sram port: the issue write, else read-ahead, else read-back
-  for x : sub_t do
-    if write[x] then
-      side[x].unwritten := false;
-      if side[x].ahead = side[x].used - 1 & buffered(x) < 2 then
-        -- bypass: the write also loads the read-ahead buffer
-        if side[x].retried[side[x].ahead] then
-          side[x].fetch[side[x].ahead] := map_wait;
-        else
-          side[x].fetch[side[x].ahead] := usable;
-        end;
-        side[x].ahead := side[x].ahead + 1;
-      end;
-    elsif read_ahead[x] then
-      side[x].fetch[side[x].ahead] := reading;
-      side[x].ahead := side[x].ahead + 1;
+    side[x].ahead_pending := read_ahead[x];
+    if push[x] & !start[x] then
+      side[x].head_count := side[x].head_count + 1;
+    elsif start[x] & !push[x] then
+      side[x].head_count := side[x].head_count - 1;
     end;
   end;
 
   for x : sub_t do
     for i : slot_t do
-      if i >= side[x].data & i < side[x].used then
+      if i >= side[x].head & i < side[x].used then
         if side[x].age[i] < ROUND_TRIP then
           side[x].age[i] := side[x].age[i] + 1;
         end;
       end;
     end;
-  end;
-
-  -- bursts: the head entry leaves the read-ahead buffer at the first half
-  for x : sub_t do
+    if start[x] then
+      undefine side[x].age[side[x].head];
+      side[x].head := side[x].head + 1;
+    end;
     for k := VERDICT_STAGE to 2 by -1 do
       side[x].stage[k] := side[x].stage[k - 1];
-      if k <= DEVICE_NEEDED & side[x].stage[k - 1] then
-        side[x].stage_fetch[k] := side[x].stage_fetch[k - 1];
-        side[x].stage_retried[k] := side[x].stage_retried[k - 1];
-      else
-        undefine side[x].stage_fetch[k];
-        undefine side[x].stage_retried[k];
-      end;
     end;
     side[x].stage[1] := start[x];
-    undefine side[x].stage_fetch[1];
-    undefine side[x].stage_retried[1];
-    if start[x] then
-      assert side[x].data < side[x].ahead "burst before its entry was read";
-      head := side[x].fetch[side[x].data];
-      side[x].stage_fetch[1] := head;
-      side[x].stage_retried[1] := side[x].retried[side[x].data];
-      undefine side[x].fetch[side[x].data];
-      undefine side[x].age[side[x].data];
-      side[x].data := side[x].data + 1;
-    end;
   end;
 
-  -- retry port
+  -- pending flags, cleared a cycle after the take
+  if taken_last.valid then
+    side[taken_last.sub].pending[taken_last.slot] := false;
+  end;
   if take then
     s := retry_register.sub;
     assert side[s].request_owed[retry_register.slot] "request for a read that did not fail";
-    side[s].pending[retry_register.slot] := false;
     side[s].request_owed[retry_register.slot] := false;
     taken := taken + 1;
     reissue_queue.sub[reissue_queue.fill] := s;
     reissue_queue.fill := reissue_queue.fill + 1;
-    retry_register.valid := false;
-    undefine retry_register.sub;
-    undefine retry_register.slot;
-  end;
-  if readback.valid then
-    assert !retry_register.valid "retry register overwritten by a read-back";
-    assert oldest_request(readback.sub, 0) "requests of a subchannel out of issue order";
-    retry_register.valid := true;
-    retry_register.sub := readback.sub;
-    retry_register.slot := 0;
-    side[readback.sub].waiting := side[readback.sub].waiting - 1;
-    readback.valid := false;
-    undefine readback.sub;
+    taken_last := retry_register;
+  else
+    taken_last.valid := false;
+    undefine taken_last.sub;
+    undefine taken_last.slot;
   end;
 
   -- verdicts, b a cycle after a when both come together
   for x : sub_t do
     if verdict[x] then
       v := side[x].verdict;
-      assert v < side[x].data "verdict for a slot without data";
-      side[x].pending[v] := false;
+      assert v < side[x].head "verdict for a slot without data";
+      side[x].pending[v] := fail[x] & (FAULT != 1 | direct);
       side[x].request_owed[v] := fail[x];
       if fail[x] then
-        if FAULT = 2 & !(fast & fast_sub = x) then
-          -- a retry queue without room poisons the read
-        else
-          side[x].pending[v] := true;
-          outstanding := outstanding + 1;
-          if fast & fast_sub = x then
-            assert !retry_register.valid "retry register overwritten";
-            assert oldest_request(x, v) "requests of a subchannel out of issue order";
-            retry_register.valid := true;
-            retry_register.sub := x;
-            retry_register.slot := v;
-          else
-            side[x].waiting := side[x].waiting + 1;
-          end;
+        outstanding := outstanding + 1;
+      end;
+      if fail[x] & !direct & FAULT != 1 then
+        if side[x].waiting = 0 then
+          side[x].scan := v;
         end;
+        side[x].waiting := side[x].waiting + 1;
+      elsif side[x].waiting = 0 then
+        side[x].scan := v + 1;
       end;
       side[x].verdict := v + 1;
     end;
   end;
   verdict_b_held := hold_b;
 
-  if readback_issue then
-    readback.valid := true;
-    readback.sub := readback_sub;
+  -- the scan pointer stops at the oldest request that waits in the table
+  for x : sub_t do
+    if arriving & readback.sub = x then
+      side[x].waiting := side[x].waiting - 1;
+      side[x].scan := side[x].scan + 1;
+    elsif side[x].waiting > 0 & side[x].scan < side[x].verdict then
+      if !side[x].pending[side[x].scan] then
+        side[x].scan := side[x].scan + 1;
+      end;
+    end;
+  end;
+
+  -- retry queue and port register, a read-back answer before a new failure
+  line_fill := retry_queue.fill;
+  for i : queue_slot_t do
+    if i < retry_queue.fill then
+      line[i] := retry_queue.entry[i];
+    end;
+  end;
+  if readback.valid then
+    line[line_fill] := readback;
+    line_fill := line_fill + 1;
+  end;
+  if direct then
+    line[line_fill].valid := true;
+    line[line_fill].sub := fail_sub;
+    line[line_fill].slot := fail_slot;
+    line_fill := line_fill + 1;
+  end;
+  if pop then
+    assert oldest_request(line[0].sub, line[0].slot) "requests of a subchannel out of issue order";
+    retry_register := line[0];
+  elsif take then
+    retry_register.valid := false;
+    undefine retry_register.sub;
+    undefine retry_register.slot;
+  end;
+  undefine retry_queue.entry;
+  retry_queue.fill := 0;
+  for i := 0 to RETRY_QUEUE + 1 do
+    if i < line_fill & (i > 0 | !pop) then
+      assert retry_queue.fill < RETRY_QUEUE "retry queue overflow";
+      retry_queue.entry[retry_queue.fill] := line[i];
+      retry_queue.fill := retry_queue.fill + 1;
+    end;
+  end;
+
+  readback.valid := false;
+  undefine readback.sub;
+  undefine readback.slot;
+  for x : sub_t do
+    if serve[x] then
+      readback.valid := true;
+      readback.sub := x;
+      readback.slot := scan_before[x];
+    end;
   end;
 
   -- release pointers move one slot a cycle over finished slots
@@ -460,10 +441,13 @@ begin
   end;
 
   -- read-issue transfer
+  write_stage := issue_stage;
+  issue_stage.valid := false;
+  undefine issue_stage.sub;
   if issue != no_issue then
     s := issue_sub(issue);
     if issue = reissue then
-      for i : queue_slot_t do
+      for i : 0..2 * DEPTH - 1 do
         if i + 1 < reissue_queue.fill then
           reissue_queue.sub[i] := reissue_queue.sub[i + 1];
         end;
@@ -475,29 +459,26 @@ begin
     else
       assert outstanding_before = 0 "new read taken after a retry verdict, ahead of the re-issue";
     end;
-    assert side[s].used < DEPTH "table slot overwritten";
+    assert !full[s] "table slot overwritten";
     side[s].retried[side[s].used] := issue = reissue;
     side[s].age[side[s].used] := 1;
     side[s].used := side[s].used + 1;
-    side[s].unwritten := true;
+    issue_stage.valid := true;
+    issue_stage.sub := s;
   end;
   for x : sub_t do
     side[x].issued_last := issue != no_issue & s = x;
   end;
 
   -- ready registers from the next state
-  if FAULT = 1 then
-    rdi_ready := free_slots(0) >= 2 & free_slots(1) >= 2 & !retry_register.valid & taken = 0;
-  else
-    rdi_ready := free_slots(0) >= 2 & free_slots(1) >= 2 & outstanding = 0;
-  end;
+  rdi_ready := (room | FAULT = 5) & outstanding = 0;
   rdi_retry_ready := taken > 0;
 end;
 
 function drained() : boolean;
 begin
-  return side[0].used = 0 & side[1].used = 0 & !retry_register.valid & !readback.valid
-         & reissue_queue.fill = 0;
+  return side[0].used = 0 & side[1].used = 0 & !retry_register.valid & retry_queue.fill = 0
+         & !readback.valid & reissue_queue.fill = 0;
 end;
 
 ruleset issue : issue_t; rty_ready : boolean; start_a : boolean; start_b : boolean;
@@ -519,25 +500,33 @@ rule "drain"
 ==>
 var
   saved_side : array [sub_t] of side_t;
+  saved_issue : transfer_t;
+  saved_write : transfer_t;
   saved_held : boolean;
   saved_register : request_t;
-  saved_readback : readback_t;
-  saved_outstanding : queue_fill_t;
-  saved_taken : queue_fill_t;
+  saved_taken_last : request_t;
+  saved_readback : request_t;
+  saved_retry_queue : retry_queue_t;
+  saved_outstanding : count_t;
+  saved_taken : count_t;
   saved_ready : boolean;
   saved_retry_ready : boolean;
-  saved_queue : reissue_queue_t;
+  saved_reissue_queue : reissue_queue_t;
   issue : issue_t;
 begin
   saved_side := side;
+  saved_issue := issue_stage;
+  saved_write := write_stage;
   saved_held := verdict_b_held;
   saved_register := retry_register;
+  saved_taken_last := taken_last;
   saved_readback := readback;
+  saved_retry_queue := retry_queue;
   saved_outstanding := outstanding;
   saved_taken := taken;
   saved_ready := rdi_ready;
   saved_retry_ready := rdi_retry_ready;
-  saved_queue := reissue_queue;
+  saved_reissue_queue := reissue_queue;
 
   for step := 1 to DRAIN_LIMIT do
     if !drained() then
@@ -552,33 +541,44 @@ begin
   assert drained() "channel does not drain";
 
   side := saved_side;
+  issue_stage := saved_issue;
+  write_stage := saved_write;
   verdict_b_held := saved_held;
   retry_register := saved_register;
+  taken_last := saved_taken_last;
   readback := saved_readback;
+  retry_queue := saved_retry_queue;
   outstanding := saved_outstanding;
   taken := saved_taken;
   rdi_ready := saved_ready;
   rdi_retry_ready := saved_retry_ready;
-  reissue_queue := saved_queue;
+  reissue_queue := saved_reissue_queue;
 end;
 
 startstate
 begin
   for x : sub_t do
     side[x].used := 0;
-    side[x].ahead := 0;
-    side[x].data := 0;
+    side[x].written := 0;
+    side[x].read := 0;
+    side[x].head := 0;
     side[x].verdict := 0;
-    side[x].unwritten := false;
+    side[x].scan := 0;
+    side[x].head_count := 0;
+    side[x].ahead_pending := false;
     for k : stage_t do
       side[x].stage[k] := false;
     end;
     side[x].waiting := 0;
     side[x].issued_last := false;
   end;
+  issue_stage.valid := false;
+  write_stage.valid := false;
   verdict_b_held := false;
   retry_register.valid := false;
+  taken_last.valid := false;
   readback.valid := false;
+  retry_queue.fill := 0;
   outstanding := 0;
   taken := 0;
   rdi_ready := true;
@@ -589,11 +589,13 @@ end;
 invariant "rdi_retry_ready is high exactly while a taken request waits"
   rdi_retry_ready = (taken > 0);
 
-invariant "rdi_ready is low exactly while a table is nearly full or a retry is outstanding"
-  FAULT = 1 | rdi_ready = (free_slots(0) >= 2 & free_slots(1) >= 2 & outstanding = 0);
+invariant "one verdict a cycle reaches the retry logic"
+  verdict_b_held -> !side[0].stage[VERDICT_STAGE];
 
 invariant "pointers in order"
   forall x : sub_t do
-    side[x].verdict <= side[x].data & side[x].data <= side[x].ahead & side[x].ahead <= side[x].used
-    & buffered(x) <= 2
+    side[x].scan <= side[x].verdict & side[x].verdict <= side[x].head
+    & side[x].head <= side[x].read & side[x].read <= side[x].written
+    & side[x].written <= side[x].used
+    & side[x].head_count + (side[x].ahead_pending ? 1 : 0) = side[x].read - side[x].head
   end;
