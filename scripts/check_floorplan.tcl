@@ -1,6 +1,10 @@
 # targets of the floorplan and scan
 set target_utilization 52.0
 set utilization_tolerance 2.0
+
+# the clock tree, hold repair and port buffers come after placement and add about
+# 4 points, so a placed layout may lie that much lower
+set placed_allowance 4.0
 set target_halo 2.0
 set target_chains 16
 set top_layer M6
@@ -73,11 +77,15 @@ foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   result [expr {$layer ne "NULL" && [$layer getRoutingLevel] <= $top_level}] "$kind nets route up to $high ($top_layer at most)"
 }
 
-# utilization of the core by cells, taps and memories
+# utilization of the core by cells, taps and memories, without fill
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
+  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
@@ -88,8 +96,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set achieved [expr {100.0 * $cell_area / $core_area}]
-result [expr {abs($achieved - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.1f%% of a %.3f x %.3f um core (%.0f%% within %.0f points)" $achieved [um [$core dx]] [um [$core dy]] $target_utilization $utilization_tolerance]
+if {$routed} {
+  set lowest [expr {$target_utilization - $utilization_tolerance}]
+} else {
+  set lowest [expr {$target_utilization - $utilization_tolerance - $placed_allowance}]
+}
+set highest [expr {$target_utilization + $utilization_tolerance}]
+result [expr {$achieved >= $lowest && $achieved <= $highest}] \
+  [format "utilization %.1f%% of a %.3f x %.3f um core (%.1f%% to %.1f%%, %s)" $achieved [um [$core dx]] [um [$core dy]] $lowest $highest [expr {$routed ? "routed" : "placed"}]]
 
 # memories
 set tables {}

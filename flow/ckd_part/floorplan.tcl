@@ -135,7 +135,10 @@ source $flow_dir/pdn.tcl
 
 # pins go on the free tracks of the pin layers along an edge, spread evenly and in the order given
 proc place_edge_pins {pins edge left right} {
-  global block dbu die_height pin_layers
+  global block dbu die_height pin_layers width pin_corner_clearance
+  # the router reaches a pin at the die's corner on M4 and runs out of the die
+  set left [expr {max($left, $pin_corner_clearance)}]
+  set right [expr {min($right, $width - $pin_corner_clearance)}]
   set y [expr {$edge eq "top" ? $die_height : 0.0}]
   set slots {}
   foreach layer_name $pin_layers {

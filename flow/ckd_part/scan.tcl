@@ -99,3 +99,72 @@ proc stitch_scan_chains {chains} {
   }
   puts "scan: $count scan flops in $chains chains"
 }
+
+# with the tree built, each half of a run of direct hops takes the flops of one clock leaf in a row, so that most hops
+# share their clock up to the leaf and meet hold without a buffer; a run ends where the chain meets a port or passes
+# a buffer or inverter of placement repair, and its first and last flop keep their places
+proc order_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set next {}
+  set heads {}
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    incr flops
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm SI] ne "NULL"} {
+      dict set next [$driver getInst] $inst
+    } else {
+      lappend heads $inst
+    }
+  }
+
+  set visited 0
+  set before 0
+  set after 0
+  foreach head $heads {
+    set run [list $head]
+    while {[dict exists $next [lindex $run end]]} {
+      lappend run [dict get $next [lindex $run end]]
+    }
+    incr visited [llength $run]
+    set leaf ""
+    foreach flop $run {
+      if {[[[$flop findITerm CLK] getNet] getName] ne $leaf} {
+        incr before
+      }
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+    }
+
+    set groups {}
+    set index 0
+    foreach flop [lrange $run 1 end-1] {
+      set half [expr {2 * $index / [llength $run]}]
+      dict lappend groups [list $half [[[$flop findITerm CLK] getNet] getName]] $flop
+      incr index
+    }
+    set order [concat [list $head] {*}[dict values $groups]]
+    if {[llength $run] > 1} {
+      lappend order [lindex $run end]
+    }
+    set net [[$head findITerm QN] getNet]
+    set leaf ""
+    foreach flop $order {
+      if {$flop ne $head} {
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+      }
+      if {[[[$flop findITerm CLK] getNet] getName] ne $leaf} {
+        incr after
+      }
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+    }
+  }
+  if {$visited != $flops} {
+    flow_fail "the chains hold $visited of $flops scan flops"
+  }
+  puts "scan: [llength $heads] runs of direct hops change clock leaf $after times, $before before"
+}

@@ -9,8 +9,9 @@ proc check_constraints {} {
   }
 }
 
-# every supply pin is on its net and both nets are whole grids
-proc check_supplies {} {
+# every supply pin is on its net and both nets are whole grids; a grid fed by bumps has no terminals and
+# is checked with -dont_require_terminals
+proc check_supplies {args} {
   set block [ord::get_db_block]
   global_connect
   set loose {}
@@ -31,7 +32,7 @@ proc check_supplies {} {
     flow_fail "[llength $loose] supply pins not on VDD or VSS, such as [lrange $loose 0 4]"
   }
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
       flow_fail "the $net grid is not whole: $message"
     }
   }
