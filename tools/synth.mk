@@ -4,7 +4,7 @@ SYNTH_SOURCES = tools/synth.tcl $(wildcard rtl/*.sv rtl/*.f)
 PART_SYNTH = $(BUILD)/ckd_part/synth
 TOP_SYNTH = $(BUILD)/ckd_top/synth
 
-.PHONY: synth synth-part synth-top eqcheck-part
+.PHONY: synth synth-part synth-top equivalence-part
 
 synth: synth-part synth-top
 
@@ -36,7 +36,7 @@ EQCHECK_DIR = $(BUILD)/ckd_part/eqcheck
 PART_LIBERTY = $(shell cat $(PART_SYNTH)/liberty.txt)
 comma = ,
 
-eqcheck-part: $(PART_SYNTH)/ckd_part.v
+equivalence-part: $(PART_SYNTH)/ckd_part.v
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top ckd_part $(addprefix --lib ,$(PART_LIBERTY)) $(if $(NETLIST),--remove-port scan_out) \
 	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ckd_part.ref.v -f rtl/ckd_part.f \
