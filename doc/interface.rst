@@ -289,7 +289,11 @@ The scheduler keeps these rules.
 in-flight table has fewer than two free entries, and from the cycle in which
 ``ret_cor_verdict`` shows retry until every read that failed so far has been
 re-issued. It is therefore low no later than the cycle in which the retry
-request is first presented. No new read of the channel is taken between a retry request and its
+request is first presented. A table entry is in use from its read's transfer
+until the partition releases it. Entries are released in issue order, one a
+cycle, once the read's verdict is out and is not retry, or one cycle after its
+retry request is taken, so ``rdi_ready`` can stay low for some cycles after the
+verdicts that free the room. No new read of the channel is taken between a retry request and its
 re-issue, so the re-issued read comes ahead of every younger read to its bank.
 Reads taken before the verdict are already at the DRAM and are not reordered.
 

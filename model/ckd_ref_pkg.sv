@@ -1,10 +1,3 @@
-// Reference model of the decode and verdict of the interface chapter, section
-// Decoding. The field arithmetic follows "Implementación de un codificador y
-// decodificador digital Reed–Solomon a través de programación VHDL", section 2.2
-// (Campos de Galois), and the syndromes follow "VHDL Modelling of Reed Solomon
-// Decoder", section Syndrome calculator, reduced to the two check symbols of
-// RS(10,8). With two syndromes the location is found by comparison, so there
-// is no locator polynomial, Chien search or Forney step.
 package ckd_ref_pkg;
 
   localparam int DEVICES = 10;
@@ -37,7 +30,9 @@ package ckd_ref_pkg;
     logic [8*CODEWORDS-1:0] corrected;
   } decode_t;
 
-  // field arithmetic over GF(2^8), polynomial 0x11D, alpha = 0x02
+  // Field arithmetic over GF(2^8) with the polynomial 0x11D and alpha = 0x02, built as in
+  // "Implementación de un codificador y decodificador digital Reed–Solomon a través de
+  // programación VHDL", section 2.2.
   function automatic symbol_t gf_times_alpha(symbol_t value);
     if (value[7])
       return (value << 1) ^ 8'h1D;
@@ -121,7 +116,9 @@ package ckd_ref_pkg;
     return burst;
   endfunction
 
-  // location by comparison of S1 with alpha^j S0
+  // With two check symbols the location comes from comparing S1 with alpha^j S0 for each
+  // device, so the locator search and error evaluation of "VHDL Modelling of Reed Solomon
+  // Decoder", section Methodology (Berlekamp-Massey and CS_BLOCK), are not needed.
   function automatic int classify(symbol_t s0, symbol_t s1);
     symbol_t candidate;
     if (s0 == 8'h00 && s1 == 8'h00)
@@ -151,7 +148,8 @@ package ckd_ref_pkg;
       symbol_t sum = 8'h00;
       symbol_t weighted = 8'h00;
 
-      // syndromes, S1 by Horner's rule from device 9 down
+      // syndromes as in "VHDL Modelling of Reed Solomon Decoder", section Methodology
+      // (Syndrome calculator), with S1 by Horner's rule from device 9 down
       for (int symbol_device = DEVICES - 1; symbol_device >= 0; symbol_device--) begin
         symbol_t received = {high[4*symbol_device +: 4], low[4*symbol_device +: 4]};
         sum ^= received;

@@ -375,10 +375,15 @@ module ckd_fourstate_tb;
   endtask
 
   initial begin
-    line_t line = {16{32'h5A3C_9617}};
-    burst_t clean = encode_line(line);
-    burst_t failing = burst_with_symbol(burst_with_symbol(clean, 0, 2, burst_symbol(clean, 0, 2) ^ 8'h41),
-                                        5, 7, burst_symbol(clean, 5, 7) ^ 8'h9C);
+    line_t line;
+    burst_t clean;
+    burst_t failing;
+
+    // one line, and the same with errors on devices 2 and 7
+    line = {16{32'h5A3C_9617}};
+    clean = encode_line(line);
+    failing = burst_with_symbol(clean, 0, 2, burst_symbol(clean, 0, 2) ^ 8'h41);
+    failing = burst_with_symbol(failing, 5, 7, burst_symbol(failing, 5, 7) ^ 8'h9C);
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       dfi_rddata_a[channel] = '0;

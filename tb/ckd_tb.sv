@@ -563,7 +563,9 @@ module ckd_tb;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? data : apb_random.word();
+    apb_pwdata = apb_random.word();
+    if (write)
+      apb_pwdata = data;
     apb_pstrb = write ? strobe : 4'h0;
     apb_pprot = 3'(apb_random.below(8));
     @(negedge pclk);
@@ -1119,6 +1121,7 @@ module ckd_tb;
     logic [31:0] log_read[$];
     int aborted_pops = 0;
     logic [11:0] unlisted [7] = '{12'h014, 12'h018, 12'h028, 12'h0FC, 12'h308, 12'h400, 12'hFFC};
+    logic [11:0] unlisted_log [6] = '{12'h308, 12'h30C, 12'h310, 12'h340, 12'h380, 12'h3FC};
     start_bench();
 
     // register file
@@ -1148,6 +1151,28 @@ module ckd_tb;
       failing_ranks(channel);
     end
     cycles(100);
+    // no access ends while presetn holds the pclk domain in reset
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDRESS_ID;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (6) begin
+      #(pclk_period / 2.0 - 1.0);
+      if (apb_pready !== 1'b0)
+        fail("apb_pready high in an access while presetn is low");
+      @(negedge pclk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #2.0;
+    presetn = 1'b1;
+    apb_free_at = -1.0;
+    apb_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in the first access after presetn");
+
     for (int pulse = 0; pulse < 6; pulse++) begin
       fork
         apb_sequence(16, fails);
@@ -1162,6 +1187,8 @@ module ckd_tb;
     for (int index = 0; index < 10; index++)
       void'(channels[0].add_read(index % 2, 0, 2, index, 0, PLAN_UNCORRECTABLE, PLAN_CLEAN));
     drain();
+    foreach (unlisted_log[index])
+      apb_expect(unlisted_log[index], 32'd0, 32'hFFFF_FFFF, $sformatf("unlisted address %h", unlisted_log[index]));
     foreach (top.log_events[index])
       log_expected.push_back(top.log_events[index].log_word());
     top.log_events.delete();
@@ -1330,7 +1357,16 @@ module ckd_tb;
     read = channels[4].add_read(1, 2, 1, 1, 1, PLAN_CLEAN);
     read.round_trip = 12;
     read.lose_half = 1;
-    cycles(80);
+    cycles(60);
+
+    // data with an empty table on every channel and subchannel
+    base = core_cycle + 4;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].schedule_item(0, base + channel, apb_random.half(), 0, 0);
+      channels[channel].schedule_item(0, base + channel + 1, apb_random.half(), 0, 1);
+      channels[channel].schedule_item(1, base + 12 + channel, apb_random.half(), 0, 0);
+    end
+    cycles(40);
     drain();
     check_reports();
 
@@ -1418,11 +1454,24 @@ module ckd_tb;
       fail($sformatf("channel 5: %0d poison and %0d corrected, expected 1 and 3", channels[5].verdicts[VERDICT_POISON],
                      channels[5].verdicts[VERDICT_CORRECTED]));
 
-    // marking disabled, then THRESHOLD 0
+    // a write of some bytes of an entry
+    map_write(5, {1'b1, 2'd0, 5'd8}, 32'hAABB_CCDD);
+    apb_write(ADDRESS_MAP_DATA, 32'h1122_3344, 4'b0101);
+    top.map_write(5, {1'b1, 2'd0, 5'd8}, 32'hAA22_CC44, apb_start_cycle, apb_end_cycle + APB_WRITE_LATENCY);
+    map_expect(5, {1'b1, 2'd0, 5'd8}, 32'hAA22_CC44, "entry after a write of bytes 0 and 2");
+
+    // marking disabled: a count saturates at 255 and marks nothing
     write_control(0);
     channels[6].fail_device[1][3][6] = 4;
-    for (int index = 0; index < 4; index++)
-      void'(channels[6].add_read(1, 3, index, 6, 0, PLAN_FAILING));
+    channels[6].max_pending = 300;
+    for (int index = 0; index < 258; index++)
+      void'(channels[6].add_read(1, 3, index % 32, 6, index % 16, PLAN_FAILING));
+    channels[7].fail_device[0][2][11] = 1;
+    channels[7].fail_device[0][2][12] = 2;
+    channels[7].max_pending = 300;
+    void'(channels[7].add_read(0, 2, 0, 11, 0, PLAN_FAILING));
+    for (int index = 0; index < 258; index++)
+      void'(channels[7].add_read(0, 2, index % 32, 12, index % 16, PLAN_FAILING));
     drain();
     map_expect(6, {1'b1, 2'd3, 5'd6}, 32'd0, "entry with marking disabled");
     write_control(1);
@@ -1436,6 +1485,35 @@ module ckd_tb;
     check_rank_counts();
     check_error_counts();
     check_log();
+
+    // every counter: both pairs above 127, then all leak to zero
+    core_reset_pulse(8);
+    wait_clear();
+    cycles(APB_SETTLE);
+    write_threshold(0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].full_rate = 1;
+      channels[channel].max_pending = 4;
+      for (int sub = 0; sub < 2; sub++)
+        for (int rank = 0; rank < 4; rank++)
+          for (int row = 0; row < 32; row++)
+            channels[channel].fail_device[sub][rank][row] = row < 16 ? (sub + rank) % DEVICES : (sub + rank + 5) % DEVICES;
+    end
+    cycles(3200);
+    drain();
+    check_rank_counts();
+    apb_write(ADDRESS_LEAK, 32'h00AB_CDEF);
+    apb_expect(ADDRESS_LEAK, 32'h00AB_CDEF, 32'hFF_FFFF, "LEAK_INTERVAL after a write of three bytes");
+    write_leak(8);
+    cycles(8 * 256 + 64);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int sub = 0; sub < 2; sub++)
+        for (int rank = 0; rank < 4; rank++) begin
+          apb_read(ADDRESS_RANK_COUNT + 12'(4 * (8 * channel + 4 * sub + rank)), data);
+          if ((data & RANK_MASK) != 0)
+            fail($sformatf("RANK_COUNT channel %0d sub %0d rank %0d reads %h after 256 leak intervals", channel,
+                           sub, rank, data));
+        end
 
     // leak: a count of two leaks to zero
     write_leak(400);
@@ -1562,13 +1640,35 @@ module ckd_tb;
       traffic(channel, 50, 0, 1, 0, 1);
     cycles(800);
     drain();
+
+    // long round trips at full rate fill the in-flight tables
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].full_rate = 1;
+      channels[channel].max_pending = 4;
+      channels[channel].write_percent = 0;
+      channels[channel].transient_percent = channel % 2 == 0 ? 0 : 10;
+      channels[channel].round_trip_low = 180;
+      channels[channel].round_trip_high = 200;
+      channels[channel].stall_cycles = 0;
+    end
+    cycles(500);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel].stall_cycles == 0)
+        fail($sformatf("channel %0d: rdi_ready never fell with the in-flight tables full", channel));
+    drain();
     check_reports();
   endtask
 
   // runs 9 and 10: random mixes
   task automatic test_random();
     int steady = seed % CHANNELS;
+    bit apb_stop = 0;
+    bit apb_pause = 0;
+    bit apb_busy = 0;
     start_bench();
+
+    // every report marks, so that marks meet APB accesses at the arbiters
+    write_threshold(1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       ckd_channel mix = channels[channel];
       mix.issue_percent = mix.random.range(20, 90);
@@ -1583,7 +1683,7 @@ module ckd_tb;
       mix.new_over_retry_percent = mix.random.range(0, 30);
       mix.write_percent = mix.random.range(0, 20);
       mix.half_loss_percent = mix.random.range(0, 3);
-      mix.row_high = mix.random.range(0, 31);
+      mix.row_high = mix.random.range(0, 23);
       mix.line_high = mix.random.range(0, 15);
       for (int sub = 0; sub < 2; sub++)
         for (int rank = 0; rank < 4; rank++)
@@ -1600,16 +1700,65 @@ module ckd_tb;
     channels[steady].half_loss_percent = 0;
     channels[steady].stall_cycles = 0;
 
-    for (int phase = 0; phase < 6; phase++) begin
-      cycles(500);
-      for (int channel = 0; channel < CHANNELS; channel++)
-        if (channel != steady && channels[channel].random.percent(30))
-          channels[channel].rty_hold_low = channels[channel].random.range(20, 200);
-      if (seed % 2 == 0 && phase == 2) begin
-        core_reset_pulse(5 + apb_random.below(20));
-        wait_clear();
+    fork
+      begin
+        for (int phase = 0; phase < 6; phase++) begin
+          cycles(500);
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (channel != steady) begin
+              if (channels[channel].random.percent(30))
+                channels[channel].rty_hold_low = channels[channel].random.range(20, 200);
+            end
+          if (seed % 2 == 0 && phase == 2) begin
+            int issue [CHANNELS];
+            bit full [CHANNELS];
+            apb_pause = 1;
+            while (apb_busy)
+              cycles(1);
+            core_reset_pulse(5 + apb_random.below(20));
+            wait_clear();
+
+            // THRESHOLD is back at 4; no report may fall inside its rewrite
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+              issue[channel] = channels[channel].issue_percent;
+              full[channel] = channels[channel].full_rate;
+              channels[channel].issue_percent = 0;
+              channels[channel].full_rate = 0;
+            end
+            while (!all_idle())
+              cycles(1);
+            cycles(APB_SETTLE);
+            write_threshold(1);
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+              channels[channel].issue_percent = issue[channel];
+              channels[channel].full_rate = full[channel];
+            end
+            apb_pause = 0;
+          end
+        end
+        apb_stop = 1;
       end
-    end
+
+      // map entries beside the traffic's rows, written and read back under traffic
+      while (!apb_stop) begin
+        if (apb_pause) begin
+          cycles(1);
+        end else begin
+          int channel;
+          int index;
+          logic [31:0] value;
+          channel = apb_random.below(CHANNELS);
+          index = apb_random.below(64);
+          index = {index[5], index[4:3], 5'(24 + index[2:0])};
+          value = apb_random.word();
+          apb_busy = 1;
+          map_write(channel, index, value);
+          map_expect(channel, index, value, "entry beside the traffic");
+          apb_busy = 0;
+          cycles(apb_random.below(40));
+        end
+      end
+    join
     if (channels[steady].stall_cycles != 0)
       fail($sformatf("channel %0d lost %0d issue slots at full rate with random round trips", steady,
                      channels[steady].stall_cycles));
@@ -1647,11 +1796,11 @@ module ckd_tb;
         test_apb_reset();
       end
       "framing": begin
-        watchdog_cycles = 12000;
+        watchdog_cycles = 20000;
         test_framing();
       end
       "marks": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 45000;
         test_marks();
       end
       "test_mode": begin

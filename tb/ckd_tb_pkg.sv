@@ -186,6 +186,7 @@ package ckd_tb_pkg;
     bit lose_half = 0;
     int taken_cycle = -1;
     int first_valid_cycle = -1;
+    int release_cycle = -1;
     line_t data;
     burst_t burst;
     int error_device = -1;
@@ -321,7 +322,7 @@ package ckd_tb_pkg;
         devices[pair] = device;
         counts[pair] = 1;
       end
-      if (mark_on && limit != 0 && counts[pair] == limit) begin
+      if (mark_on && limit != 0 && counts[pair] >= limit) begin
         counts[pair] = 0;
         return pair;
       end
@@ -456,7 +457,7 @@ package ckd_tb_pkg;
     int round_trip_extra [2] = '{0, 0};
     int gap_percent = 0;
     int half_loss_percent = 0;
-    int idle_junk = 1;
+    bit idle_junk = 1;
 
     // errors
     int fail_device [2][4][32];
@@ -482,6 +483,7 @@ package ckd_tb_pkg;
     ckd_read by_tag [int];
     int serial = 0;
     int presented = 0;
+    int failed = 0;
     int reissued = 0;
 
     // what the bench drove this cycle
@@ -505,6 +507,11 @@ package ckd_tb_pkg;
     bit half_boundary [2];
     int outstanding [2];
     int freed_now [2];
+    int freed_before [2];
+
+    // table slots in issue order; a slot is freed in order, one a cycle, once its
+    // verdict is out and not retry, or one cycle after its retry request is taken
+    ckd_read slots [2][$];
 
     // expectations
     ckd_expect expect_ret[$];
@@ -514,7 +521,6 @@ package ckd_tb_pkg;
     ckd_expect rty_current;
     channel_out_t last_out;
     bit hold_armed;
-    bit readies_known;
 
     // core reset
     int phase = PHASE_RESET;
@@ -550,11 +556,30 @@ package ckd_tb_pkg;
       busy_until[1] = 0;
       outstanding[0] = 0;
       outstanding[1] = 0;
+      slots[0].delete();
+      slots[1].delete();
       half_pending[0] = 0;
       half_pending[1] = 0;
       tag_used = '0;
       foreach (verdicts[index])
         verdicts[index] = 0;
+
+      // gate-level runs fill uninitialized bench variables at random
+      for (int sub = 0; sub < 2; sub++) begin
+        half_data[sub] = '0;
+        half_boundary[sub] = 0;
+        freed_now[sub] = 0;
+        freed_before[sub] = 0;
+      end
+      present_valid = 0;
+      present_retry = 0;
+      present_read = null;
+      rty_ready_now = 0;
+      rty_showing = 0;
+      rty_current = null;
+      last_out = '0;
+      hold_armed = 0;
+      clear_reported = 0;
     endfunction
 
     function void set_failing_rank(int sub, int rank, int device);
@@ -627,6 +652,19 @@ package ckd_tb_pkg;
       return read;
     endfunction
 
+    // one draw a statement: simulators order arguments and operands differently
+    function int random_address(int sub);
+      int rank;
+      int bank;
+      int row;
+      int line;
+      rank = random.range(rank_low, rank_high);
+      bank = random.range(bank_low, bank_high);
+      row = random.range(row_low, row_high);
+      line = random.range(0, line_high);
+      return {1'(sub), 2'(rank), 5'(bank), 5'(row), 4'(line)};
+    endfunction
+
     function void generate_reads(int cycle);
       int sub;
       ckd_read read;
@@ -640,8 +678,10 @@ package ckd_tb_pkg;
         sub = sub_only;
       else
         sub = random.below(2);
-      read = new_read(sub, random.range(rank_low, rank_high), random.range(bank_low, bank_high),
-                      random.range(row_low, row_high), random.range(0, line_high));
+      begin
+        int address = random_address(sub);
+        read = new_read(sub, address[15:14], address[13:9], address[8:4], address[3:0]);
+      end
       if (read != null)
         pending[sub].push_back(read);
     endfunction
@@ -651,16 +691,19 @@ package ckd_tb_pkg;
       int persistent = fail_device[read.sub][read.rank][read.row];
       burst_t burst;
 
+      // every draw stands alone, so that each simulator draws the same sequence
       if (plan == PLAN_PROFILE) begin
-        if (!read.retry && random.percent(transient_percent))
+        int draw = random.below(100);
+        plan = PLAN_FAILING;
+        if (!read.retry) begin
+          if (draw < transient_percent)
+            plan = PLAN_UNCORRECTABLE;
+        end else if (draw < retry_fail_percent) begin
           plan = PLAN_UNCORRECTABLE;
-        else if (read.retry && random.percent(retry_fail_percent))
-          plan = PLAN_UNCORRECTABLE;
-        else if (read.retry && random.percent(retry_stray_percent)) begin
+        end else if (draw < retry_fail_percent + retry_stray_percent) begin
           plan = PLAN_DEVICE;
           read.plan_device = random.below(DEVICES);
-        end else
-          plan = PLAN_FAILING;
+        end
       end
 
       read.error_device = -1;
@@ -678,9 +721,15 @@ package ckd_tb_pkg;
         end
         default: begin
           for (int attempt = 0; attempt < 16; attempt++) begin
-            int first = persistent >= 0 ? persistent : random.below(DEVICES);
-            int second = (first + 1 + random.below(DEVICES - 1)) % DEVICES;
-            int codeword = random.below(CODEWORDS);
+            int first;
+            int second;
+            int codeword;
+            first = random.below(DEVICES);
+            second = 1 + random.below(DEVICES - 1);
+            codeword = random.below(CODEWORDS);
+            if (persistent >= 0)
+              first = persistent;
+            second = (first + second) % DEVICES;
             burst = device_errors(clean, first, 0);
             burst = burst_with_symbol(burst, codeword, second,
                                       burst_symbol(burst, codeword, second) ^ 8'(1 + random.below(255)));
@@ -696,11 +745,16 @@ package ckd_tb_pkg;
     // nonzero errors on one device, in every codeword when every is set
     function burst_t device_errors(burst_t clean, int device, bit every);
       burst_t burst = clean;
-      int first = random.below(CODEWORDS);
-      for (int codeword = 0; codeword < CODEWORDS; codeword++)
-        if (every || codeword == first || random.percent(50))
-          burst = burst_with_symbol(burst, codeword, device,
-                                    burst_symbol(burst, codeword, device) ^ 8'(1 + random.below(255)));
+      int first;
+      first = random.below(CODEWORDS);
+      for (int codeword = 0; codeword < CODEWORDS; codeword++) begin
+        bit hit;
+        symbol_t error;
+        hit = random.percent(50);
+        error = 8'(1 + random.below(255));
+        if (hit || every || codeword == first)
+          burst = burst_with_symbol(burst, codeword, device, burst_symbol(burst, codeword, device) ^ error);
+      end
       return burst;
     endfunction
 
@@ -722,23 +776,29 @@ package ckd_tb_pkg;
 
     // the DRAM returns reads in issue order, at least MIN_ROUND_TRIP after the transfer
     function void dram_issue(ckd_read read, int cycle);
-      int round_trip = read.round_trip != 0 ? read.round_trip :
-                       random.range(round_trip_low, round_trip_high) + round_trip_extra[read.sub];
-      int start = cycle + round_trip;
+      int round_trip = random.range(round_trip_low, round_trip_high) + round_trip_extra[read.sub];
+      int start;
+      if (read.round_trip != 0)
+        round_trip = read.round_trip;
+      start = cycle + round_trip;
       if (round_trip < MIN_ROUND_TRIP)
         fail("bench: round trip below the interface minimum");
       if (start < busy_until[read.sub])
         start = busy_until[read.sub];
-      if (gap_percent > 0 && start == busy_until[read.sub] && random.percent(gap_percent))
-        start += 1 + random.below(3);
+      if (gap_percent > 0 && start == busy_until[read.sub]) begin
+        if (random.percent(gap_percent))
+          start += 1 + random.below(3);
+      end
       read.first_valid_cycle = start;
       schedule_item(read.sub, start, read.burst[HALF_WIDTH-1:0], 0, 0);
-      if (!read.lose_half && half_loss_percent > 0 && random.percent(half_loss_percent)) begin
+      if (!read.lose_half && half_loss_percent > 0) begin
 
         // Two lost halves in one back-to-back stream pair into one burst and leave a
         // read without data, so a random loss is always followed by an idle cycle.
-        read.lose_half = 1;
-        busy_until[read.sub] = start + 2;
+        if (random.percent(half_loss_percent)) begin
+          read.lose_half = 1;
+          busy_until[read.sub] = start + 2;
+        end
       end
       if (!read.lose_half)
         schedule_item(read.sub, start + 1, read.burst[BURST_WIDTH-1:HALF_WIDTH], 0, 1);
@@ -780,11 +840,14 @@ package ckd_tb_pkg;
       retry_not_before.delete();
       rty_showing = 0;
       presented = 0;
+      failed = 0;
       reissued = 0;
       half_pending[0] = 0;
       half_pending[1] = 0;
       outstanding[0] = 0;
       outstanding[1] = 0;
+      slots[0].delete();
+      slots[1].delete();
     endfunction
 
     // everything, as after test mode
@@ -873,11 +936,11 @@ package ckd_tb_pkg;
       drive_dfi(cycle, 1, in.dfi_valid_b, in.dfi_b);
 
       // fabric writes
-      if (write_percent > 0 && random.percent(write_percent)) begin
-        int sub = random.below(2);
-        int address = {1'(sub), 2'(random.range(rank_low, rank_high)), 5'(random.range(bank_low, bank_high)),
-                       5'(random.range(row_low, row_high)), 4'(random.range(0, line_high))};
-        void'(write_line(address, random.line()));
+      if (write_percent > 0) begin
+        if (random.percent(write_percent)) begin
+          int address = random_address(random.below(2));
+          void'(write_line(address, random.line()));
+        end
       end
 
       // transfers at the edge that ends this cycle
@@ -890,7 +953,13 @@ package ckd_tb_pkg;
           take_retry_request(cycle);
       end
 
+      // table slots, with three cycles of slack on the partition's release
+      for (int sub = 0; sub < 2; sub++)
+        if (slots[sub].size() > 0 && slots[sub][0].release_cycle >= 0 && slots[sub][0].release_cycle + 3 <= cycle)
+          void'(slots[sub].pop_front());
+
       // receiver
+      freed_before = freed_now;
       freed_now[0] = 0;
       freed_now[1] = 0;
       events_at[0] = 0;
@@ -1027,6 +1096,10 @@ package ckd_tb_pkg;
         end
 
         verdicts[verdict]++;
+        if (verdict == VERDICT_RETRY)
+          failed++;
+        else
+          read.release_cycle = cycle;
         outstanding[read.sub]--;
         freed_now[read.sub]++;
         report_verdict(cycle, read, verdict, chosen.device, expected.framing);
@@ -1109,13 +1182,16 @@ package ckd_tb_pkg;
     function void take_retry_request(int cycle);
       ckd_expect expected = rty_current;
       ckd_read first = expected.read;
+      first.release_cycle = cycle + 1;
       void'(expect_rty[first.sub].pop_front());
       retry_queue.push_back(first);
       retry_not_before.push_back(cycle + 1 + random.range(0, reissue_delay_high));
       rty_showing = 0;
     endfunction
 
-    // readies are registers and reflect every transfer up to the cycle before
+    // Readies are registers and reflect every transfer up to the cycle before. An
+    // entry counts as taken until two cycles after its ret_cor, and until the slot
+    // model above frees it.
     function void check_readies(int cycle, channel_out_t out);
       int lower [2];
       int upper [2];
@@ -1123,13 +1199,15 @@ package ckd_tb_pkg;
       bit must_high;
       for (int sub = 0; sub < 2; sub++) begin
         lower[sub] = inflight[sub].size() - (half_pending[sub] ? 1 : 0);
-        upper[sub] = outstanding[sub] + freed_now[sub];
+        upper[sub] = outstanding[sub] + freed_now[sub] + freed_before[sub];
+        if (slots[sub].size() > upper[sub])
+          upper[sub] = slots[sub].size();
       end
-      must_low = presented > reissued || lower[0] > TABLE_DEPTH - 2 || lower[1] > TABLE_DEPTH - 2;
-      must_high = presented == reissued && upper[0] <= TABLE_DEPTH - 2 && upper[1] <= TABLE_DEPTH - 2;
+      must_low = failed > reissued || lower[0] > TABLE_DEPTH - 2 || lower[1] > TABLE_DEPTH - 2;
+      must_high = failed == reissued && upper[0] <= TABLE_DEPTH - 2 && upper[1] <= TABLE_DEPTH - 2;
       if (must_low && out.rdi_ready === 1) begin
-        if (presented > reissued)
-          fail($sformatf("channel %0d: rdi_ready high while a retry request waits for its re-issue", id));
+        if (failed > reissued)
+          fail($sformatf("channel %0d: rdi_ready high while a failed read waits for its re-issue", id));
         else
           fail($sformatf("channel %0d: rdi_ready high with %0d and %0d reads in flight", id, lower[0], lower[1]));
       end
@@ -1159,24 +1237,30 @@ package ckd_tb_pkg;
     // scheduler: re-issues first, in the order their requests were taken
     function void choose_read(int cycle, ref channel_in_t in);
       ckd_read chosen = null;
+      ckd_read reissue = null;
+      bit prefer_new = 0;
       bit retry = 0;
       present_valid = 0;
-      if (retry_queue.size() > 0 && cycle >= retry_not_before[0] && last_taken[retry_queue[0].sub] != cycle - 1) begin
-        chosen = retry_queue[0];
-        retry = 1;
+      if (retry_queue.size() > 0) begin
+        if (cycle >= retry_not_before[0] && last_taken[retry_queue[0].sub] != cycle - 1)
+          reissue = retry_queue[0];
       end
-      if (chosen == null || random.percent(new_over_retry_percent)) begin
-        ckd_read candidate = null;
+      if (reissue != null && new_over_retry_percent > 0) begin
+        if (random.percent(new_over_retry_percent))
+          prefer_new = 1;
+      end
+      if (reissue == null || prefer_new) begin
         for (int choice = 0; choice < 2; choice++) begin
           int sub = (cycle + choice) % 2;
-          if (pending[sub].size() > 0 && last_taken[sub] != cycle - 1 &&
-              (candidate == null || pending[sub][0].serial < candidate.serial))
-            candidate = pending[sub][0];
+          if (pending[sub].size() > 0) begin
+            if (last_taken[sub] != cycle - 1 && (chosen == null || pending[sub][0].serial < chosen.serial))
+              chosen = pending[sub][0];
+          end
         end
-        if (candidate != null) begin
-          chosen = candidate;
-          retry = 0;
-        end
+      end
+      if (chosen == null && reissue != null) begin
+        chosen = reissue;
+        retry = 1;
       end
       if (chosen == null) begin
         in.rdi_valid = 0;
@@ -1203,8 +1287,8 @@ package ckd_tb_pkg;
       int plan;
       if (last_taken[present_read.sub] == cycle - 1)
         fail("bench: two reads of one subchannel in consecutive cycles");
-      if (!present_retry && presented > reissued)
-        fail($sformatf("channel %0d: new read taken between a retry request and its re-issue", id));
+      if (!present_retry && failed > reissued)
+        fail($sformatf("channel %0d: new read taken between a failure and its re-issue", id));
       if (present_retry) begin
         ckd_read first = retry_queue.pop_front();
         void'(retry_not_before.pop_front());
@@ -1240,6 +1324,7 @@ package ckd_tb_pkg;
       read.burst = inject(encode_line(read.data), read, plan);
       last_taken[read.sub] = cycle;
       inflight[read.sub].push_back(read);
+      slots[read.sub].push_back(read);
       outstanding[read.sub]++;
       dram_issue(read, cycle);
     endfunction

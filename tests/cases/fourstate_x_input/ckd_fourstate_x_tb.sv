@@ -375,10 +375,15 @@ module ckd_fourstate_x_tb;
   endtask
 
   initial begin
-    line_t line = {16{32'h5A3C_9617}};
-    burst_t clean = encode_line(line);
-    burst_t failing = burst_with_symbol(burst_with_symbol(clean, 0, 2, burst_symbol(clean, 0, 2) ^ 8'h41),
-                                        5, 7, burst_symbol(clean, 5, 7) ^ 8'h9C);
+    line_t line;
+    burst_t clean;
+    burst_t failing;
+
+    // one line, and the same with errors on devices 2 and 7
+    line = {16{32'h5A3C_9617}};
+    clean = encode_line(line);
+    failing = burst_with_symbol(clean, 0, 2, burst_symbol(clean, 0, 2) ^ 8'h41);
+    failing = burst_with_symbol(failing, 5, 7, burst_symbol(failing, 5, 7) ^ 8'h9C);
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       dfi_rddata_a[channel] = '0;
@@ -402,10 +407,8 @@ module ckd_fourstate_x_tb;
     wait_for(rdi_ready, 0, CLEAR_CYCLES + 64, "end of the clear");
     checking = 1;
 
-    // the bad input: an unknown valid on the read-issue port of channel 3
-    rdi_valid[3] = 1'bx;
-    @(negedge clk_core);
-    rdi_valid[3] = 1'b0;
+    // the bad input: rst_core_n unknown from here on
+    rst_core_n = 1'bx;
 
     // a read whose first attempt fails, then its re-issue, before any map write
     rdi_valid[0] = 1'b1;
