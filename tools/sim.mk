@@ -1,6 +1,3 @@
-# Testbench runs: Poppy for every run, Verilator as sign-off builds the bench,
-# and the four-state check after reset.
-
 SIM_DIR := $(BUILD)/sim
 SIM_SOURCES := -f rtl/ckd_top.f -f sim/models.f model/ckd_ref_pkg.sv tb/ckd_tb_pkg.sv tb/ckd_tb.sv
 SIM_DEPENDS := $(shell cat rtl/ckd_top.f rtl/ckd_part.f sim/models.f 2>/dev/null | grep '\.sv$$') \
@@ -59,10 +56,13 @@ sim-verilator: $(SIM_DIR)/verilator/ckd_tb
 	exit $$status
 
 # the check fails when any control output is unknown after reset and the clear
+FOURSTATE_BENCH ?= tb/ckd_fourstate_tb.sv
+FOURSTATE_TOP ?= ckd_fourstate_tb
+
 fourstate:
 	@mkdir -p $(SIM_DIR)/fourstate
-	@poppy sim -f rtl/ckd_top.f -f sim/models.f model/ckd_ref_pkg.sv tb/ckd_fourstate_tb.sv \
-	  --top ckd_fourstate_tb --threads $(THREADS) > $(SIM_DIR)/fourstate/run.log 2>&1; code=$$?; \
+	@poppy sim -f rtl/ckd_top.f -f sim/models.f model/ckd_ref_pkg.sv $(FOURSTATE_BENCH) \
+	  --top $(FOURSTATE_TOP) --threads $(THREADS) > $(SIM_DIR)/fourstate/run.log 2>&1; code=$$?; \
 	if [ $$code -eq 0 ] && grep -q '^FOURSTATE PASS$$' $(SIM_DIR)/fourstate/run.log; then \
 	  echo "pass  fourstate"; \
 	else \
