@@ -6,3 +6,7 @@ part-final-04,2026-12-20,f61db97-dirty,ckd_part,final,163.0,0,8.4,0,0,3753,55,po
 part-final-05,2026-12-20,f61db97-dirty,ckd_part,final,156.5,0,5.5,0,0,3801,56,M5 straps every 5.4 um: logic drop 0.16%; with the specification's memory power added to Liberty's the tables drop 0.85%; routing took 4.5 ps of hold
 part-final-06,2026-12-20,f61db97-dirty,ckd_part,final,151.5,0,10.0,0,0,3767,55,hold repaired on extracted wires; memory stripes every 1.35 um; whole signoff passes all but record (SS setup +151.5 ps; FF hold +10.0 ps; drop 0.362%; 11.83 mW); figures are sign-off's
 part-final-07,2026-12-20,f61db97-dirty,ckd_part,final,179.6,0,10.3,0,0,3758,52,trial of a core sized for 52% after routing (growth 1.15; 45.792 x 183.870 um die): placed at 48.1% it fails the floorplan check's 52% within 2 points; reverted to 1.06
+top-place-01,2026-12-20,5012bec,ckd_top,place,-43.6,-101,51.2,,,,,views of the placed partition with ideal clocks; worst path partition to rty_chN_tag: 566 ps inside the partition's view with a 260 ps slew at its pin
+top-ir-grid-01,2026-12-20,5012bec,ckd_top,grid,,,,,,,,grid-only drop at 1.25 times the estimated peak: VDD 1.629% and VSS 1.389% against the top's 2.5%; M7 0.544 um at 10.8 um; M8 1.6 um at 10 um; M9 1.6 um at 5.2 um
+top-place-02,2026-12-20,7a06ad8,ckd_top,place,49.9,0,51.6,,,,,views of the routed partition with its port buffers: partition to north ports +49.9 ps; top registers +99.6 ps
+part-final-08,2026-12-20,47189e4,ckd_part,final,190.5,0,7.4,0,0,3758,51.6,core sized for 52% after routing (growth 1.15; 45.792 x 183.870 um die); whole signoff PASS (SS setup +190.5 ps; FF hold +7.4 ps; drop 0.363%; 11.82 mW); figures are sign-off's
