@@ -1,4 +1,18 @@
 part-final-08: the outline sized for 52% after routing, and the first SIGNOFF PASS
+==================================================================================
+
+part-final-06 passed every check but ``record`` at 55.4% utilization, against
+the specification's 52%. The outline had grown the synthesized netlist by 6%,
+which covered taps and placement repair but not the clock tree, the hold
+buffers and the port buffers that follow (306 um2 more). part-final-07 tried
+a growth of 15% and was reverted only because the floorplan check held the
+placed layout to 52% within two points.
+
+The target is the routed layout's, as the specification's Targets section
+measures it. The outline now grows the netlist by 15%, and the floorplan check
+takes a placed layout down to four points lower (``check-floorplan-part``) and
+holds the routed one to 52% within two points (``check-floorplan-final``).
+
 =====================================  ================  ================
 Figure (sign-off's)                    part-final-06     part-final-08
 =====================================  ================  ================
@@ -13,34 +27,6 @@ Static drop, worst rail                0.362%            0.363%
 Power                                  11.83 mW          11.82 mW
 Router and DRC markers                 0                 0
 =====================================  ================  ================
-
-part-final-06 passed every check but ``record`` at 55.4% utilization, against
-the specification's 52%. The outline had grown the synthesized netlist by 6%,
-which covered taps and placement repair but not the clock tree, the hold
-buffers and the port buffers that follow (306 um2 more). part-final-07 tried
-a growth of 15% and was reverted only because the floorplan check held the
-placed layout to 52% within two points.
-
-The target is the routed layout's, as the specification's Targets section
-measures it. The outline now grows the netlist by 15%, and the floorplan check
-takes a placed layout down to four points lower (``check-floorplan-part``) and
-holds the routed one to 52% within two points (``check-floorplan-final``).
-
-=====================================  =============  =============
-Figure (sign-off's)                    part-final-06 part-final-08
-=====================================  =============  =============
-Die (um)                               44.226 x       45.792 x
-                                       177.660        183.870
-Utilisation (cells, taps, memories)    55.4%         51.6%
-Setup slack, func, SS                  +151.5 ps     +190.5 ps
-Hold slack, func and shift, FF         +10.0 ps      +7.4 ps
-Port skew                              16.3 ps       14.9 ps
-Clock skew                             26.8 ps       28.6 ps
-Clock slew at register pins, TT        39.5 ps       41.5 ps
-Static drop, worst rail                0.362%        0.363%
-Power                                  11.83 mW      11.82 mW
-Router and DRC markers                 0             0
-=====================================  =============  =============
 
 The whole run took 14.5 minutes at 6 cores and ended in SIGNOFF PASS, with
 coverage, mutants and gate-level simulation included, and was recorded in
