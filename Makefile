@@ -2,6 +2,7 @@
 
 BUILD ?= build
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all help

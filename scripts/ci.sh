@@ -28,12 +28,12 @@ step() {
 
 signoff_only() {
   local level="$1" checks="$2" out="$3"
-  signoff run "signoff/$level.toml" -j "${THREADS:-4}" --only "$checks" --out "$out"
+  signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-12}" --only "$checks" --out "$out"
 }
 
 signoff_early() {
   local level="$1" database="$2" out="$3"
-  signoff run "signoff/$level.toml" -j "${THREADS:-4}" --early "$database" --out "$out"
+  signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-12}" --early "$database" --out "$out"
 }
 
 source scripts/ci_steps.sh

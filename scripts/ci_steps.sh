@@ -1,2 +1,19 @@
 # the steps of continuous integration, in order; sourced by scripts/ci.sh
-step lock_part signoff_only ckd_part lock "$build/signoff/ckd_part.lock"
+
+# function: lock, design description, bench and mutants at both levels
+step function_top signoff_only ckd_top lock,design,bench,mutants "$build/signoff/ckd_top.function"
+step function_part signoff_only ckd_part lock,design,bench,mutants "$build/signoff/ckd_part.function"
+step fourstate make fourstate
+
+# partition: synthesis, floorplan, placement and its checks
+step synth_part make synth-part
+step place_part make place-part
+step check_floorplan_part make check-floorplan-part
+step check_floorplan_case make check-floorplan-case
+step equivalence_part make equivalence-part NETLIST="$build/ckd_part/place/ckd_part.v"
+step early_part signoff_early ckd_part "$build/ckd_part/place/ckd_part.def" "$build/signoff/ckd_part.early"
+
+# top: synthesis against the partition as a black box, and its constraints on the placed partition's views
+step views_part make views-part
+step synth_top make synth-top
+step early_top signoff_early ckd_top "$build/ckd_top/synth/ckd_top.v" "$build/signoff/ckd_top.early"
