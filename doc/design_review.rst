@@ -75,7 +75,9 @@ that covers it.
      - A 4 um band of rows along the south edge for the DFI buffers, the north
        port buffers in the top's band, and about 10,500 port buffers counted
        apart from the 13,000 logic cells.
-     - Top floorplan and placement with buffered ports, signoff electrical
+     - Top floorplan and placement with 10,518 port buffers (runs
+       top-place-01 and top-place-02); the top's signoff electrical is not
+       run yet
    * - R7
      - Only M3 and M5 run along the strip, about 1,700 usable tracks, and the
        640 hold-bus bits, the 512-bit line and the lane results needed about
@@ -84,7 +86,9 @@ that covers it.
      - The raw bytes stay in the lanes, the agreement beside them returns the
        device, each lane sends its corrected bytes north, and B's waiting line
        is held at the south end, so about 640 tracks run north.
-     - Global route of ``ckd_part`` with the congestion map
+     - Global route of ``ckd_part`` with the congestion map: no overflow,
+       M3 and M5 47% in use, a spine at 100 to 118% of easy capacity (run
+       part-final-06)
    * - R8
      - At about 2 W/mm2 and 14 mA a bump, the top's own drop scales to about
        3% on a stock grid, while the plan gave the larger share of the limit
@@ -92,12 +96,16 @@ that covers it.
      - serious
      - Partition 0.4% and top 2.0% at peak (3% / 1.25 = 2.4%), with M7 to M9
        sized by a grid-only flat analysis at 1.25 times the estimated peak.
-     - Grid-only flat IR analysis, then signoff ir and the flat IR script
+     - Grid-only flat IR analysis, 1.63% at 1.25 times the estimated peak
+       (run top-ir-grid-01); signoff ir of ``ckd_part``, 0.363% (run
+       part-final-08); the top's signoff ir and the flat IR script are not
+       run yet
    * - R9
      - The erased device cannot be written into the table entry at issue,
        because the map answers a cycle later.
      - minor
-     - The lookup is made at the read-ahead of R4.
+     - The lookup is made one cycle after the re-issued read is taken, and
+       the device is written into its table entry with the read.
      - ``+test=marks``, ``+test=retry``
    * - R10
      - With six lanes the codeword queue adds a cycle and the verdict reaches
@@ -120,19 +128,20 @@ that covers it.
      - minor
      - The reset is registered again at each partition's pin and timed as an
        ordinary path.
-     - Signoff timing of ``ckd_top``, ``+test=core_reset``
+     - ``+test=core_reset``; the path to the partitions' pins is timed in
+       top-place-02; the top's signoff timing is not run yet
    * - R13
      - Table A's pins faced the core edge, with no room for their hold
        buffers.
      - minor
      - Table A is mirrored so that both tables face the logic, with room for
        hold buffers.
-     - Floorplan check script
+     - Floorplan check script (``make check-floorplan-part``, in CI)
    * - R14
      - The outline was off the row and site grid.
      - minor
      - The outline is snapped to 0.27 um rows and 0.054 um sites.
-     - Floorplan check script
+     - Floorplan check script (``make check-floorplan-part``, in CI)
    * - Case 1
      - A scheduler that raises ``rdi_valid`` only when the ready is high closes
        a loop through both 560 ps port budgets in one cycle, which leaves 95 ps
