@@ -65,6 +65,13 @@ proc center_x {box} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# outline on the row and site grid
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+result [expr {[$core dx] % $site_width == 0 && [$core dy] % $row_height == 0}] \
+  [format "core of whole sites and rows (%.3f x %.3f um, site %.3f um, row %.3f um)" [um [$core dx]] [um [$core dy]] [um $site_width] [um $row_height]]
+
 # settings
 result [expr {abs($utilization * 100 - $target_utilization) < 0.01}] "the floorplan aims at [expr {$utilization * 100}]% utilization ($target_utilization%)"
 result [expr {abs($macro_halo - $target_halo) < 0.001}] "the memory halo is $macro_halo um ($target_halo um)"
