@@ -361,8 +361,9 @@ rise for them.
 
 ``presetn`` resets the ``pclk`` domain alone. The register values of the core
 domain survive it. An access in progress is ended, and the crossing returns to
-idle without repeating any access. From the second ``pclk`` edge after
-``presetn`` falls until it rises, ``apb_pready`` and ``apb_pslverr`` are low.
+idle without repeating any access. From the third ``pclk`` edge after
+``presetn`` falls until it rises, ``apb_pready`` and ``apb_pslverr`` are low,
+since the reset passes two synchronizer stages first.
 
 No port takes a transfer while the logic behind it is in reset.
 

@@ -333,7 +333,6 @@ module ckd_tb;
   localparam logic [11:0] ADDRESS_LOG_DATA = 12'h300;
   localparam logic [11:0] ADDRESS_LOG_OVERFLOW = 12'h304;
   localparam logic [31:0] ID_VALUE = 32'h434B_0001;
-  localparam logic [31:0] LOG_MASK = 32'hB7FF_1F0F;
   localparam logic [31:0] RANK_MASK = 32'h0FF0_0FF0;
   localparam int APB_TIMEOUT = 200;
 
@@ -369,6 +368,19 @@ module ckd_tb;
     #0.3;
     forever #(pclk_period / 2.0) pclk = ~pclk;
   end
+
+  // pclk-domain outputs stay low from the third pclk edge of a presetn
+  int presetn_edges = 0;
+
+  always @(posedge pclk)
+    if (presetn !== 1'b1)
+      presetn_edges <= presetn_edges + 1;
+    else
+      presetn_edges <= 0;
+
+  always @(negedge pclk)
+    if (stepping && presetn !== 1'b1 && presetn_edges >= 3 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b apb_pslverr %b while presetn is low", apb_pready, apb_pslverr));
 
   // one cycle of every channel, between the edges
   always @(negedge clk_core) begin
@@ -669,7 +681,7 @@ module ckd_tb;
       for (int kind = 0; kind < 4; kind++) begin
         logic [31:0] data;
         apb_read(ADDRESS_ERROR_COUNT + 12'(16 * channel + 4 * kind), data);
-        if (data[15:0] < top.error_low[channel][kind] || data[15:0] > top.error_high[channel][kind])
+        if (data[31:16] != 0 || data[15:0] < top.error_low[channel][kind] || data[15:0] > top.error_high[channel][kind])
           fail($sformatf("ERROR_COUNT channel %0d kind %0d reads %0d, expected %0d to %0d", channel, kind,
                          data[15:0], top.error_low[channel][kind], top.error_high[channel][kind]));
       end
@@ -678,6 +690,8 @@ module ckd_tb;
 
   // RANK_COUNT words; a device is compared only while its count is nonzero
   function automatic bit rank_matches(logic [31:0] data, int counts [2], bit [3:0] devices [2]);
+    if ((data & 32'hF000_F000) != 0)
+      return 0;
     for (int pair = 0; pair < 2; pair++) begin
       logic [15:0] field = data[16*pair +: 16];
       if (field[11:4] != 8'(counts[pair]))
@@ -766,6 +780,8 @@ module ckd_tb;
       entries.push_back(data);
     end
     apb_read(ADDRESS_LOG_OVERFLOW, data);
+    if (data[31:16] != 0)
+      fail($sformatf("LOG_OVERFLOW reads %h, bits 31:16 set", data));
     overflow = int'(data[15:0]) - log_overflow_base;
     log_overflow_base = int'(data[15:0]);
 
@@ -782,7 +798,7 @@ module ckd_tb;
     foreach (entries[entry]) begin
       int found = -1;
       foreach (expected[index])
-        if (found < 0 && !matched[index] && (expected[index].log_word() & LOG_MASK) == (entries[entry] & LOG_MASK))
+        if (found < 0 && !matched[index] && expected[index].log_word() == entries[entry])
           found = index;
       if (found < 0) begin
         fail($sformatf("log entry %h matches no error report", entries[entry]));
@@ -839,7 +855,7 @@ module ckd_tb;
     wait_clear();
     cycles(APB_SETTLE);
     apb_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    apb_expect(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS after the clear");
+    apb_expect(ADDRESS_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after the clear");
   endtask
 
   function automatic void traffic(int channel, int issue, int rank_low = 0, int rank_high = 3, int row_low = 0,
@@ -892,6 +908,167 @@ module ckd_tb;
 
     drain();
     check_reports();
+  endtask
+
+
+  // Scenario reads are taken at base + take with the first half of their burst at
+  // base + burst, on every channel at once. A read taken later than its cycle
+  // no longer tests its scenario, so that is reported.
+  ckd_read scenario_reads[$];
+  int scenario_takes[$];
+
+  function automatic ckd_read scenario_read(int channel, int base, int sub, int take, int burst, int row,
+                                            int plan_first, int plan_retry = PLAN_CLEAN, int device = 0);
+    ckd_read read;
+    read = channels[channel].add_read(sub, 0, 1 + channel, row, scenario_reads.size() % 16, plan_first,
+                                      plan_retry, device);
+    read.not_before = base + take;
+    read.burst_at = base + burst;
+    scenario_reads.push_back(read);
+    scenario_takes.push_back(base + take);
+    return read;
+  endfunction
+
+  function automatic void scenario_rty(int base, int first, int last, bit value);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int cycle = first; cycle <= last; cycle++)
+        channels[channel].rty_script[base + cycle] = value;
+  endfunction
+
+  task automatic scenario_end(string name);
+    drain();
+    foreach (scenario_reads[index])
+      if (scenario_reads[index].taken_cycle != scenario_takes[index])
+        fail($sformatf("scenario %s: %s taken at cycle %0d, planned %0d", name, scenario_reads[index].name(),
+                       scenario_reads[index].taken_cycle, scenario_takes[index]));
+    scenario_reads.delete();
+    scenario_takes.delete();
+  endtask
+
+  function automatic void scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].rty_ready_percent = 100;
+      channels[channel].reissue_delay_high = 0;
+      channels[channel].new_over_retry_percent = 0;
+      channels[channel].transient_percent = 0;
+      channels[channel].retry_fail_percent = 0;
+      channels[channel].retry_stray_percent = 0;
+      channels[channel].gap_percent = 0;
+      channels[channel].round_trip_low = MIN_ROUND_TRIP;
+      channels[channel].round_trip_high = MIN_ROUND_TRIP;
+      channels[channel].round_trip_extra[0] = 0;
+      channels[channel].round_trip_extra[1] = 0;
+      channels[channel].max_pending = 64;
+    end
+  endfunction
+
+  // S1: rdi_ready held from the verdict of retry until the last failed read is re-issued
+  task automatic scenario_hold_off(bit early_take);
+    int base = core_cycle + 10;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ckd_read waiting;
+      void'(scenario_read(channel, base, 0, 0, 12, 5, PLAN_UNCORRECTABLE));
+      void'(scenario_read(channel, base, 0, 2, 14, 5, PLAN_UNCORRECTABLE));
+      waiting = channels[channel].add_read(0, 0, 5, 5, 0, PLAN_CLEAN);
+      waiting.not_before = base + 21;
+    end
+    scenario_rty(base, 18, 19, 0);
+    scenario_rty(base, 20, 20, 1);
+    scenario_rty(base, 21, 29, 0);
+    if (early_take)
+      scenario_rty(base, 19, 19, 1);
+    scenario_end("hold-off");
+  endtask
+
+  // S2: eighteen failures while rty_ready stays low, or rises one cycle in seven
+  task automatic scenario_many_failures(bit pulses);
+    int base = core_cycle + 10;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int index = 0; index < 18; index++)
+        void'(scenario_read(channel, base, index % 2, index, 12 + index, 5, PLAN_UNCORRECTABLE,
+                            index % 3 == 0 ? PLAN_FAILING : PLAN_CLEAN));
+    if (pulses) begin
+      for (int cycle = 0; cycle < 260; cycle++)
+        scenario_rty(base, cycle, cycle, cycle % 7 == 0);
+    end else begin
+      scenario_rty(base, 0, 150, 0);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        channels[channel].rty_ready_percent = 50;
+    end
+    scenario_end(pulses ? "failures with rty_ready pulses" : "failures with rty_ready low");
+  endtask
+
+  // S3 and S4: failures of both subchannels while the retry port is busy
+  task automatic scenario_port_busy();
+    int base = core_cycle + 10;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      void'(scenario_read(channel, base, 1, 0, 13, 5, PLAN_UNCORRECTABLE));
+      void'(scenario_read(channel, base, 0, 1, 13, 5, PLAN_UNCORRECTABLE));
+      void'(scenario_read(channel, base, 1, 2, 15, 5, PLAN_UNCORRECTABLE));
+    end
+    scenario_rty(base, 19, 20, 0);
+    scenario_rty(base, 21, 21, 1);
+    scenario_rty(base, 22, 26, 0);
+    scenario_end("two failures of one subchannel");
+
+    base = core_cycle + 10;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      void'(scenario_read(channel, base, 0, 0, 12, 5, PLAN_UNCORRECTABLE));
+      void'(scenario_read(channel, base, 1, 1, 13, 5, PLAN_UNCORRECTABLE));
+      void'(scenario_read(channel, base, 0, 3, 15, 5, PLAN_UNCORRECTABLE));
+    end
+    scenario_rty(base, 18, 19, 0);
+    scenario_rty(base, 20, 20, 1);
+    scenario_rty(base, 21, 25, 0);
+    scenario_end("read-back with a new failure");
+  endtask
+
+  // S7 and S9: re-issues decoded in erasure mode right at the lookup deadline
+  task automatic scenario_lookup(int sweep);
+    int base = core_cycle + 10;
+    int row = sweep % 2 == 0 ? 2 : 3;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ckd_read read;
+      read = scenario_read(channel, base, 1, 0, 12, row, PLAN_UNCORRECTABLE, PLAN_DEVICE, 7);
+      read.reissue_at = base + 19;
+      read.reissue_burst_at = base + 31;
+      read = scenario_read(channel, base, 0, 1, 16, row, PLAN_UNCORRECTABLE, PLAN_DEVICE, 7);
+      read.reissue_at = base + 23;
+      read.reissue_burst_at = base + 35 + sweep;
+      void'(scenario_read(channel, base, 1, 14, 27, row + 8, PLAN_CLEAN));
+      void'(scenario_read(channel, base, 1, 16, 29, row + 8, PLAN_CLEAN));
+    end
+    scenario_end("lookup deadline");
+  endtask
+
+  // S6: a re-issue writes its entry while the head is read ahead for back-to-back bursts
+  task automatic scenario_read_ahead();
+    int base = core_cycle + 10;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ckd_read read;
+      read = scenario_read(channel, base, 0, 0, 12, 5, PLAN_UNCORRECTABLE);
+      read.reissue_at = base + 41;
+      read.reissue_burst_at = base + 53;
+      read = scenario_read(channel, base, 0, 2, 14, 5, PLAN_UNCORRECTABLE, PLAN_FAILING);
+      read.reissue_at = base + 43;
+      read.reissue_burst_at = base + 55;
+      for (int index = 0; index < 6; index++)
+        void'(scenario_read(channel, base, 0, 4 + 2 * index, 40 + 2 * index, 5, PLAN_CLEAN));
+    end
+    scenario_end("read-ahead");
+
+    // bursts exactly 12 cycles after the take, back to back on both subchannels
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].full_rate = 1;
+      channels[channel].max_pending = 4;
+    end
+    cycles(200);
+    drain();
   endtask
 
   // run 2: retries
@@ -957,6 +1134,19 @@ module ckd_tb;
     end
     cycles(600);
     drain();
+
+    // scenarios of the protocol models
+    scenario_hold_off(0);
+    scenario_hold_off(1);
+    scenario_many_failures(0);
+    scenario_many_failures(1);
+    scenario_port_busy();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int sub = 0; sub < 2; sub++)
+        map_write(channel, {sub[0], 2'd0, 5'd2}, 32'h0000_0014);
+    for (int sweep = 0; sweep < 3; sweep++)
+      scenario_lookup(sweep);
+    scenario_read_ahead();
     check_reports();
   endtask
 
@@ -1019,6 +1209,19 @@ module ckd_tb;
                          channels[channel].first_take, channels[channel].clear_end));
     end
 
+    // a core reset between a taken retry request and its re-issue
+    drain();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ckd_read read = channels[channel].add_read(channel % 2, 1, 2, 3, 4, PLAN_UNCORRECTABLE, PLAN_CLEAN);
+      read.reissue_at = core_cycle + 200;
+    end
+    while (channels[0].retry_queue.size() == 0)
+      cycles(1);
+    cycles(2);
+    core_reset_pulse(4);
+    wait_clear();
+    cycles(20);
+
     // DFI data around the end of the clear, whose length is now known
     drain();
     length = channels[0].clear_length;
@@ -1075,7 +1278,7 @@ module ckd_tb;
         end
         1: begin
           apb_access(0, ADDRESS_MAP_SELECT, '0, 4'h0);
-          if (!apb_aborted && select_known && apb_rdata[10:0] !== select_value[10:0]) begin
+          if (!apb_aborted && select_known && apb_rdata !== {21'd0, select_value[10:0]}) begin
             fail($sformatf("MAP_SELECT reads %h after writing %h", apb_rdata[10:0], select_value[10:0]));
             fails++;
           end
@@ -1089,8 +1292,8 @@ module ckd_tb;
         end
         default: begin
           apb_access(0, ADDRESS_THRESHOLD, '0, 4'h0);
-          if (!apb_aborted && apb_rdata[7:0] !== 8'(top.threshold)) begin
-            fail($sformatf("THRESHOLD reads %0d, expected %0d", apb_rdata[7:0], top.threshold));
+          if (!apb_aborted && apb_rdata !== 32'(top.threshold)) begin
+            fail($sformatf("THRESHOLD reads %h, expected %0d", apb_rdata, top.threshold));
             fails++;
           end
         end
@@ -1120,28 +1323,34 @@ module ckd_tb;
     logic [31:0] log_expected[$];
     logic [31:0] log_read[$];
     int aborted_pops = 0;
-    logic [11:0] unlisted [7] = '{12'h014, 12'h018, 12'h028, 12'h0FC, 12'h308, 12'h400, 12'hFFC};
-    logic [11:0] unlisted_log [6] = '{12'h308, 12'h30C, 12'h310, 12'h340, 12'h380, 12'h3FC};
+    logic [11:0] unlisted [12] = '{12'h014, 12'h018, 12'h028, 12'h0FC, 12'h308, 12'h400, 12'hFFC, 12'h00D,
+                                   12'h00E, 12'h011, 12'h026, 12'h027};
+    logic [11:0] unlisted_log [8] = '{12'h308, 12'h30C, 12'h310, 12'h340, 12'h380, 12'h3FC, 12'h301, 12'h302};
     start_bench();
 
     // register file
-    apb_expect(ADDRESS_CONTROL, 32'h1, 32'h1, "CONTROL after reset");
-    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFF, "THRESHOLD after reset");
-    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFF_FFFF, "LEAK_INTERVAL after reset");
+    apb_expect(ADDRESS_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after reset");
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFFFF_FFFF, "THRESHOLD after reset");
+    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFFFF_FFFF, "LEAK_INTERVAL after reset");
     apb_write(ADDRESS_THRESHOLD, 32'h0000_0507, 4'b0010);
-    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFF, "THRESHOLD after a write without its byte strobe");
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFFFF_FFFF, "THRESHOLD after a write without its byte strobe");
     apb_write(ADDRESS_LEAK, 32'h0012_3400, 4'b0001);
-    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFF_FFFF, "LEAK_INTERVAL after a write of a zero byte alone");
+    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFFFF_FFFF, "LEAK_INTERVAL after a write of a zero byte alone");
     apb_write(ADDRESS_MAP_SELECT, 32'h0000_0312);
-    apb_write(ADDRESS_MAP_SELECT, 32'h0000_0745, 4'b0001);
-    apb_expect(ADDRESS_MAP_SELECT, 32'h0000_0345, 32'h7FF, "MAP_SELECT after a write of byte 0 alone");
-    apb_write(ADDRESS_MAP_SELECT, 32'h0000_0645, 4'b0010);
-    apb_expect(ADDRESS_MAP_SELECT, 32'h0000_0645, 32'h7FF, "MAP_SELECT after a write of byte 1 alone");
+    apb_write(ADDRESS_MAP_SELECT, 32'hFFFF_F745, 4'b0001);
+    apb_expect(ADDRESS_MAP_SELECT, 32'h0000_0345, 32'hFFFF_FFFF, "MAP_SELECT after a write of byte 0 alone");
+    apb_write(ADDRESS_MAP_SELECT, 32'hFFFF_FE45, 4'b0010);
+    apb_expect(ADDRESS_MAP_SELECT, 32'h0000_0645, 32'hFFFF_FFFF, "MAP_SELECT after a write of byte 1 alone");
+    apb_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    apb_expect(ADDRESS_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after a write of all ones");
     foreach (unlisted[index]) begin
       logic [11:0] address = unlisted[index];
       apb_write(address, 32'hFFFF_FFFF);
       apb_expect(address, 32'd0, 32'hFFFF_FFFF, $sformatf("unlisted address %h", address));
     end
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFFFF_FFFF, "THRESHOLD after writes of unlisted addresses");
+    apb_expect(ADDRESS_LEAK, 32'd0, 32'hFFFF_FFFF, "LEAK_INTERVAL after writes of unlisted addresses");
+    map_expect(6, 8'h45, 32'd0, "entry after writes of unlisted addresses");
     apb_access(1, ADDRESS_ID, 32'd0, 4'hF);
     apb_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
 
@@ -1208,7 +1417,7 @@ module ckd_tb;
       int position = 0;
       int skipped = 0;
       foreach (log_read[entry]) begin
-        while (position < log_expected.size() && (log_expected[position] & LOG_MASK) != (log_read[entry] & LOG_MASK)) begin
+        while (position < log_expected.size() && log_expected[position] != log_read[entry]) begin
           position++;
           skipped++;
         end
@@ -1293,7 +1502,7 @@ module ckd_tb;
       if (apb_rdata[0] === 1'b1 || core_cycle > reset_rise + 2 * CLEAR_CYCLES + 2000)
         break;
     end
-    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFF, "THRESHOLD in the first access after the clear");
+    apb_expect(ADDRESS_THRESHOLD, 32'd4, 32'hFFFF_FFFF, "THRESHOLD in the first access after the clear");
     wait_clear();
 
     // THRESHOLD changes under traffic
@@ -1503,7 +1712,7 @@ module ckd_tb;
     drain();
     check_rank_counts();
     apb_write(ADDRESS_LEAK, 32'h00AB_CDEF);
-    apb_expect(ADDRESS_LEAK, 32'h00AB_CDEF, 32'hFF_FFFF, "LEAK_INTERVAL after a write of three bytes");
+    apb_expect(ADDRESS_LEAK, 32'h00AB_CDEF, 32'hFFFF_FFFF, "LEAK_INTERVAL after a write of three bytes");
     write_leak(8);
     cycles(8 * 256 + 64);
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -1579,7 +1788,7 @@ module ckd_tb;
     core_reset_release();
     wait_clear();
     cycles(APB_SETTLE);
-    apb_expect(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS after test mode and both resets");
+    apb_expect(ADDRESS_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after test mode and both resets");
     map_expect(0, 17, 32'd0, "entry written before test mode");
     map_expect(3, 200, 32'd0, "entry written before test mode");
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -1597,15 +1806,56 @@ module ckd_tb;
 
   // run 8: a write waits for the final verdict of every older read of its line
   task automatic test_write_hazard();
-    ckd_read first;
-    ckd_read second;
-    ckd_read later;
-    line_t old_data;
-    line_t new_data;
-    int address;
+    ckd_read first [CHANNELS];
+    ckd_read later [CHANNELS];
+    line_t old_data [CHANNELS];
+    line_t new_data [CHANNELS];
+    bit written [CHANNELS];
+    int address [CHANNELS];
     int limit;
     start_bench();
-    for (int channel = 1; channel < CHANNELS; channel++) begin
+
+    // on every channel: a read fails, a younger read of its line is in flight, and
+    // the write to the line waits for both final verdicts
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].rty_hold_low = 100 + 10 * channel;
+      first[channel] = channels[channel].add_read(channel % 2, 0, 3, 2, 5, PLAN_UNCORRECTABLE, PLAN_CLEAN);
+      void'(channels[channel].add_read(channel % 2, 0, 3, 2, 5, PLAN_CLEAN));
+      address[channel] = first[channel].address();
+      old_data[channel] = channels[channel].line_data(address[channel]);
+      new_data[channel] = apb_random.line();
+      written[channel] = 0;
+    end
+    limit = core_cycle + 500;
+    while (core_cycle < limit) begin
+      bit all_written = 1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (!written[channel] && channels[channel].verdicts[VERDICT_RETRY] > 0) begin
+          written[channel] = channels[channel].write_line(address[channel], new_data[channel]);
+          if (written[channel] && (first[channel].reissue == null || first[channel].reissue.taken_cycle < 0))
+            fail($sformatf("bench: channel %0d wrote the line ahead of the re-issue", channel));
+        end
+        all_written &= written[channel];
+      end
+      if (all_written)
+        break;
+      cycles(1);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!written[channel])
+        fail($sformatf("channel %0d: the write never went ahead", channel));
+      else if (first[channel].reissue.data !== old_data[channel])
+        fail($sformatf("channel %0d: the re-issued read did not see the line as it stood at its re-issue",
+                       channel));
+      later[channel] = channels[channel].add_read(channel % 2, 0, 3, 2, 5, PLAN_FAILING);
+    end
+    drain();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (later[channel].data !== new_data[channel])
+        fail($sformatf("channel %0d: a read after the write did not see the written line", channel));
+
+    // writes racing reads on few lines
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       traffic(channel, 50, 0, 1, 0, 1);
       channels[channel].bank_high = 1;
       channels[channel].line_high = 1;
@@ -1614,30 +1864,6 @@ module ckd_tb;
       channels[channel].retry_fail_percent = 10;
       channels[channel].rty_ready_percent = 60;
     end
-
-    channels[0].rty_hold_low = 120;
-    first = channels[0].add_read(0, 0, 3, 2, 5, PLAN_UNCORRECTABLE, PLAN_CLEAN);
-    second = channels[0].add_read(0, 0, 3, 2, 5, PLAN_CLEAN);
-    address = first.address();
-    old_data = channels[0].line_data(address);
-    new_data = apb_random.line();
-    limit = core_cycle + 400;
-    while (channels[0].verdicts[VERDICT_RETRY] == 0 && core_cycle < limit)
-      cycles(1);
-    if (channels[0].write_line(address, new_data))
-      fail("bench: a write went ahead of a read with verdict retry");
-    while (!channels[0].write_line(address, new_data) && core_cycle < limit)
-      cycles(1);
-    if (first.reissue == null || first.reissue.taken_cycle < 0)
-      fail("the read with verdict retry was not re-issued before the write");
-    else if (first.reissue.data !== old_data)
-      fail("the re-issued read did not see the line as it stood at its re-issue");
-    later = channels[0].add_read(0, 0, 3, 2, 5, PLAN_FAILING);
-    drain();
-    if (later.data !== new_data)
-      fail("a read after the write did not see the written line");
-    for (int channel = 1; channel < CHANNELS; channel++)
-      traffic(channel, 50, 0, 1, 0, 1);
     cycles(800);
     drain();
 
@@ -1646,7 +1872,7 @@ module ckd_tb;
       channels[channel].full_rate = 1;
       channels[channel].max_pending = 4;
       channels[channel].write_percent = 0;
-      channels[channel].transient_percent = channel % 2 == 0 ? 0 : 10;
+      channels[channel].transient_percent = channel % 2 == 0 ? 2 : 10;
       channels[channel].round_trip_low = 180;
       channels[channel].round_trip_high = 200;
       channels[channel].stall_cycles = 0;

@@ -183,6 +183,10 @@ package ckd_tb_pkg;
     int plan_retry = PLAN_PROFILE;
     int plan_device = 0;
     int round_trip = 0;
+    int not_before = 0;
+    int burst_at = -1;
+    int reissue_at = -1;
+    int reissue_burst_at = -1;
     bit lose_half = 0;
     int taken_cycle = -1;
     int first_valid_cycle = -1;
@@ -468,6 +472,7 @@ package ckd_tb_pkg;
     // retry port and re-issue
     int rty_ready_percent = 100;
     int rty_hold_low = 0;
+    bit rty_script [int];
     int reissue_delay_high = 0;
     int new_over_retry_percent = 0;
 
@@ -781,6 +786,12 @@ package ckd_tb_pkg;
       if (read.round_trip != 0)
         round_trip = read.round_trip;
       start = cycle + round_trip;
+      if (read.burst_at >= 0) begin
+        round_trip = read.burst_at - cycle;
+        start = read.burst_at;
+        if (start < busy_until[read.sub])
+          fail($sformatf("bench: burst of %s at cycle %0d overlaps the one before", read.name(), start));
+      end
       if (round_trip < MIN_ROUND_TRIP)
         fail("bench: round trip below the interface minimum");
       if (start < busy_until[read.sub])
@@ -907,7 +918,10 @@ package ckd_tb_pkg;
         check_reset(cycle, out);
 
       // retry port readiness of this cycle
-      if (rty_hold_low > 0) begin
+      if (rty_script.exists(cycle)) begin
+        rty_ready_now = rty_script[cycle];
+        rty_script.delete(cycle);
+      end else if (rty_hold_low > 0) begin
         rty_hold_low--;
         rty_ready_now = 0;
       end else begin
@@ -1186,6 +1200,8 @@ package ckd_tb_pkg;
       void'(expect_rty[first.sub].pop_front());
       retry_queue.push_back(first);
       retry_not_before.push_back(cycle + 1 + random.range(0, reissue_delay_high));
+      if (first.reissue_at > retry_not_before[$])
+        retry_not_before[$] = first.reissue_at;
       rty_showing = 0;
     endfunction
 
@@ -1253,7 +1269,8 @@ package ckd_tb_pkg;
         for (int choice = 0; choice < 2; choice++) begin
           int sub = (cycle + choice) % 2;
           if (pending[sub].size() > 0) begin
-            if (last_taken[sub] != cycle - 1 && (chosen == null || pending[sub][0].serial < chosen.serial))
+            if (last_taken[sub] != cycle - 1 && cycle >= pending[sub][0].not_before &&
+                (chosen == null || pending[sub][0].serial < chosen.serial))
               chosen = pending[sub][0];
           end
         end
@@ -1303,6 +1320,7 @@ package ckd_tb_pkg;
         read.retry = 1;
         read.original = first;
         read.plan_device = first.plan_device;
+        read.burst_at = first.reissue_burst_at;
         plan = first.plan_retry;
         reissued++;
         reads_retried++;
@@ -1390,13 +1408,10 @@ package ckd_tb_pkg;
       ckd_expect expected;
       ckd_read read;
       int late = 0;
-      int loose = 0;
 
-      // subchannel B waits a cycle behind A's output of the same cycle
-      if (sub == 1 && reads_at[0])
+      // subchannel B waits a cycle behind any event of A in the same cycle
+      if (sub == 1 && events_at[0])
         late = 1;
-      else if (sub == 1 && events_at[0])
-        loose = 1;
       events_at[sub] = 1;
 
       if (inflight[sub].size() == 0) begin
@@ -1408,8 +1423,8 @@ package ckd_tb_pkg;
         report_event.bank = 0;
         report_event.row = 0;
         report_event.device = 0;
-        report_event.cycle_low = cycle + 5;
-        report_event.cycle_high = cycle + 6;
+        report_event.cycle_low = cycle + 5 + late;
+        report_event.cycle_high = cycle + 5 + late;
         report_event.optional = half_boundary[sub];
         top.report(report_event);
         dropped++;
@@ -1422,9 +1437,9 @@ package ckd_tb_pkg;
       expected.read = read;
       expected.cycle0 = cycle;
       expected.ret_low = cycle + 2 + late;
-      expected.ret_high = cycle + 2 + late + loose;
+      expected.ret_high = cycle + 2 + late;
       expected.cor_low = cycle + 5 + late;
-      expected.cor_high = cycle + 5 + late + loose;
+      expected.cor_high = cycle + 5 + late;
       expected.framing = framing;
       expected.retry_deadline = cycle + 5 + (sub == 1 && events_at[0] ? 1 : 0);
       expected.retry_unbounded = 0;
