@@ -10,3 +10,7 @@ top-place-01,2026-12-20,5012bec,ckd_top,place,-43.6,-101,51.2,,,,,views of the p
 top-ir-grid-01,2026-12-20,5012bec,ckd_top,grid,,,,,,,,grid-only drop at 1.25 times the estimated peak: VDD 1.629% and VSS 1.389% against the top's 2.5%; M7 0.544 um at 10.8 um; M8 1.6 um at 10 um; M9 1.6 um at 5.2 um
 top-place-02,2026-12-20,7a06ad8,ckd_top,place,49.9,0,51.6,,,,,views of the routed partition with its port buffers: partition to north ports +49.9 ps; top registers +99.6 ps
 part-final-08,2026-12-20,47189e4,ckd_part,final,190.5,0,7.4,0,0,3758,51.6,core sized for 52% after routing (growth 1.15; 45.792 x 183.870 um die); whole signoff PASS (SS setup +190.5 ps; FF hold +7.4 ps; drop 0.363%; 11.82 mW); figures are sign-off's
+top-route-03,2026-12-20,212377d-dirty,ckd_top,route,71.4,0,-47.2,0,1014,,,stopped after detailed routing: 437 markers on the partitions' north edge against the abstract's grown obstruction; 3278 crosstalk buffers on global routes; figures on global routes after repair
+top-final-04,2026-12-20,212377d-dirty,ckd_top,final,119.2,0,10.0,0,0,,,first GDS; partition abstract exact near its edge and no crosstalk repair; views of the routed partition at 44.226 x 177.660 um
+top-final-05,2026-12-20,bf863d4-dirty,ckd_top,final,31.1,0,13.4,0,0,3657,85.9,signoff slack and clocks pass (SS setup +83.7 ps; FF hold +12.5 ps; port skew 3.7 ps); electrical fails on 6 ret_data pins of each partition (slew to 0.456 ns)
+top-cts-06,2026-12-20,47189e4-dirty,ckd_top,cts,72.7,0,-64.3,,,,,partition outline 45.792 x 183.870 um: its registers 50 to 65 ps early at FF; 3794 hold buffers filled the rows; route stopped at 36 markers and -92.3 ps hold on global routes

@@ -5,6 +5,11 @@ set sdc_file $::env(TOP_SDC)
 set build_dir $::env(TOP_BUILD)
 set part_views $::env(PART_VIEWS)
 
+# steps that need the router's own commands
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -21,6 +26,16 @@ foreach vt {RVT LVT SLVT} {
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set macro_libs [list $part_views/ckd_part_slow.lib]
+
+# the fast corner by release, since two of the kit's names lead to one SIMPLE RVT file
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_${release}.lib.gz
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set fast_macro_libs [list $part_views/ckd_part_fast.lib]
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -107,3 +122,27 @@ set clock_layers M4-M7
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.65
+
+# clock tree, in ps
+# the tree balances the top's registers against the partitions' clock pins less the insertion delay that
+# their timing views state
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 60
+
+# the partitions' clock pins are trimmed with buffers of one size until the middle of each partition's
+# insertion delay comes within half a buffer of the top's mean at either corner
+set clock_trim_buffer BUFx4_ASAP7_75t_L
+set clock_trim_tolerance {slow 13 fast 8}
+set clock_trim_limit 8
+
+# repair, in ps
+set setup_margin 30
+set hold_margin 10
+
+# fill
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -37,6 +37,30 @@ if block_files:
     for path in block_files:
         layout.read(path, block_options)
 
+    # a block's GDS must fit the LEF outline that the design was placed with, or it is from another layout
+    outlines = {}
+    for path in lefs.split():
+        with open(path) as lef:
+            macro = None
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    outlines[macro] = (float(words[1]), float(words[3]))
+    for path in block_files:
+        block_layout = pya.Layout()
+        block_layout.read(path)
+        for block_top in block_layout.top_cells():
+            if block_top.name not in outlines:
+                print(f"merge_gds: ERROR {path} holds {block_top.name}, which no LEF names")
+                sys.exit(1)
+            width, height = outlines[block_top.name]
+            box = block_top.dbbox()
+            if box.left < -1e-3 or box.bottom < -1e-3 or box.right > width + 1e-3 or box.top > height + 1e-3:
+                print(f"merge_gds: ERROR {path} spans {box} um, beyond the LEF outline of {block_top.name}, {width} x {height} um")
+                sys.exit(1)
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(top)
