@@ -2,13 +2,14 @@ TOP_BUILD = $(BUILD)/ckd_top
 TOP_NETLIST ?= $(TOP_BUILD)/synth/ckd_top.v
 TOP_SDC = constraints/ckd_top_func.sdc
 PART_VIEWS = $(BUILD)/ckd_part/views
-TOP_FLOW = flow/ckd_top/setup.tcl flow/common/stage.tcl flow/common/top_floorplan.tcl
+TOP_FLOW = flow/ckd_top/setup.tcl flow/common/stage.tcl flow/common/top_floorplan.tcl tools/pnr_hooks.tcl
 
+LAYOUT_HOOKS = tools/pnr_hooks.tcl
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_BUILD) \
-  PART_VIEWS=$(PART_VIEWS)
+  PART_VIEWS=$(PART_VIEWS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 
-.PHONY: views-part floorplan-top place-top picture-top bumps ir-grid ir-grid-case
+.PHONY: views-part floorplan-top place-top cts-top route-top final-top gds-top picture-top bumps ir-grid ir-grid-case
 
 # partition views from its latest database, by stage
 # the views are made only on request or when missing, so that the top never rebuilds the partition; the
@@ -24,8 +25,8 @@ $(PART_VIEWS)/ckd_part.lef:
 	@test -n "$(PART_DB)" || { echo "views-part: no database of ckd_part under $(BUILD)/ckd_part"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/ckd_part_func.sdc >$(@D)/ckd_part.views.sdc
-	for corner in fast slow; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(PART_DB) PART_VIEWS=$(@D) VIEW_CORNER=$$corner \
+	for corner in fast typical slow; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(PART_DB) PART_VIEWS=$(@D) VIEW_CORNER=$$corner LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(TOP_LAYPNR) flow/ckd_top/part_views.tcl >$(@D)/$$corner.log 2>&1 \
 	    || { tail -n 20 $(@D)/$$corner.log; exit 1; }; \
 	done
@@ -74,6 +75,49 @@ $(TOP_BUILD)/place/ckd_top.odb: $(TOP_BUILD)/floorplan/ckd_top.odb $(TOP_FLOW) f
 	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/place.tcl >$(@D)/place.log 2>&1 \
 	  || { tail -n 20 $(@D)/place.log; exit 1; }
 	@grep '^place:\|^worst slack\|^tns' $(@D)/place.log
+
+# clock trees, then repair at both corners
+cts-top: $(TOP_BUILD)/cts/ckd_top.odb
+
+$(TOP_BUILD)/cts/ckd_top.odb: $(TOP_BUILD)/place/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl \
+    flow/ckd_top/cts.tcl
+	rm -f $@ && mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/cts.tcl >$(@D)/cts.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/cts.log; exit 1; }
+	@grep '^cts:\|^worst slack\|^tns' $(@D)/cts.log
+
+# global and detailed route, repair on extracted wires, fill
+route-top: $(TOP_BUILD)/route/ckd_top.odb
+
+$(TOP_BUILD)/route/ckd_top.odb: $(TOP_BUILD)/cts/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/route.tcl
+	rm -f $@ && mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/route.tcl >$(@D)/route.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/route.log; exit 1; }
+	@grep '^route:\|^worst slack\|GRT-0096\|GRT-9011' $(@D)/route.log
+
+# final database, DEF, netlist and parasitics
+final-top: $(TOP_BUILD)/final/ckd_top.def
+
+$(TOP_BUILD)/final/ckd_top.def: $(TOP_BUILD)/route/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl \
+    flow/ckd_top/final.tcl
+	rm -f $@ && mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/final.tcl >$(@D)/final.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/final.log; exit 1; }
+	@grep '^final:\|^worst slack\|^tns\|^Design area' $(@D)/final.log
+
+# the top's GDS with the kit's cells and the partition's own GDS where it stands
+# the partition's GDS is read as it is and never made from here, so that the top never rebuilds the partition
+gds-top: $(TOP_BUILD)/final/ckd_top.gds
+
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath $(PART_VIEWS)/ckd_part.lef)
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_GDS = $(wildcard $(BUILD)/ckd_part/final/ckd_part.gds)
+
+$(TOP_BUILD)/final/ckd_top.gds: $(TOP_BUILD)/final/ckd_top.def flow/common/merge_gds.py
+	rm -f $@
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+	  -rd def_file=$< -rd gds="$(TOP_CELL_GDS)" -rd blocks="$(PART_GDS)" -rd design=ckd_top \
+	  -rd allow_empty='$(if $(PART_GDS),fakeram7_.*,ckd_part)' -rd out=$@ \
+	  >$(@D)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/gds.log; exit 1; }
+	@grep -h "^merge_gds:" $(@D)/gds.log
 
 # picture of the placed top
 picture-top: $(TOP_BUILD)/place/ckd_top.png
