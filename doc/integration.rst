@@ -49,23 +49,24 @@ whole die, and the bumps land on M9, so no wire of the chip crosses the block.
 Placement of the partitions
 ---------------------------
 
-The die is 416.718 by 219.780 um for the planned partition outline of 48.222
-by 193.590 um. The partitions are placed in orientation R0, so subchannel A is
-in the west half of every placement and DFI runs in device order from west to
-east. They sit side by side at a pitch of 52.272 um, which leaves channels of
-4.050 um free of cells between them. A band of 4.050 um along the south edge
+The die is 399.168 by 210.600 um for the partition outline of 45.792 by
+183.870 um. The partitions are placed in orientation R0, so subchannel A is in
+the west half of every placement and DFI runs in device order from west to
+east. They sit side by side at a pitch of 50.112 um, which leaves channels of
+4.320 um free of cells between them. A band of 4.050 um along the south edge
 holds the DFI port buffers, and a band of 19.980 um along the north edge holds
-the shared logic and the other port buffers. The derivation of these sizes is
-in the specification, section Floorplan. When the first synthesis changes the
-outline, the same rules give the new pitch and die.
+the shared logic and the other port buffers, each band one empty row away from
+the partitions. The derivation of these sizes is in the specification, section
+Floorplan.
 
-The bumps are a checkerboard of VDD and VSS on a 50 um grid, 9 columns by 5
-rows centred on the die, with the first bump centre at (8.359, 9.890) um from
-the die's south-west corner. Bump ``(i, j)`` is VDD when ``i + j`` is even.
-Rows 0 to 3 lie 4.760, 54.760, 104.760 and 154.760 um above the partitions'
-south edge, and row 4 lies in the north band. One column falls over each
-partition, 2.272 um further west at each placement, and column 4 lies over the
-channel between ``u_part3`` and ``u_part4``.
+The bumps are a checkerboard of VDD and VSS on a 50 um grid, 8 columns by 4
+rows centred on the die, with the first bump centre at (24.584, 30.300) um from
+the die's south-west corner and 16 um pads. Bump ``(row, column)`` is VDD when
+``row + column`` is even. The rows lie 24.900, 74.900, 124.900 and 174.900 um
+above the partitions' south edge. Column ``k`` falls over partition ``k``,
+0.112 um further west at each placement, so every placement sees nearly the
+same offset. The map is ``flow/ckd_top/bumps.csv``, made by
+``scripts/bump_map.py`` (``make bumps``).
 
 .. list-table::
    :header-rows: 1
@@ -77,45 +78,45 @@ channel between ``u_part3`` and ``u_part4``.
      - Column from west edge (um)
      - VDD in rows
    * - ``u_part0``
-     - (1.296, 5.130)
+     - (1.296, 5.400)
      - 0
-     - 7.063
+     - 23.288
      - 0, 2
    * - ``u_part1``
-     - (53.568, 5.130)
+     - (51.408, 5.400)
      - 1
-     - 4.791
+     - 23.176
      - 1, 3
    * - ``u_part2``
-     - (105.840, 5.130)
+     - (101.520, 5.400)
      - 2
-     - 2.519
+     - 23.064
      - 0, 2
    * - ``u_part3``
-     - (158.112, 5.130)
+     - (151.632, 5.400)
      - 3
-     - 0.247
+     - 22.952
      - 1, 3
    * - ``u_part4``
-     - (210.384, 5.130)
-     - 5
-     - 47.975
-     - 1, 3
+     - (201.744, 5.400)
+     - 4
+     - 22.840
+     - 0, 2
    * - ``u_part5``
-     - (262.656, 5.130)
-     - 6
-     - 45.703
-     - 0, 2
-   * - ``u_part6``
-     - (314.928, 5.130)
-     - 7
-     - 43.431
+     - (251.856, 5.400)
+     - 5
+     - 22.728
      - 1, 3
-   * - ``u_part7``
-     - (367.200, 5.130)
-     - 8
-     - 41.159
+   * - ``u_part6``
+     - (301.968, 5.400)
+     - 6
+     - 22.616
      - 0, 2
+   * - ``u_part7``
+     - (352.080, 5.400)
+     - 7
+     - 22.504
+     - 1, 3
 
 The static drop limit is 3% of each rail at 1.25 times peak power, analysed flat
 at every placement. It is shared 0.4% for the partition and 2.0% for the top at
