@@ -1,9 +1,9 @@
 top-final-05: sign-off timing of the routed top
 ===============================================
 
-The top was routed again on views of the partition's layout of that hour, and
-timed by ``signoff run --only slack,electrical,clocks``. The run took 37
-minutes, 36 of them in the clock check. Slack and clocks passed, electrical
+The top was routed again on views of a newer layout of the partition, still
+44.226 by 177.660 um, and timed by ``signoff run --only slack,electrical,clocks``. The run took 37
+minutes, nearly all of it in the clock check. Slack and clocks passed, electrical
 failed.
 
 =====================================  ===========

@@ -22,21 +22,12 @@ router named the tightest place at (222.3, 198.4) um, in the middle of the
 north band, at 119% of what detailed routing fills with ease, and 2.7% of the
 die above 100%.
 
-Repair on global routes then added 3,278 buffers on 3,267 nets:
-
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 3201 net(s) into or over blocks that need sharper edges.
-   [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263.
-
-These cure crosstalk, which no limit asks for, and they took room in the band
-that holds the port buffers. Hold repair afterwards found no room for 888 of
-its cells and left -47.2 ps. Detailed routing stopped at 1,217 markers, 1,014
-after repair, and rested:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 1014 violations are left after 0 rounds; this layout does not close.
+Repair on global routes then added 3,278 buffers on 3,267 nets, which the
+repair gave as cures of crosstalk on 3,201 nets into or over the partitions.
+No limit asks for them, and they took room in the band that holds the port
+buffers. Hold repair afterwards found no room for 888 of its cells and left
+-47.2 ps. Detailed routing stopped at 1,217 markers, 1,014 after repair, with
+the router's verdict that the layout does not close.
 
 Of these, 437 lay on the partitions' north edge (y = 182.97 to 183.06 um),
 mostly M5 spacing between a top net and the partition itself:
@@ -48,17 +39,17 @@ mostly M5 spacing between a top net and the partition itself:
        bbox = (2.7600, 182.9760) - (2.7840, 183.0600) on Layer M5
 
 The abstract grew the partition's M5 wires into one obstruction that covered
-its pins, so every wire that reached a pin broke spacing to it. The rest
-clustered in the middle of the band around the report and register read
-multiplexers.
+its pins, so every wire that reached a pin broke spacing to it. Most of the
+rest lay in the middle of the band (x = 200 to 240 um), over rows of OA332
+cells, where the router ran out of tracks.
 
 Fixes
 -----
 
-The abstract now keeps the exact shapes within 2 um of the partition's edge
-(``write_abstract_lef -bloat_factor 0 -edge_detail 2``), and the clock tree
-stage turns off the repair of crosstalk (``set_signoff_parts -noise_cures 0``),
-which the later stages keep from the database.
+The abstract now keeps the partition's exact shapes within 2 um of its edge
+and closes the inside, and the clock tree stage turns off the repair of
+crosstalk, which the later stages keep from the database. Both are steps that
+only the router's own commands carry, so they stand in ``tools/pnr_hooks.tcl``.
 
 ======================================  ============  ============
 Figure                                  top-route-03  top-final-04

@@ -1,4 +1,4 @@
-include = "signoff/ckd_top.limits.toml"
+include = ["signoff/ckd_top.limits.toml", "signoff/ckd_top.sources.toml"]
 design = "designs/ckd_top.json"
 
 [files]
@@ -32,6 +32,7 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 [[macro]]
 name = "ckd_part"
 lef = "build/ckd_part/views/ckd_part.lef"
+gds = "build/ckd_part/final/ckd_part.gds"
 lib = { slow = "build/ckd_part/views/ckd_part_slow.lib", typical = "build/ckd_part/views/ckd_part_typical.lib", fast = "build/ckd_part/views/ckd_part_fast.lib" }
 
 # scan ports: the inner half period in the functional mode, half the shift period in shift
