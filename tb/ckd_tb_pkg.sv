@@ -81,6 +81,7 @@ package ckd_tb_pkg;
     logic [31:0] value;
     int early;
     int late;
+    bit optional;
   } map_write_t;
 
   typedef struct {
@@ -272,6 +273,10 @@ package ckd_tb_pkg;
     logic [31:0] map_base [CHANNELS][MAP_ENTRIES];
     map_write_t map_writes [CHANNELS][MAP_ENTRIES][$];
 
+    // The mark queue holds four marks and its drain rate is not stated, so a mark
+    // that follows four others of its channel within 16 cycles may be lost.
+    int recent_marks [CHANNELS][$];
+
     // a THRESHOLD write whose cycle in the core is not known
     ckd_event corrected_history [CHANNELS][$];
     int switch_low = -1;
@@ -305,6 +310,8 @@ package ckd_tb_pkg;
       end
       foreach (corrected_history[channel])
         corrected_history[channel].delete();
+      foreach (recent_marks[channel])
+        recent_marks[channel].delete();
     endfunction
 
     // one report on a counter; returns the pair that reached THRESHOLD, else -1
@@ -333,15 +340,16 @@ package ckd_tb_pkg;
       return -1;
     endfunction
 
-    function void map_write(int channel, int index, logic [31:0] value, int early, int late);
+    function void map_write(int channel, int index, logic [31:0] value, int early, int late, bit optional = 0);
       map_write_t write;
       write.value = value;
       write.early = early;
       write.late = late;
+      write.optional = optional;
       map_writes[channel][index].push_back(write);
 
       // fold writes that every later lookup sees
-      while (map_writes[channel][index].size() > 4) begin
+      while (map_writes[channel][index].size() > 8 && !map_writes[channel][index][0].optional) begin
         map_base[channel][index] = map_writes[channel][index][0].value;
         map_writes[channel][index].pop_front();
       end
@@ -362,8 +370,19 @@ package ckd_tb_pkg;
       end
       if (may < seen)
         may = seen;
-      for (int count = seen; count <= may; count++)
-        values.push_back(count == 0 ? map_base[channel][index] : map_writes[channel][index][count-1].value);
+
+      // a lost mark leaves the value of the write before it
+      for (int count = seen; count <= may; count++) begin
+        int last = count - 1;
+        while (last >= 0) begin
+          values.push_back(map_writes[channel][index][last].value);
+          if (!map_writes[channel][index][last].optional)
+            break;
+          last--;
+        end
+        if (last < 0)
+          values.push_back(map_base[channel][index]);
+      end
     endfunction
 
     function logic [31:0] map_now(int channel, int index);
@@ -397,10 +416,13 @@ package ckd_tb_pkg;
           pair_count[channel][report_event.sub][report_event.rank][index] = counts[index];
         end
         if (pair >= 0) begin
+          while (recent_marks[channel].size() > 0 && recent_marks[channel][0] < report_event.cycle_low - 16)
+            void'(recent_marks[channel].pop_front());
           marks++;
           map_write(channel, {report_event.sub, report_event.rank, report_event.row},
                     {26'd0, 2'b01, report_event.device}, report_event.cycle_low,
-                    report_event.cycle_high + MARK_LATENCY);
+                    report_event.cycle_high + MARK_LATENCY, recent_marks[channel].size() >= 4);
+          recent_marks[channel].push_back(report_event.cycle_low);
         end
       end
     endfunction
