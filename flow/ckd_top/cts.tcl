@@ -3,6 +3,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/../common/stage.tcl
 source $flow_dir/../common/checks.tcl
 source $flow_dir/latency.tcl
+source $flow_dir/scan.tcl
 
 open_stage place both
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -65,6 +66,7 @@ foreach partition [get_cells -filter "ref_name == ckd_part"] {
 }
 set_dont_touch $trim_buffers
 report_partition_latency cts
+order_chains_by_leaf
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

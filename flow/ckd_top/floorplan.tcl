@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 source $flow_dir/../common/stage.tcl
 source $flow_dir/../common/top_floorplan.tcl
+source $flow_dir/scan.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -12,6 +13,7 @@ read_verilog $netlist
 link_design $design
 read_constraints
 set_dont_use $dont_use
+swap_scan_flops
 
 # die, bands and partitions
 set partitions [top_floorplan $site $part_step $channel $south_rows $north_rows $margin]

@@ -2,9 +2,14 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 source $flow_dir/../common/stage.tcl
 source $flow_dir/../common/checks.tcl
+source $flow_dir/scan.tcl
 
 open_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a first placement gives the chains their order
+global_placement -density $place_density
+stitch_top_chains $scan_chains
 
 # a buffer at every port
 set block [ord::get_db_block]

@@ -119,6 +119,11 @@ set load_pitch 2.16
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1}
+set sync_first_stage {*stage1*}
+set scan_chains 16
+
 # placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.65
