@@ -2,12 +2,16 @@ TOP_BUILD = $(BUILD)/ckd_top
 TOP_NETLIST ?= $(TOP_BUILD)/synth/ckd_top.v
 TOP_SDC = constraints/ckd_top_func.sdc
 PART_VIEWS = $(BUILD)/ckd_part/views
-TOP_FLOW = flow/ckd_top/setup.tcl flow/common/stage.tcl flow/common/top_floorplan.tcl tools/pnr_hooks.tcl
+TOP_FLOW = flow/ckd_top/setup.tcl flow/ckd_top/scan.tcl flow/ckd_part/scan.tcl flow/common/stage.tcl flow/common/top_floorplan.tcl tools/pnr_hooks.tcl
 
 LAYOUT_HOOKS = tools/pnr_hooks.tcl
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_BUILD=$(TOP_BUILD) \
   PART_VIEWS=$(PART_VIEWS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 TOP_LAYPNR = laypnr -threads $(THREADS) -exit
+
+# from the clock tree on, the flow's constraints leave scan_en and test_mode free, so that shift paths get hold repair
+TOP_FLOW_SDC = constraints/ckd_top_flow.sdc
+TOP_LATE_ENV = $(subst TOP_SDC=$(TOP_SDC),TOP_SDC=$(TOP_FLOW_SDC),$(TOP_ENV))
 
 .PHONY: views-part floorplan-top place-top cts-top route-top final-top gds-top picture-top bumps ir-grid ir-grid-case
 
@@ -79,10 +83,10 @@ $(TOP_BUILD)/place/ckd_top.odb: $(TOP_BUILD)/floorplan/ckd_top.odb $(TOP_FLOW) f
 # clock trees, then repair at both corners
 cts-top: $(TOP_BUILD)/cts/ckd_top.odb
 
-$(TOP_BUILD)/cts/ckd_top.odb: $(TOP_BUILD)/place/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl \
+$(TOP_BUILD)/cts/ckd_top.odb: $(TOP_BUILD)/place/ckd_top.odb $(TOP_FLOW) $(TOP_FLOW_SDC) $(TOP_SDC) flow/common/checks.tcl flow/ckd_top/latency.tcl \
     flow/ckd_top/cts.tcl
 	rm -f $@ && mkdir -p $(@D)
-	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/cts.tcl >$(@D)/cts.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/cts.log; exit 1; }
+	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/cts.tcl >$(@D)/cts.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/cts.log; exit 1; }
 	@grep '^cts:\|^worst slack\|^tns' $(@D)/cts.log
 
 # global and detailed route, repair on extracted wires, fill
@@ -90,7 +94,7 @@ route-top: $(TOP_BUILD)/route/ckd_top.odb
 
 $(TOP_BUILD)/route/ckd_top.odb: $(TOP_BUILD)/cts/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/route.tcl
 	rm -f $@ && mkdir -p $(@D)
-	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/route.tcl >$(@D)/route.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/route.log; exit 1; }
+	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/route.tcl >$(@D)/route.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/route.log; exit 1; }
 	@grep '^route:\|^worst slack\|GRT-0096\|GRT-9011' $(@D)/route.log
 
 # final database, DEF, netlist and parasitics
@@ -99,7 +103,7 @@ final-top: $(TOP_BUILD)/final/ckd_top.def
 $(TOP_BUILD)/final/ckd_top.def: $(TOP_BUILD)/route/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl \
     flow/ckd_top/final.tcl
 	rm -f $@ && mkdir -p $(@D)
-	$(TOP_ENV) $(TOP_LAYPNR) flow/ckd_top/final.tcl >$(@D)/final.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/final.log; exit 1; }
+	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/final.tcl >$(@D)/final.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/final.log; exit 1; }
 	@grep '^final:\|^worst slack\|^tns\|^Design area' $(@D)/final.log
 
 # the top's GDS with the kit's cells and the partition's own GDS where it stands
