@@ -10,6 +10,10 @@ step synth_part make synth-part
 step place_part make place-part
 step check_floorplan_part make check-floorplan-part
 step check_floorplan_case make check-floorplan-case
+# scan shift and four-state runs on the placed netlist, whose chains are stitched
+step scan_part make scan-part PART_FINAL_NETLIST="$build/ckd_part/place/ckd_part.v"
+step scan_case make scan-case PART_FINAL_NETLIST="$build/ckd_part/place/ckd_part.v"
+step fourstate_netlist_part make fourstate-netlist-part PART_FINAL_NETLIST="$build/ckd_part/place/ckd_part.v"
 step equivalence_part make equivalence-part NETLIST="$build/ckd_part/place/ckd_part.v"
 step early_part signoff_early ckd_part "$build/ckd_part/place/ckd_part.def" "$build/signoff/ckd_part.early"
 
