@@ -26,6 +26,9 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
+# the top's buffers behind the outputs take at most the kit's 320 ps, and the partition's own wire to a pin
+# can run the length of the strip, so the pins keep 60 ps for the top's wire
+set_max_transition 260 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]

@@ -16,3 +16,4 @@ top-final-05,2026-12-20,bf863d4-dirty,ckd_top,final,31.1,0,13.4,0,0,3657,85.9,si
 top-cts-06,2026-12-20,47189e4-dirty,ckd_top,cts,72.7,0,-64.3,,,,,partition outline 45.792 x 183.870 um: its registers 50 to 65 ps early at FF; 3794 hold buffers filled the rows; route stopped at 36 markers and -92.3 ps hold on global routes
 top-ir-grid-02,2026-12-20,356c72a,ckd_top,grid,,,,,,,,grid-only drop on the die of the 45.792 um partition (399.168 x 210.600 um): VDD 1.808% and VSS 1.615% at 1.25 times the estimated peak against 2.5%; worst partition pin 1.638% (u_part7)
 top-final-07,2026-12-20,f30d1cb-dirty,ckd_top,final,30.8,0,11.2,0,0,3673,86.0,partition clock pins trimmed by 2 or 3 buffers; signoff slack and clocks pass (SS setup +71.7 ps; FF hold +11.4 ps; port skew 3.3 ps); electrical fails on ret_data 175 460 462 498 of each partition (slew to 0.384 ns)
+part-final-09,2026-12-20,7c54ee2-dirty,ckd_part,final,150.3,0,6.5,0,0,3760,51.7,outputs held to 260 ps at their pins for the top's buffers (ret_data 462 was 362 ps); whole signoff PASS (SS setup +150.3 ps; FF hold +6.5 ps; drop 0.363%; 11.90 mW; port skew 16.7 ps); figures are sign-off's

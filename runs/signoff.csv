@@ -1,14 +1,14 @@
 name,figure,value
 ckd_part,bench_codewords_per_kcycle,8000
-ckd_part,cell_area_um2,3757.76
+ckd_part,cell_area_um2,3760.37
 ckd_part,core_area_um2,8395.05
 ckd_part,die_area_um2,8419.78
 ckd_part,excepted_endpoints,0
 ckd_part,exceptions,4
-ckd_part,hold_slack_ns,0.007449
+ckd_part,hold_slack_ns,0.006506
 ckd_part,period_ns,1.25
-ckd_part,power_mw,11.8186
-ckd_part,setup_slack_ns,0.190503
+ckd_part,power_mw,11.9014
+ckd_part,setup_slack_ns,0.15034
 ckd_part,synth_cells,15818
 ckd_part,timed_endpoints,27022
-ckd_part,wire_length_um,226380
+ckd_part,wire_length_um,226675
