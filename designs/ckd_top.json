@@ -69,7 +69,9 @@
       "+test=test_mode",
       "+test=write_hazard",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=leak",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

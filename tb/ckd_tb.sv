@@ -1740,8 +1740,10 @@ module ckd_tb;
     check_error_counts();
   endtask
 
-  // run 7: scan shift with clocks running, then both resets
+  // run 7: scan shift with clocks running and both resets, then test mode alone
   task automatic test_test_mode();
+    int held_index [CHANNELS];
+    logic [31:0] held_value [CHANNELS];
     start_bench();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       traffic(channel, 40);
@@ -1802,6 +1804,33 @@ module ckd_tb;
     cycles(600);
     drain();
     check_reports();
+
+    // Test mode without scan_en shifts nothing, so the synchronizers keep their
+    // values and the bench leaves it without the resets, which would clear the map.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      held_index[channel] = apb_random.below(MAP_ENTRIES);
+      held_value[channel] = apb_random.word();
+      map_write(channel, held_index[channel], held_value[channel]);
+    end
+    stepping = 0;
+    test_mode = 1'b1;
+    cycles(8);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      apb_write(ADDRESS_MAP_SELECT, {21'd0, 3'(channel), 8'(held_index[channel])});
+      apb_write(ADDRESS_MAP_DATA, ~held_value[channel]);
+    end
+    cycles(APB_WRITE_LATENCY);
+    test_mode = 1'b0;
+    cycles(8);
+    stepping = 1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      map_expect(channel, held_index[channel], held_value[channel], "entry after a write in test mode");
+
+    // the same writes out of test mode
+    for (int channel = 0; channel < CHANNELS; channel++)
+      map_write(channel, held_index[channel], ~held_value[channel]);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      map_expect(channel, held_index[channel], ~held_value[channel], "entry after a write out of test mode");
   endtask
 
   // run 8: a write waits for the final verdict of every older read of its line
@@ -1992,6 +2021,140 @@ module ckd_tb;
     check_reports();
   endtask
 
+  // run 11: a count-up and a leak step of one counter in the same cycle
+  task automatic test_leak();
+    int base;
+    int device_first [CHANNELS][2];
+    int device_second [CHANNELS][2];
+    int marked_sub [CHANNELS];
+    start_bench();
+    write_threshold(4);
+    write_leak(2);
+    scenario_start();
+
+    // A and B finish their bursts together, so their reports reach the counters a
+    // cycle apart, one on the leak step and one between. Each rank sees its first
+    // device, the first again, then its second, four times over. Only where a
+    // counting pair skips the step does the first device reach THRESHOLD (4), and
+    // the second never does.
+    base = core_cycle + 10;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int sub = 0; sub < 2; sub++) begin
+        device_first[channel][sub] = channels[channel].random.below(DEVICES);
+        device_second[channel][sub] = (device_first[channel][sub] + 1 +
+                                       channels[channel].random.below(DEVICES - 1)) % DEVICES;
+        channels[channel].fail_device[sub][0][4] = device_first[channel][sub];
+        channels[channel].fail_device[sub][0][9] = device_second[channel][sub];
+      end
+    for (int index = 0; index < 12; index++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int sub = 0; sub < 2; sub++)
+          void'(scenario_read(channel, base + channel, sub, 2 * index + sub, 14 + 2 * index,
+                              index % 3 == 2 ? 9 : 4, PLAN_FAILING));
+    scenario_end("count-up beside a leak step");
+
+    // one subchannel of each channel marks, and which one follows the channel's offset
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      marked_sub[channel] = -1;
+      for (int sub = 0; sub < 2; sub++) begin
+        logic [31:0] first_entry;
+        logic [31:0] second_entry;
+        map_read(channel, {sub[0], 2'd0, 5'd4}, first_entry);
+        map_read(channel, {sub[0], 2'd0, 5'd9}, second_entry);
+        if (second_entry !== 32'd0)
+          fail($sformatf("channel %0d sub %0d: second device marked (%h), its pair skipped a leak step", channel,
+                         sub, second_entry));
+        if (first_entry === {26'd0, 2'b01, 4'(device_first[channel][sub])}) begin
+          if (marked_sub[channel] >= 0)
+            fail($sformatf("channel %0d: both subchannels marked their first device, no leak step took a count",
+                           channel));
+          marked_sub[channel] = sub;
+        end else if (first_entry !== 32'd0) begin
+          fail($sformatf("channel %0d sub %0d: entry of the first device reads %h", channel, sub, first_entry));
+        end
+      end
+      if (marked_sub[channel] < 0)
+        fail($sformatf("channel %0d: neither subchannel marked its first device, a leak step took a counting pair",
+                       channel));
+      else if (marked_sub[0] >= 0 && marked_sub[channel] != (marked_sub[0] ^ (channel % 2)))
+        fail($sformatf("channel %0d marked on sub %0d and channel 0 on sub %0d, one cycle apart", channel,
+                       marked_sub[channel], marked_sub[0]));
+    end
+    check_reports();
+  endtask
+
+  // back-to-back bursts on both subchannels of every channel, with no read in flight
+  logic [HALF_WIDTH-1:0] stream_half;
+
+  task automatic dropped_stream(int bursts);
+    int start = core_cycle + 2;
+    for (int burst = 0; burst < bursts; burst++) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int sub = 0; sub < 2; sub++) begin
+          channels[channel].schedule_item(sub, start + 2 * burst, stream_half, 0, 0);
+          channels[channel].schedule_item(sub, start + 2 * burst + 1, ~stream_half, 0, 1);
+        end
+      cycles(2);
+    end
+    drain();
+  endtask
+
+  task automatic overflow_expect(int events, string what);
+    int expected = events - 16 > 65535 ? 65535 : events - 16;
+    apb_expect(ADDRESS_LOG_OVERFLOW, 32'(expected), 32'hFFFF_FFFF, what);
+  endtask
+
+  // run 12: ERROR_COUNT and LOG_OVERFLOW saturate at 16 bits
+  task automatic test_saturation();
+    localparam int BURSTS_FIRST = 250;
+    localparam int BURSTS_BELOW = 32764;
+    localparam int BURSTS_ABOVE = 32772;
+    localparam int CHUNK = 4096;
+    logic [31:0] expected_log[$];
+    logic [31:0] data;
+    int last_cycle = -1;
+    start_bench();
+    stream_half = apb_random.half();
+
+    // every channel has an event each cycle, so the log holds 16 of channel 0's
+    dropped_stream(BURSTS_FIRST);
+    top.log_events.sort() with (item.cycle_low * 8 + item.channel);
+    foreach (top.log_events[index])
+      if (expected_log.size() < 16 && top.log_events[index].cycle_low != last_cycle) begin
+        expected_log.push_back(top.log_events[index].log_word());
+        last_cycle = top.log_events[index].cycle_low;
+      end
+    top.log_events.delete();
+    if (expected_log.size() != 16)
+      fail($sformatf("bench: %0d events for the log, expected 16", expected_log.size()));
+    check_error_counts();
+    overflow_expect(CHANNELS * 2 * BURSTS_FIRST, "LOG_OVERFLOW below saturation");
+
+    // just below saturation, then past it
+    for (int done = BURSTS_FIRST; done < BURSTS_BELOW; done += CHUNK) begin
+      dropped_stream(BURSTS_BELOW - done < CHUNK ? BURSTS_BELOW - done : CHUNK);
+      top.log_events.delete();
+    end
+    check_error_counts();
+    overflow_expect(CHANNELS * 2 * BURSTS_BELOW, "LOG_OVERFLOW past saturation");
+    dropped_stream(BURSTS_ABOVE - BURSTS_BELOW);
+    top.log_events.delete();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (top.error_low[channel][KIND_DROPPED] != 65535)
+        fail($sformatf("bench: channel %0d model count %0d, expected saturation", channel,
+                       top.error_low[channel][KIND_DROPPED]));
+    check_error_counts();
+    overflow_expect(CHANNELS * 2 * BURSTS_ABOVE, "LOG_OVERFLOW after more events");
+
+    // the log still holds the first 16 events, in order
+    foreach (expected_log[index]) begin
+      apb_read(ADDRESS_LOG_DATA, data);
+      if (data !== expected_log[index])
+        fail($sformatf("log entry %0d reads %h, expected %h", index, data, expected_log[index]));
+    end
+    apb_expect(ADDRESS_LOG_DATA, 32'd0, 32'hFFFF_FFFF, "LOG_DATA after 16 reads");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2040,6 +2203,14 @@ module ckd_tb;
       "random": begin
         watchdog_cycles = 20000;
         test_random();
+      end
+      "leak": begin
+        watchdog_cycles = 12000;
+        test_leak();
+      end
+      "saturation": begin
+        watchdog_cycles = 90000;
+        test_saturation();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
