@@ -6,7 +6,8 @@ SIM_PERIOD := +period_ns=1.25
 
 # one word a run, its plusargs joined by commas
 SIM_RUNS := test=workload test=retry test=core_reset test=apb_reset test=framing test=marks \
-            test=test_mode test=write_hazard test=random,seed=1 test=random,seed=2
+            test=test_mode test=write_hazard test=random,seed=1 test=random,seed=2 test=leak \
+            test=saturation
 
 # a run passes when its last BENCH line is BENCH PASS and none is BENCH FAIL
 define sim_verdict
