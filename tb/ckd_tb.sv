@@ -1071,6 +1071,32 @@ module ckd_tb;
     drain();
   endtask
 
+  // failures wait in their table slots while re-issues and the read-ahead keep the
+  // table ports busy, so read-backs find slots that the read-ahead passed over
+  task automatic scenario_table_busy();
+    int base = core_cycle + 10;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int index = 0; index < 60; index++)
+        void'(scenario_read(channel, base, index % 2, index, 70 + index, 6, PLAN_UNCORRECTABLE));
+    scenario_rty(base, 0, 100, 0);
+    scenario_end("failures behind busy tables");
+  endtask
+
+  // Both tables full of failures whose requests are all taken before the first
+  // re-issue. Table A takes 63 reads and B 62, the most that rdi_ready admits, so
+  // rdi_retry_ready rests on the highest count of taken requests there can be.
+  task automatic scenario_many_taken();
+    int base = core_cycle + 10;
+    scenario_start();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int index = 0; index < 2 * TABLE_DEPTH - 3; index++) begin
+        ckd_read read = scenario_read(channel, base, index % 2, index, 130 + index, 7, PLAN_UNCORRECTABLE);
+        read.reissue_at = base + 300;
+      end
+    scenario_end("taken requests at the table depth");
+  endtask
+
   // run 2: retries
   task automatic test_retry();
     start_bench();
@@ -1147,6 +1173,8 @@ module ckd_tb;
     for (int sweep = 0; sweep < 3; sweep++)
       scenario_lookup(sweep);
     scenario_read_ahead();
+    scenario_table_busy();
+    scenario_many_taken();
     check_reports();
   endtask
 
@@ -1940,6 +1968,7 @@ module ckd_tb;
       mix.half_loss_percent = mix.random.range(0, 3);
       mix.row_high = mix.random.range(0, 23);
       mix.line_high = mix.random.range(0, 15);
+      mix.partial_percent = 50;
       for (int sub = 0; sub < 2; sub++)
         for (int rank = 0; rank < 4; rank++)
           if (mix.random.percent(50))

@@ -487,6 +487,7 @@ package ckd_tb_pkg;
 
     // errors
     int fail_device [2][4][32];
+    int partial_percent = 0;
     int transient_percent = 0;
     int retry_fail_percent = 0;
     int retry_stray_percent = 0;
@@ -740,11 +741,11 @@ package ckd_tb_pkg;
           if (persistent < 0)
             return clean;
           read.error_device = persistent;
-          return device_errors(clean, persistent, 1);
+          return device_errors(clean, persistent, !partial());
         end
         PLAN_DEVICE: begin
           read.error_device = read.plan_device;
-          return device_errors(clean, read.plan_device, 1);
+          return device_errors(clean, read.plan_device, !partial());
         end
         default: begin
           for (int attempt = 0; attempt < 16; attempt++) begin
@@ -767,6 +768,14 @@ package ckd_tb_pkg;
           return clean;
         end
       endcase
+    endfunction
+
+    // A failing device may leave some codewords clean. The draw is made only where a
+    // run asks for it, so that the other runs keep their stimulus.
+    function bit partial();
+      if (partial_percent == 0)
+        return 0;
+      return random.percent(partial_percent);
     endfunction
 
     // nonzero errors on one device, in every codeword when every is set
@@ -1196,13 +1205,17 @@ package ckd_tb_pkg;
         rty_showing = 0;
       end
 
-      // the 6-cycle bound holds while the port holds no other request
+      // The 6-cycle bound holds while the port holds no other request. An older
+      // request that is not yet presented waits in the port's queue or in its table
+      // slot for a free table cycle, so it lifts the bound too.
       for (int sub = 0; sub < 2; sub++) begin
         foreach (expect_rty[sub][index]) begin
           ckd_expect waiting = expect_rty[sub][index];
           if (waiting.retry_shown >= 0 || waiting.retry_unbounded)
             continue;
-          if (out.rty_valid === 1 && rty_current != waiting && cycle >= waiting.cycle0 + 4 &&
+          if (cycle >= waiting.cycle0 + 4 && cycle <= waiting.retry_deadline && older_unshown(waiting))
+            waiting.retry_unbounded = 1;
+          else if (out.rty_valid === 1 && rty_current != waiting && cycle >= waiting.cycle0 + 4 &&
               cycle <= waiting.retry_deadline &&
               !(cycle == waiting.cycle0 + 5 && waiting.retry_deadline == cycle + 1 && rty_ready_now))
             waiting.retry_unbounded = 1;
@@ -1213,6 +1226,14 @@ package ckd_tb_pkg;
           end
         end
       end
+    endfunction
+
+    function bit older_unshown(ckd_expect waiting);
+      for (int sub = 0; sub < 2; sub++)
+        foreach (expect_rty[sub][index])
+          if (expect_rty[sub][index].cycle0 < waiting.cycle0 && expect_rty[sub][index].retry_shown < 0)
+            return 1;
+      return 0;
     endfunction
 
     function void take_retry_request(int cycle);
