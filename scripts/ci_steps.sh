@@ -1,9 +1,10 @@
 # the steps of continuous integration, in order; sourced by scripts/ci.sh
 
-# function: lock, design description, bench and mutants at both levels
-step function_top signoff_only ckd_top lock,design,bench,mutants "$build/signoff/ckd_top.function"
-step function_part signoff_only ckd_part lock,design,bench,mutants "$build/signoff/ckd_part.function"
+# function: lock, design description, bench, coverage and mutants at both levels
+step function_top signoff_only ckd_top lock,design,bench,coverage,mutants "$build/signoff/ckd_top.function"
+step function_part signoff_only ckd_part lock,design,bench,coverage,mutants "$build/signoff/ckd_part.function"
 step fourstate make fourstate
+step bench_mutations make bench-mutations
 
 # partition: synthesis, floorplan, placement and its checks
 step synth_part make synth-part
