@@ -78,6 +78,9 @@ set_output_delay {*}$apb_outside -max [expr {$apb_period / 2}] $apb_scan_out
 set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # asynchronous resets
+# each reset is launched at its own clock's edge so that the bounds below have a start point
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_core_n is asynchronous and in test mode reaches the core logic around its synchronizer, so it is bounded
 # to one shift period
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $core_period

@@ -23,29 +23,75 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+hold_inputs_at_fast_mean
 report_clock_skew -digits 1
 report_partition_latency cts
 
 # partition clocks against the top's registers
-# the tree builder balances the top's registers against the latest register in each partition, which left
-# the partitions' registers 50 to 65 ps early at the fast corner and their paths into the top's registers
-# short of hold; buffers ahead of each partition's clock pin bring the middle of its insertion delay level
-# with the top's mean
+# the tree builder balances each partition's clock pin against the latest register inside it, over branches
+# whose long wires leave the fast corner behind; it put four pins 45 to 55 ps late there, which cost 4,618
+# hold buffers on the DFI inputs, and partitions hung on its trunk slowed the whole tree by 140 ps once routed;
+# the pins move instead to a spine of their own from the clock port, a root buffer, a branch buffer over each half of the die
+# and a leaf buffer at each pin, and trim buffers then bring the middle of each partition's insertion delay level
+# with the top's mean less that delay; a partition late at the fast corner costs a hold buffer on each of its
+# 640 DFI inputs, so the fast corner stops short of that level; the spine's root buffer below the port keeps
+# its wires off the port's net, which feeds the tree too
 set block [ord::get_db_block]
-set trim_buffers {}
+set dbu [$block getDbUnitsPerMicron]
+proc spine_buffer {name master x y input group} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2.0)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  [$buffer findITerm Y] connect $output
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  return $output
+}
+
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ckd_part"] {get_full_name $cell}]]
+set port [$block findBTerm clk_core]
+set port_box [$port getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_bottom [expr {[[[$block findInst [lindex $partitions 0]] getBBox] yMax] + 2 * $row_height}]
+set root_net [spine_buffer clkbuf_spine_root $clock_spine_root [$port_box xCenter] \
+  [expr {[$port_box yMin] - 4 * $row_height}] [$port getNet] [$block findGroup centre_fence]]
+set half [expr {[llength $partitions] / 2}]
+set trim_buffers {clkbuf_spine_root}
+foreach side {west east} members [list [lrange $partitions 0 $half-1] [lrange $partitions $half end]] {
+  set left [[[$block findInst [lindex $members 0]] getBBox] xMin]
+  set right [[[$block findInst [lindex $members end]] getBBox] xMax]
+  set branch [spine_buffer clkbuf_spine_$side $clock_spine_branch [expr {($left + $right) / 2.0}] $band_bottom \
+    $root_net NULL]
+  lappend trim_buffers clkbuf_spine_$side
+  foreach name $members {
+    set partition_pin [[$block findInst $name] findITerm clk_core]
+    set pin_box [$partition_pin getBBox]
+    $partition_pin disconnect
+    set leaf [spine_buffer clkbuf_spine_$name $clock_spine_leaf [$pin_box xCenter] [$pin_box yMax] $branch \
+      [$block findGroup ${name}_fence]]
+    $partition_pin connect $leaf
+    lappend trim_buffers clkbuf_spine_$name
+  }
+}
+estimate_parasitics -placement
+report_partition_latency spine
 set targets {}
 foreach corner {slow fast} {
   dict set targets $corner [expr {[mean_clock_arrival clk_core $corner] - [view_insertion $corner]}]
 }
-foreach partition [get_cells -filter "ref_name == ckd_part"] {
-  set name [get_full_name $partition]
-  set load [get_pins $name/clk_core]
+
+foreach name $partitions {
   set fence [$block findGroup ${name}_fence]
+  set load [get_pins $name/clk_core]
   for {set count 0} {1} {incr count} {
     set early 1
     foreach corner {slow fast} {
       set gap [expr {[dict get $targets $corner] - [pin_arrival $name/clk_core $corner]}]
-      if {$gap < [dict get $clock_trim_tolerance $corner]} {
+      if {$gap < [dict get $clock_trim_tolerance $corner] + [dict get $clock_trim_early $corner]} {
         set early 0
       }
     }
@@ -67,6 +113,7 @@ foreach partition [get_cells -filter "ref_name == ckd_part"] {
 set_dont_touch $trim_buffers
 report_partition_latency cts
 order_chains_by_leaf
+hold_inputs_at_fast_mean
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

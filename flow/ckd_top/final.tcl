@@ -5,7 +5,7 @@ source $flow_dir/../common/checks.tcl
 source $flow_dir/latency.tcl
 
 set ::clock_tree_built 1
-open_stage route both
+open_stage reroute both
 set_wire_rc -clock -layer $clock_wire_layer
 set final_dir $build_dir/final
 file mkdir $final_dir
@@ -28,6 +28,7 @@ foreach corner {slow fast} {
 }
 
 report_partition_latency final
+hold_inputs_at_fast_mean
 
 # timing on extracted wires
 report_clock_skew -digits 1

@@ -47,9 +47,27 @@ foreach bterm [$block getBTerms] {
 puts "floorplan: $aligned ports beside their partition pins"
 
 # ports of the top's own logic at the centre of the north edge
+# the return ports crowd the middle of each partition's north edge; spread over 60 um at the centre, the top's
+# ports met those of u_part4, and 31 router markers stayed there after every repair, so they go between the
+# crowded middles of the two middle partitions' pin columns, which hold the central share of each column's pins
 set die_width [expr {double([$die xMax]) / $dbu}]
-set centre_left [expr {($die_width - $centre_pin_width) / 2}]
-set centre_right [expr {($die_width + $centre_pin_width) / 2}]
+set middle_partitions [lrange $partitions [expr {[llength $partitions] / 2 - 1}] [expr {[llength $partitions] / 2}]]
+set crowded {}
+foreach inst $middle_partitions {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$box yMin] > $middle} {
+      lappend xs [$box xCenter]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set outer [expr {int((1.0 - $centre_pin_share) / 2 * [llength $xs])}]
+  lappend crowded [lindex $xs $outer] [lindex $xs end-$outer]
+}
+set centre_left [expr {double([lindex $crowded 1]) / $dbu}]
+set centre_right [expr {double([lindex $crowded 2]) / $dbu}]
+puts [format "floorplan: top's own ports from %.3f to %.3f um" $centre_left $centre_right]
 place_pins -hor_layers M4 -ver_layers $centre_layers \
   -exclude bottom:* -exclude left:* -exclude right:* \
   -exclude top:0-$centre_left -exclude top:$centre_right-$die_width

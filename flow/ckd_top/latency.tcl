@@ -45,3 +45,21 @@ proc report_partition_latency {stage} {
       $stage $corner [mean_clock_arrival clk_core $corner] [join $arrivals {, }] [view_insertion $corner]]
   }
 }
+
+# the flow times both corners in one session, where the register that the port budgets refer to can run tens
+# of ps ahead of the fast corner's mean (37 ps in one tree, which cost 3,648 hold buffers on the DFI inputs);
+# sign-off takes each corner alone, against that corner's own mean, so the inputs' earliest change is moved to
+# the fast corner's mean for hold repair
+proc hold_inputs_at_fast_mean {} {
+  if {[llength $::core_outside] < 4} {
+    return
+  }
+  set reference [lindex $::core_outside 3]
+  set offset [expr {[mean_clock_arrival clk_core fast] - [pin_arrival $reference fast]}]
+  if {$offset > 0} {
+    foreach ports [list $::dfi_ports $::scheduler_in] {
+      set_input_delay {*}$::core_outside -min $offset $ports
+    }
+  }
+  puts [format "latency: the fast corner's mean lies %.1f ps after the ports' reference register" $offset]
+}

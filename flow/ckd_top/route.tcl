@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 source $flow_dir/../common/stage.tcl
+source $flow_dir/latency.tcl
 source $flow_dir/../common/checks.tcl
 
 set ::clock_tree_built 1
@@ -12,14 +13,16 @@ file mkdir $build_dir/route
 # global route
 global_route -congestion_report_file $build_dir/route/congestion.rpt -guide_file $build_dir/route/route.guide -verbose
 estimate_parasitics -global_routing
+hold_inputs_at_fast_mean
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global routes
 set cells [llength [[ord::get_db_block] getInsts]]
+# hold waits for the extracted wires: on global routes the tree read up to 140 ps later than after the clock
+# stage, and hold repair there filled the north band with 1,768 buffers and left an overflow of 681 tracks
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

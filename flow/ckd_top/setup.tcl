@@ -54,7 +54,7 @@ set tap_distance 25
 
 # ports of the top's own logic at the middle of the north edge
 set centre_layers {M3 M5}
-set centre_pin_width 60.0
+set centre_pin_share 0.7
 
 # fences
 # the centre's fence spreads over three and a half partitions' width, so that each partition keeps rows
@@ -136,15 +136,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 set clock_max_skew 25
 set clock_max_slew 60
 
-# the partitions' clock pins are trimmed with buffers of one size until the middle of each partition's
-# insertion delay comes within half a buffer of the top's mean at either corner
+# the partitions' clock pins hang on a spine of their own, then are trimmed with buffers of one size until
+# the middle of each partition's insertion delay comes within half a buffer of the top's mean at either corner
+set clock_spine_root BUFx16f_ASAP7_75t_L
+set clock_spine_branch BUFx16f_ASAP7_75t_L
+set clock_spine_leaf BUFx8_ASAP7_75t_L
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 set clock_trim_tolerance {slow 13 fast 8}
-set clock_trim_limit 8
+set clock_trim_early {slow 0 fast 10}
+set clock_trim_limit 10
 
 # repair, in ps
 set setup_margin 30
 set hold_margin 10
+
+# rounds of taking up and routing again the nets at the router's markers
+set reroute_rounds 3
 
 # fill
 set filler_cells {}
