@@ -13,7 +13,7 @@ TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 TOP_FLOW_SDC = constraints/ckd_top_flow.sdc
 TOP_LATE_ENV = $(subst TOP_SDC=$(TOP_SDC),TOP_SDC=$(TOP_FLOW_SDC),$(TOP_ENV))
 
-.PHONY: views-part floorplan-top place-top cts-top route-top final-top gds-top picture-top bumps ir-grid ir-grid-case
+.PHONY: views-part floorplan-top place-top cts-top route-top reroute-top final-top gds-top picture-top bumps ir-grid ir-grid-case
 
 # partition views from its latest database, by stage
 # the views are made only on request or when missing, so that the top never rebuilds the partition; the
@@ -97,10 +97,18 @@ $(TOP_BUILD)/route/ckd_top.odb: $(TOP_BUILD)/cts/ckd_top.odb $(TOP_FLOW) flow/co
 	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/route.tcl >$(@D)/route.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/route.log; exit 1; }
 	@grep '^route:\|^worst slack\|GRT-0096\|GRT-9011' $(@D)/route.log
 
+# the nets at the router's last markers taken up and routed again
+reroute-top: $(TOP_BUILD)/reroute/ckd_top.odb
+
+$(TOP_BUILD)/reroute/ckd_top.odb: $(TOP_BUILD)/route/ckd_top.odb $(TOP_FLOW) flow/ckd_top/reroute.tcl
+	rm -f $@ && mkdir -p $(@D)
+	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/reroute.tcl >$(@D)/reroute.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/reroute.log; exit 1; }
+	@grep '^reroute:' $(@D)/reroute.log
+
 # final database, DEF, netlist and parasitics
 final-top: $(TOP_BUILD)/final/ckd_top.def
 
-$(TOP_BUILD)/final/ckd_top.def: $(TOP_BUILD)/route/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl \
+$(TOP_BUILD)/final/ckd_top.def: $(TOP_BUILD)/reroute/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl \
     flow/ckd_top/final.tcl
 	rm -f $@ && mkdir -p $(@D)
 	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/final.tcl >$(@D)/final.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/final.log; exit 1; }
