@@ -79,6 +79,36 @@ foreach side {west east} members [list [lrange $partitions 0 $half-1] [lrange $p
 }
 estimate_parasitics -placement
 report_partition_latency spine
+
+# the top's registers wait where the tree came out too fast for the spine
+# each delay buffer goes ahead of the tree's root, off the spine's path, until every partition's pin arrives
+# ahead of its target at both corners
+set tree_root [lsearch -inline -not -exact [lmap iterm [[$port getNet] getITerms] {[$iterm getInst] getName}] clkbuf_spine_root]
+set tree_load [get_pins $tree_root/A]
+for {set count 0} {1} {incr count} {
+  set late 0
+  foreach corner {slow fast} {
+    set target [expr {[mean_clock_arrival clk_core $corner] - [view_insertion $corner] - [dict get $clock_trim_early $corner]}]
+    foreach name $partitions {
+      if {[pin_arrival $name/clk_core $corner] > $target} {
+        set late 1
+      }
+    }
+  }
+  if {!$late} {
+    break
+  }
+  if {$count == $clock_trim_limit} {
+    flow_fail "the partitions' clock pins are still late behind $count delay buffers at the tree's root"
+  }
+  set buffer [get_full_name [insert_buffer -buffer_cell $clock_trim_buffer -load_pins $tree_load \
+    -buffer_name clkbuf_delay_tree -net_name clknet_delay_tree]]
+  lappend trim_buffers $buffer
+  estimate_parasitics -placement
+  set tree_load [get_pins $buffer/A]
+}
+puts "cts: the top's tree waits behind $count delay buffers"
+
 set targets {}
 foreach corner {slow fast} {
   dict set targets $corner [expr {[mean_clock_arrival clk_core $corner] - [view_insertion $corner]}]

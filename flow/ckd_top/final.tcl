@@ -10,6 +10,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 set final_dir $build_dir/final
 file mkdir $final_dir
 
+# port nets by their ports' names
+# the scan chains left the names scan_out[j] on nets inside, and the netlist names each port's net after its
+# port, so the netlist and the parasitics would disagree
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set holder [$block findNet [$bterm getName]]
+  if {$holder ne "NULL"} {
+    $holder rename [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]chain
+  }
+  $net rename [$bterm getName]
+  puts "final: net [$bterm getName] renamed after its port"
+}
+
 # layout views
 # extraction drops the router's patches from the database, so the database and the DEF are written first
 global_connect

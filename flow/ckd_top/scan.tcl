@@ -45,10 +45,9 @@ proc link_flops {block first_net flops} {
   return $net
 }
 
-# the top's core registers join the chains through the partitions, a column of them to each chain in the order
-# of the columns; a chain whose column lies in the west half takes it ahead of u_part0 at the west end, and one
-# in the east half after u_part7 at the east end, so that no chain crosses the die for it; the apb registers
-# make a chain of their own
+# the top's core registers join the chains after u_part7, a column of them to each chain in the order of the
+# columns, so that no partition pin is rewired and the partitions' inputs stay as synthesis left them; the apb
+# registers make a chain of their own
 proc stitch_top_chains {chains} {
   set block [ord::get_db_block]
   set core_flops {}
@@ -68,22 +67,13 @@ proc stitch_top_chains {chains} {
 
   set core_flops [lsort -integer -index 0 $core_flops]
   set count [llength $core_flops]
-  set die_middle [[$block getDieArea] xCenter]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set column [lrange $core_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    set west [expr {[lindex $column 0 0] < $die_middle}]
     set column [lmap flop $column {lindex $flop 2}]
-    if {$west} {
-      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-      set partition_pin [[$block findInst u_part0] findITerm "scan_in\[$chain\]"]
-      $partition_pin disconnect
-      $partition_pin connect [link_flops $block $net $column]
-    } else {
-      set scan_out [$block findBTerm "scan_out\[$chain\]"]
-      set net [$scan_out getNet]
-      $scan_out disconnect
-      $scan_out connect [link_flops $block $net $column]
-    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect [link_flops $block $net $column]
   }
 
   # the apb chain, whose scan output the netlist ties low

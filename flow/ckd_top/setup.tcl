@@ -47,7 +47,7 @@ set site asap7sc7p5t
 set part_step 0.432
 set channel 4.0
 set south_rows 15
-set north_rows 74
+set north_rows 100
 set margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
