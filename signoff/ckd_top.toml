@@ -28,6 +28,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
+# inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pprot"]
+reason = "the APB slave opens an access on apb_psel in its setup phase and ignores the protection type (interface, Register file)"
+
+# clock-domain crossings of the APB path and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.core_ready"]
+reason = "two-flop synchronizers of the crossing's request, its acknowledge and the core domain's ready flag (specification, Clocks, resets, modes and test)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_addr", "u_cdc.held_wdata", "u_cdc.held_strobe", "u_cdc.held_write"]
+to = ["u_cdc.access_addr", "u_cdc.access_wdata", "u_cdc.access_strobe", "u_cdc.access_write"]
+reason = "the access is held in pclk registers until the synchronized request loads it into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_rdata"]
+to = ["u_apb.apb_prdata"]
+reason = "read data are held in core registers until the synchronized acknowledge loads apb_prdata"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+reason = "asynchronous APB reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+reason = "asynchronous core reset into its two-stage synchronizer; synthesis merged the test-mode bypass mux into the reset logic behind it, so the raw reset reaches the core registers through gates that test_mode = 0 closes, which the structural check cannot follow (equivalence with the RTL covers the function)"
+
 # the hardened partition, placed eight times; its views come from its own layout
 [[macro]]
 name = "ckd_part"
