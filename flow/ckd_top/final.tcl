@@ -27,6 +27,15 @@ foreach bterm [$block getBTerms] {
   puts "final: net [$bterm getName] renamed after its port"
 }
 
+# fences only steered placement, and the placement check of the final DEF stops on them (a vector index out
+# of range), so the final views carry no regions or groups
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # layout views
 # extraction drops the router's patches from the database, so the database and the DEF are written first
 global_connect
