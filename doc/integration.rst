@@ -49,21 +49,21 @@ whole die, and the bumps land on M9, so no wire of the chip crosses the block.
 Placement of the partitions
 ---------------------------
 
-The die is 399.168 by 210.600 um for the partition outline of 45.792 by
+The die is 399.168 by 217.620 um for the partition outline of 45.792 by
 183.870 um. The partitions are placed in orientation R0, so subchannel A is in
 the west half of every placement and DFI runs in device order from west to
 east. They sit side by side at a pitch of 50.112 um, which leaves channels of
 4.320 um free of cells between them. A band of 4.050 um along the south edge
-holds the DFI port buffers, and a band of 19.980 um along the north edge holds
+holds the DFI port buffers, and a band of 27.000 um along the north edge holds
 the shared logic and the other port buffers, each band one empty row away from
 the partitions. The derivation of these sizes is in the specification, section
 Floorplan.
 
-The bumps are a checkerboard of VDD and VSS on a 50 um grid, 8 columns by 4
-rows centred on the die, with the first bump centre at (24.584, 30.300) um from
+The bumps are a checkerboard of VDD and VSS on a 50 um grid, 8 columns by 5
+rows centred on the die, with the first bump centre at (24.584, 8.810) um from
 the die's south-west corner and 16 um pads. Bump ``(row, column)`` is VDD when
-``row + column`` is even. The rows lie 24.900, 74.900, 124.900 and 174.900 um
-above the partitions' south edge. Column ``k`` falls over partition ``k``,
+``row + column`` is even. The rows lie 3.410, 53.410, 103.410 and 153.410 um
+above the partitions' south edge, and the fifth row over the north band. Column ``k`` falls over partition ``k``,
 0.112 um further west at each placement, so every placement sees nearly the
 same offset. The map is ``flow/ckd_top/bumps.csv``, made by
 ``scripts/bump_map.py`` (``make bumps``).
@@ -81,7 +81,7 @@ same offset. The map is ``flow/ckd_top/bumps.csv``, made by
      - (1.296, 5.400)
      - 0
      - 23.288
-     - 0, 2
+     - 0, 2, 4
    * - ``u_part1``
      - (51.408, 5.400)
      - 1
@@ -91,7 +91,7 @@ same offset. The map is ``flow/ckd_top/bumps.csv``, made by
      - (101.520, 5.400)
      - 2
      - 23.064
-     - 0, 2
+     - 0, 2, 4
    * - ``u_part3``
      - (151.632, 5.400)
      - 3
@@ -101,7 +101,7 @@ same offset. The map is ``flow/ckd_top/bumps.csv``, made by
      - (201.744, 5.400)
      - 4
      - 22.840
-     - 0, 2
+     - 0, 2, 4
    * - ``u_part5``
      - (251.856, 5.400)
      - 5
@@ -111,7 +111,7 @@ same offset. The map is ``flow/ckd_top/bumps.csv``, made by
      - (301.968, 5.400)
      - 6
      - 22.616
-     - 0, 2
+     - 0, 2, 4
    * - ``u_part7``
      - (352.080, 5.400)
      - 7
