@@ -17,3 +17,8 @@ top-cts-06,2026-12-20,47189e4-dirty,ckd_top,cts,72.7,0,-64.3,,,,,partition outli
 top-ir-grid-02,2026-12-20,356c72a,ckd_top,grid,,,,,,,,grid-only drop on the die of the 45.792 um partition (399.168 x 210.600 um): VDD 1.808% and VSS 1.615% at 1.25 times the estimated peak against 2.5%; worst partition pin 1.638% (u_part7)
 top-final-07,2026-12-20,f30d1cb-dirty,ckd_top,final,30.8,0,11.2,0,0,3673,86.0,partition clock pins trimmed by 2 or 3 buffers; signoff slack and clocks pass (SS setup +71.7 ps; FF hold +11.4 ps; port skew 3.3 ps); electrical fails on ret_data 175 460 462 498 of each partition (slew to 0.384 ns)
 part-final-09,2026-12-20,7c54ee2-dirty,ckd_part,final,150.3,0,6.5,0,0,3760,51.7,outputs held to 260 ps at their pins for the top's buffers (ret_data 462 was 362 ps); whole signoff PASS (SS setup +150.3 ps; FF hold +6.5 ps; drop 0.363%; 11.90 mW; port skew 16.7 ps); figures are sign-off's
+top-cts-08,2026-12-20,ba13208-dirty,ckd_top,cts,18.2,0,5.8,,,,,top chains stitched; the tree put partitions 4 to 7 up to 55 ps late at FF; 4618 hold buffers on the DFI inputs filled the south band and global routing failed
+top-route-09,2026-12-20,ba13208-dirty,ckd_top,route,33.9,0,5.3,0,31,,,partition pins tapped from the tree's trunk: routed trunk 140 ps slower than estimated; 31 markers above u_part4 after repair; three reroute rounds left 45 40 and 1050
+top-cts-10,2026-12-20,07aee8a-dirty,ckd_top,cts,56.2,0,10.0,,,,,partition spine and input hold at the fast corner's mean (offset 19.7 ps): tree-stage hold buffers 3648 to 594; 74-row band still failed global routing above u_part4 (144%)
+top-final-11,2026-12-21,cb08a81,ckd_top,final,40.9,0,2.8,0,0,,84.0,north band 100 rows (die 399.168 x 217.620 um); 4 delay buffers at the tree's root; routed in 111 s with no marker; figures are the flow's on extracted wires
+top-ir-grid-03,2026-12-21,cb08a81,ckd_top,grid,,,,,,,,grid-only drop on the taller die with 8 x 5 bumps: VDD 1.339% and VSS 1.164% at 1.25 times the estimated peak against 2.5%
