@@ -64,3 +64,27 @@ this: the port registers of the whole die spread 111 ps at the slow corner,
 and flat setup misses by 16.2 ps from the last top register of chain 1 to
 ``scan_out[1]``. The partition's own port registers stay within 16 ps of
 their mean.
+
+Trim on the extracted top (top-final-12)
+----------------------------------------
+
+The reroute stage now extracts the routed top, measures each partition's clock
+pin against its target, and adds BUFx4 trim buffers at the pin, counted from
+the delay that one buffer adds on estimated wires (24.5 ps slow, 14.1 ps
+fast). It placed 2 or 3 a partition and routed them with no marker.
+
+=====================================  ============  ============
+Figure                                 top-final-11  top-final-12
+=====================================  ============  ============
+Partition clock pins early, SS         52 to 84 ps   10 to 31 ps
+Partition clock pins early, FF         35 to 48 ps   5 to 17 ps
+Flat setup, func, SS                   -16.2 ps      +32.9 ps
+Flat hold, FF                          +2.9 ps       +7.5 ps
+Port registers from their mean, SS     95.4 ps       39.5 ps
+Port registers from their mean, FF     76.3 ps       43.7 ps
+=====================================  ============  ============
+
+The die's port registers still lie up to 43.7 ps from their mean, against
+30 ps. The top's own registers at its ports arrive up to 596 ps at the slow
+corner, while the partitions' port registers are near 540 ps, because the
+top's tree itself spreads about 100 ps (CTS-0912 reported 103.7 ps).
