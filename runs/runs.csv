@@ -23,3 +23,4 @@ top-cts-10,2026-12-20,07aee8a-dirty,ckd_top,cts,56.2,0,10.0,,,,,partition spine 
 top-final-11,2026-12-21,cb08a81,ckd_top,final,40.9,0,2.8,0,0,,84.0,north band 100 rows (die 399.168 x 217.620 um); 4 delay buffers at the tree's root; routed in 111 s with no marker; figures are the flow's on extracted wires
 top-ir-grid-03,2026-12-21,cb08a81,ckd_top,grid,,,,,,,,grid-only drop on the taller die with 8 x 5 bumps: VDD 1.339% and VSS 1.164% at 1.25 times the estimated peak against 2.5%
 top-final-12,2026-12-21,ee45644,ckd_top,final,85.6,0,9.2,0,0,,84.0,18 trim buffers at the partitions' clock pins on the extracted top (2 or 3 a partition); flat setup +32.9 ps and hold +7.5 ps; die port registers within 39.5 ps of their mean at SS (95.4 before); figures are the flow's and the flat script's
+top-signoff-12,2026-12-21,ee45644,ckd_top,signoff,102.4,0,8.9,0,3734,4227,,whole signoff run: FAIL; 24 checks pass (slack; electrical; ir 1.062%; equiv; rtl; crossings; gatesim; coverage 99.7/99.6%; mutants; drc; lvs; levels); routing fails on 3734 LEF58 end-of-line keepout markers at the partitions' north M5 pins; clocks sdc constrained exceptions ran past the 60 minute time-out; no recorded row yet

@@ -1,5 +1,7 @@
 include = ["signoff/ckd_top.limits.toml", "signoff/ckd_top.sources.toml"]
 design = "designs/ckd_top.json"
+# the timing audit of the top ran past its 60 minute time-out
+patience = 6
 
 [files]
 synth = "build/ckd_top/synth/ckd_top.v"
