@@ -55,7 +55,7 @@ layouts pass, except the port-register skew of the whole die.
 | SLVT share | at most 28% of cells | partition 0.11%, top 2.10%, die 0.45% | top-final-12, ee45644 |
 | Port-register skew | 5% of the period or 30 ps at each level | partition within 15.5 ps of its mean; flat, the die's port registers up to 43.7 ps from theirs | top-final-12, ee45644 |
 | Scan | 16 chains a partition, 17 at the top | every register on a chain (6,314 and 54,486), every chain shifts in the netlist simulation | top-final-12, ee45644 |
-| Cells | 16,000 per partition, 17,000 top logic (corrected from 23,000 and 13,000) | 15,818 and 16,986 | synthesis, 95836c3 |
+| Cells | 16,000 per partition, 17,000 top logic (corrected from 23,000 and 13,000) | 15,818 and 16,978 (sign-off), 143,384 at both levels | part-final-09, top-final-12 |
 
 Run records are in `runs/`: `runs/runs.csv` has a row for each run, and each
 run that decided something has a short record beside it. `signoff/pending`
