@@ -67,10 +67,11 @@ lists the known misses of the sign-off command.
   top's wires end on the partitions' north pins, against the partition's own
   wires under and beside each pin in its abstract. The router reported none and
   the GDS deck passes.
-- `ckd_top` clocks, sdc, constrained and exceptions: the timing audit of the
-  top ran past its 60 minute time-out in the whole run; the configuration now
-  gives it twice the patience. The top has no recorded run in
-  `runs/signoff.csv` yet.
+- `ckd_top` clocks, sdc, constrained and exceptions are not judged: the timing
+  audit of the top ran past its 60 minute time-out in the whole run, and past
+  45 minutes in a run of these four checks alone with twice the patience, which
+  had not ended. They stand in `signoff/pending`. The top has no recorded run
+  in `runs/signoff.csv` yet.
 - The top's mutants 91, 99 and 106 survive (retry read-back, mark arbiter
   queue, capture's syndrome valid) and need better tests.
 - The port registers of the whole die lie up to 43.7 ps from their mean at the
