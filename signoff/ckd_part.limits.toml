@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 23,000 cells; synthesis settings alone move the count by half.
-cells = 46000
+# Planned 16,000 cells after the first synthesis (23,000 before it); synthesis settings alone move the count by half.
+cells = 32000
 
 # 3% per rail at 1.25 times peak is 2.4% at peak, shared 0.4% partition and 2.0% top.
 [limits]
@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_codewords_per_kcycle"
 min = 8000
+
+# Outline at 52% utilization, frozen with the RTL: a 45.792 x 183.870 um strip.
+[[goal]]
+figure = "die_area_um2"
+max = 8420

@@ -67,3 +67,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_codewords_per_kcycle"
 min = 8000
+
+# Outline frozen with the RTL: eight partition strips with 4.32 um channels, the south DFI band and the north band.
+[[goal]]
+figure = "die_area_um2"
+max = 87000
