@@ -4,9 +4,10 @@ if {$mode ne "func"} {
 }
 
 # distance of each port register's clock arrival from their mean, as a part of the period or in ps
-# the kit's figures are 5% of the period or 30 ps; the smaller is taken
+# the bar is that of the sign-off command's clocks check for this kit (`signoff help timing`, clocks): 5% of
+# the period or 30 ps, whichever is larger, so 62.5 ps on clk_core and 500 ps on pclk
 set skew_fraction 0.05
-set skew_ceiling 30.0
+set skew_floor 30.0
 
 # pins that carry no budget against a clock: the clocks, the test controls held still in use, and at the top
 # the asynchronous resets, which meet only their synchronizers
@@ -175,7 +176,7 @@ dict for {clock pins} $by_clock {
   set pins [lsort -unique $pins]
   lassign [spread $pins] count low high width mean
   set period [get_property [get_clocks $clock] period]
-  set limit [expr {min($skew_ceiling, $skew_fraction * $period)}]
+  set limit [expr {max($skew_floor, $skew_fraction * $period)}]
   set worst 0.0
   foreach pin $pins {
     set time [dict get $arrival $pin]
