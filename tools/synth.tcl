@@ -43,6 +43,9 @@ proc file_list {path} {
 set sources [file_list rtl/$design.f]
 if {$design eq "ckd_top"} {
   read_rtl -top $design -blackbox ckd_part $sources
+  # each reset synchronizer stays a module of its own, its test-mode bypass with it, so that the crossing check
+  # finds two flops and the bypass behind them rather than a bypass merged into the reset logic
+  set_keep_hierarchy ckd_reset_sync
 } else {
   read_rtl -top $design $sources
 }
