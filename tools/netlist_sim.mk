@@ -1,9 +1,11 @@
 NETLIST_SIM = $(BUILD)/netlist_sim
 PART_FINAL_NETLIST ?= $(BUILD)/ckd_part/final/ckd_part.v
 TOP_FINAL_NETLIST ?= $(BUILD)/ckd_top/final/ckd_top.v
+PART_SYNTH_NETLIST ?= $(BUILD)/ckd_part/synth/ckd_part.v
+TOP_SYNTH_NETLIST ?= $(BUILD)/ckd_top/synth/ckd_top.v
 NETLIST_THREADS ?= $(THREADS)
 
-.PHONY: scan-part scan-top scan-case fourstate-netlist-part fourstate-netlist-top fourstate-netlist-case
+.PHONY: scan-part scan-top scan-case scan-top-case fourstate-netlist-part fourstate-netlist-top fourstate-netlist-case
 
 # cell models
 # the kit's models cover the RVT cells only, so the LVT and SLVT names are copies made at run time
@@ -31,14 +33,17 @@ for file in $(1); do test -s $$file || { echo "FAIL  missing $$file"; exit 1; };
 endef
 
 # scan shift
-# the simulation runs even when the trace fails, so that every chain traced is still shifted
+# the expected chains come from the registers of the synthesized netlists, and the simulation runs even when the
+# trace fails, so that every chain is still shifted
 SCAN_SEED ?= 1
+SCAN_PLAN_PART = --synth $(PART_SYNTH_NETLIST) --chains 16 --core-clock clk_core
+SCAN_PLAN_TOP = --synth $(PART_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) --chains 16 --core-clock clk_core --clock-chain pclk
 
 define scan_run
 mkdir -p $(1); \
 status=0; \
 start=$$(date +%s.%N); \
-python3 scripts/scan_chains.py $(2) --top $(3) --report $(1)/trace.rpt --plusargs $(1)/chains.f \
+python3 scripts/scan_chains.py $(2) --top $(3) $(5) --report $(1)/trace.rpt --plusargs $(1)/chains.f \
   --members $(1)/members.csv > $(1)/trace.log 2>&1; trace=$$?; \
 echo "trace $$(echo "$$(date +%s.%N) - $$start" | bc) s" > $(1)/times.txt; \
 grep -E '^ *[0-9]+ |^registers|SCAN TRACE' $(1)/trace.log; \
@@ -54,24 +59,31 @@ if [ $$trace -ne 0 ]; then echo "FAIL  scan trace of $(3) ($(1)/trace.rpt)"; sta
 endef
 
 scan-part: $(CELL_LIST) tb/ckd_scan_tb.sv scripts/scan_chains.py
-	@$(call need_files,$(PART_FINAL_NETLIST)); \
-	$(call scan_run,$(NETLIST_SIM)/scan_part,$(PART_FINAL_NETLIST),ckd_part,); \
+	@$(call need_files,$(PART_FINAL_NETLIST) $(PART_SYNTH_NETLIST)); \
+	$(call scan_run,$(NETLIST_SIM)/scan_part,$(PART_FINAL_NETLIST),ckd_part,,$(SCAN_PLAN_PART)); \
 	if [ $$status -eq 0 ]; then echo "pass  scan-part"; fi; exit $$status
 
 scan-top: $(CELL_LIST) tb/ckd_scan_tb.sv scripts/scan_chains.py
-	@$(call need_files,$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST)); \
-	$(call scan_run,$(NETLIST_SIM)/scan_top,$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST),ckd_top,+define+SCAN_TOP); \
+	@$(call need_files,$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(PART_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)); \
+	$(call scan_run,$(NETLIST_SIM)/scan_top,$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST),ckd_top,+define+SCAN_TOP,$(SCAN_PLAN_TOP)); \
 	if [ $$status -eq 0 ]; then echo "pass  scan-top"; fi; exit $$status
 
-# scan case
-# the trace must fail on the cut link, and the shift alone on the flop whose scan enable is tied off
+# scan cases
+# the trace must fail on the cut link and on each moved or renamed flop, and the shift alone on the flop whose scan
+# enable is tied off
 SCAN_CASE = tests/cases/scan_chain_broken
+SCAN_MOVED = tests/cases/scan_chain_moved
 SCAN_CASE_FLOP = \g_lane[0].u_lane.g_bank[0].g_half[0].stored[0]$$_DFF_P_
 
 define scan_case_copy
 mkdir -p $(1); \
 sed -f $(2) $(PART_FINAL_NETLIST) > $(1)/ckd_part.v; \
 if cmp -s $(PART_FINAL_NETLIST) $(1)/ckd_part.v; then echo "FAIL  $(2) changed nothing in $(PART_FINAL_NETLIST)"; exit 1; fi
+endef
+
+define scan_move
+mkdir -p $(1); \
+python3 $(SCAN_MOVED)/move_flop.py $(2) $(1)/$(notdir $(2)) $(3) > $(1)/move.log 2>&1 || { cat $(1)/move.log; exit 1; }
 endef
 
 define scan_case_expect
@@ -81,20 +93,42 @@ while IFS= read -r line; do \
 done < $(2)
 endef
 
-scan-case: $(CELL_LIST) tb/ckd_scan_tb.sv scripts/scan_chains.py $(wildcard $(SCAN_CASE)/*)
-	@$(call need_files,$(PART_FINAL_NETLIST)); \
+scan-case: $(CELL_LIST) tb/ckd_scan_tb.sv scripts/scan_chains.py $(wildcard $(SCAN_CASE)/* $(SCAN_MOVED)/*)
+	@$(call need_files,$(PART_FINAL_NETLIST) $(PART_SYNTH_NETLIST)); \
 	$(call scan_case_copy,$(NETLIST_SIM)/scan_case/cut,$(SCAN_CASE)/cut_link.sed); \
-	$(call scan_run,$(NETLIST_SIM)/scan_case/cut,$(NETLIST_SIM)/scan_case/cut/ckd_part.v,ckd_part,); \
+	$(call scan_run,$(NETLIST_SIM)/scan_case/cut,$(NETLIST_SIM)/scan_case/cut/ckd_part.v,ckd_part,,$(SCAN_PLAN_PART)); \
 	$(call scan_case_expect,$(NETLIST_SIM)/scan_case/cut,$(SCAN_CASE)/expected_cut.txt); \
 	if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "FAIL  scan-case: the cut link was not found"; exit 1; fi; \
 	$(call scan_case_copy,$(NETLIST_SIM)/scan_case/enable,$(SCAN_CASE)/scan_enable.sed); \
-	$(call scan_run,$(NETLIST_SIM)/scan_case/enable,$(NETLIST_SIM)/scan_case/enable/ckd_part.v,ckd_part,); \
+	$(call scan_run,$(NETLIST_SIM)/scan_case/enable,$(NETLIST_SIM)/scan_case/enable/ckd_part.v,ckd_part,,$(SCAN_PLAN_PART)); \
 	$(call scan_case_expect,$(NETLIST_SIM)/scan_case/enable,$(SCAN_CASE)/expected_enable.txt); \
 	chain=$$(grep -F ',$(SCAN_CASE_FLOP)' $(NETLIST_SIM)/scan_case/enable/members.csv | cut -d, -f1); \
 	if [ -z "$$chain" ] || ! grep -q "chain $$chain: length .* wrong" $(NETLIST_SIM)/scan_case/enable/sim.log; then \
 	  echo "FAIL  scan-case: chain $$chain, which holds the tied flop, did not fail"; missing=1; fi; \
 	if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "FAIL  scan-case: the tied scan enable was not found"; exit 1; fi; \
-	echo "pass  scan-case (both planted faults found)"
+	$(call scan_move,$(NETLIST_SIM)/scan_case/moved,$(PART_FINAL_NETLIST),$(SCAN_MOVED)/part.move); \
+	$(call scan_run,$(NETLIST_SIM)/scan_case/moved,$(NETLIST_SIM)/scan_case/moved/ckd_part.v,ckd_part,,$(SCAN_PLAN_PART)); \
+	$(call scan_case_expect,$(NETLIST_SIM)/scan_case/moved,$(SCAN_MOVED)/expected_part.txt); \
+	if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "FAIL  scan-case: the moved flop was not found"; exit 1; fi; \
+	$(call scan_case_copy,$(NETLIST_SIM)/scan_case/renamed,$(SCAN_MOVED)/renamed.sed); \
+	$(call scan_run,$(NETLIST_SIM)/scan_case/renamed,$(NETLIST_SIM)/scan_case/renamed/ckd_part.v,ckd_part,,$(SCAN_PLAN_PART)); \
+	$(call scan_case_expect,$(NETLIST_SIM)/scan_case/renamed,$(SCAN_MOVED)/expected_renamed.txt); \
+	if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "FAIL  scan-case: the renamed flop was not found"; exit 1; fi; \
+	echo "pass  scan-case (all four planted faults found)"
+
+# one top flop moved in front of u_part0 on its own chain, and one clk_core flop moved onto the pclk chain
+define scan_top_moved
+$(call scan_move,$(NETLIST_SIM)/scan_top_case/$(1),$(TOP_FINAL_NETLIST),$(SCAN_MOVED)/top_$(1).move); \
+$(call scan_run,$(NETLIST_SIM)/scan_top_case/$(1),$(PART_FINAL_NETLIST) $(NETLIST_SIM)/scan_top_case/$(1)/ckd_top.v,ckd_top,+define+SCAN_TOP,$(SCAN_PLAN_TOP)); \
+$(call scan_case_expect,$(NETLIST_SIM)/scan_top_case/$(1),$(SCAN_MOVED)/expected_top_$(1).txt); \
+if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "FAIL  scan-top-case: the $(1) fault was not found"; exit 1; fi
+endef
+
+scan-top-case: $(CELL_LIST) tb/ckd_scan_tb.sv scripts/scan_chains.py $(wildcard $(SCAN_MOVED)/*)
+	@$(call need_files,$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(PART_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)); \
+	$(call scan_top_moved,order); \
+	$(call scan_top_moved,clock); \
+	echo "pass  scan-top-case (both moved flops found)"
 
 # four-state runs of the RTL's bench, unchanged
 # the partition's run puts its netlist in place of its RTL inside the top's RTL
