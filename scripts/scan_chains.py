@@ -465,10 +465,157 @@ def partition_order(design, top, chains):
     return problems
 
 
+Segment = namedtuple("Segment", "owner length")
+OWN = "own"
+
+
+def column_shares(count, chains):
+    return [(index + 1) * count // chains - index * count // chains for index in range(chains)]
+
+
+def register_clocks(design, name, cache=None):
+    cache = {} if cache is None else cache
+    if name in cache:
+        return cache[name]
+    module = design.modules[name]
+    clocks = {}
+    for instance in module.instances:
+        if is_register(instance.cell):
+            clocks[instance.name] = design.clock_root(module, pin_bit(instance, "CLK")) or ""
+        elif instance.cell in design.modules:
+            inner = register_clocks(design, instance.cell, cache)
+            outer = {}
+            for port in set(inner.values()):
+                bit = connection(design.modules[instance.cell], instance, port) if port else None
+                outer[port] = (design.clock_root(module, bit) if bit else None) or ""
+            for flop, port in inner.items():
+                clocks[f"{instance.name}/{flop}"] = outer[port]
+    cache[name] = clocks
+    return clocks
+
+
+class Plan:
+    def __init__(self, design, top, chains, core_clock, clock_chains):
+        module = design.modules[top]
+        self.errors = []
+        self.clocks = register_clocks(design, top)
+        self.partitions = sorted((instance.name for instance in module.instances
+                                  if instance.cell in design.modules
+                                  and design.chain_count(design.modules[instance.cell])), key=natural_key)
+        self.allowed = {core_clock: range(chains)}
+        for position, clock in enumerate(clock_chains):
+            self.allowed[clock] = range(chains + position, chains + position + 1)
+
+        # registers of each partition and of the level itself, by clock
+        self.counts = {}
+        for flop, clock in self.clocks.items():
+            key = (self.owner(flop), clock)
+            self.counts[key] = self.counts.get(key, 0) + 1
+        for (owner, clock), count in sorted(self.counts.items()):
+            if clock not in self.allowed:
+                self.errors.append(f"registers of {owner} clocked by {clock or 'no input'}, which no chain of the "
+                                   f"plan takes: {count}")
+            elif owner != OWN and clock != core_clock:
+                self.errors.append(f"registers of {owner} clocked by {clock}, not {core_clock}: {count}")
+        for instance in module.instances:
+            if instance.name in self.partitions and design.chain_count(design.modules[instance.cell]) != chains:
+                self.errors.append(f"{instance.name} has {design.chain_count(design.modules[instance.cell])} "
+                                   f"chains, the plan {chains}")
+
+        # chain j runs through chain j of every partition in order, then a column of the level's own registers
+        shares = {name: column_shares(self.counts.get((name, core_clock), 0), chains) for name in self.partitions}
+        own_shares = column_shares(self.counts.get((OWN, core_clock), 0), chains)
+        self.chains = []
+        for index in range(chains):
+            segments = [Segment(name, shares[name][index]) for name in self.partitions]
+            segments.append(Segment(OWN, own_shares[index]))
+            self.chains.append([segment for segment in segments if segment.length])
+        for clock in clock_chains:
+            count = self.counts.get((OWN, clock), 0)
+            self.chains.append([Segment(OWN, count)] if count else [])
+
+    def owner(self, flop):
+        head = flop.split("/", 1)[0]
+        return head if "/" in flop and head in self.partitions else OWN
+
+    def length(self, index):
+        return sum(segment.length for segment in self.chains[index])
+
+    def summary(self):
+        sizes = {}
+        for name in self.partitions:
+            size = sum(count for (owner, _), count in self.counts.items() if owner == name)
+            sizes.setdefault(size, []).append(name)
+        parts = [f"{names[0]} to {names[-1]} {size} each" if len(names) > 1 else f"{names[0]} {size}"
+                 for size, names in sizes.items()]
+        parts.extend(f"own {clock or 'unclocked'} {count}"
+                     for (owner, clock), count in sorted(self.counts.items()) if owner == OWN)
+        return f"registers in synthesis {len(self.clocks)} ({', '.join(parts)})"
+
+def describe(segments):
+    return " ".join(f"{owner} {length}" for owner, length in segments)
+
+
+def plan_errors(plan, chains):
+    errors = list(plan.errors)
+    if len(chains) != len(plan.chains):
+        errors.append(f"the netlist has {len(chains)} chains, the plan {len(plan.chains)}")
+
+    # order and size of the segments of every chain traced end to end
+    for chain in chains:
+        if chain.index >= len(plan.chains) or not chain.complete:
+            continue
+        planned = plan.chains[chain.index]
+        found = []
+        for flop in chain.flops:
+            owner = plan.owner(flop)
+            if found and found[-1][0] == owner:
+                found[-1][1] += 1
+            else:
+                found.append([owner, 1])
+        if chain.length != plan.length(chain.index):
+            errors.append(f"chain {chain.index}: length {chain.length}, plan {plan.length(chain.index)}")
+        if [owner for owner, _ in found] != [segment.owner for segment in planned]:
+            errors.append(f"chain {chain.index}: segments {describe(found)}, plan {describe(planned)}")
+        elif len(planned) > 1:
+            for (owner, length), segment in zip(found, planned):
+                if length != segment.length:
+                    errors.append(f"chain {chain.index}: segment {owner} holds {length} flops, plan {segment.length}")
+
+    # clocks, and the registers of synthesis against the flops on chains, by instance name
+    misplaced = {}
+    on_chains = set()
+    for chain in chains:
+        on_chains.update(chain.flops)
+        for flop in chain.flops:
+            clock = plan.clocks.get(flop)
+            if clock in plan.allowed and chain.index not in plan.allowed[clock]:
+                misplaced.setdefault((chain.index, clock), []).append(flop)
+    for (index, clock), flops in sorted(misplaced.items()):
+        allowed = plan.allowed[clock]
+        where = f"chain {allowed[0]}" if len(allowed) == 1 else f"chains {allowed[0]} to {allowed[-1]}"
+        more = f", and {len(flops) - 1} more" if len(flops) > 1 else ""
+        errors.append(f"chain {index}: {clock} flop {flops[0]}{more}, planned for {where}")
+    missing = [flop for flop in plan.clocks if flop not in on_chains]
+    extra = sorted(on_chains - plan.clocks.keys(), key=natural_key)
+    if missing:
+        errors.append(f"registers of synthesis on no chain: {len(missing)}, first {missing[0]}")
+    if extra:
+        errors.append(f"flops on chains that are no register of synthesis: {len(extra)}, first {extra[0]}")
+    return errors
+
+
 def main():
-    parser = argparse.ArgumentParser(description="trace every scan chain of a netlist from scan_out back to scan_in")
+    parser = argparse.ArgumentParser(description="trace every scan chain of a netlist from scan_out back to "
+                                     "scan_in and hold it against the chain plan of the synthesized netlist")
     parser.add_argument("netlists", nargs="+", help="netlists, the top's last")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--synth", nargs="+", required=True,
+                        help="synthesized netlists, before the scan swap, the top's last")
+    parser.add_argument("--chains", type=int, required=True, help="chains of the core clock")
+    parser.add_argument("--core-clock", required=True)
+    parser.add_argument("--clock-chain", action="append", default=[],
+                        help="a clock whose registers make one chain of their own, after the core clock's")
     parser.add_argument("--plusargs", help="plusargs file for the shift testbench")
     parser.add_argument("--members", help="csv of chain, position and flop")
     parser.add_argument("--report", help="chain table")
@@ -486,6 +633,15 @@ def main():
     if not chains:
         raise NetlistError(f"{arguments.top} has no scan_in and scan_out ports")
 
+    # the chain plan, from the registers of synthesis alone
+    synth_modules = []
+    for path in arguments.synth:
+        synth_modules.extend(Parser(path).modules())
+    synth = Design(synth_modules)
+    if arguments.top not in synth.modules:
+        raise NetlistError(f"no module {arguments.top} in {' '.join(arguments.synth)}")
+    plan = Plan(synth, arguments.top, arguments.chains, arguments.core_clock, arguments.clock_chain)
+
     # coverage of every register
     registers = design.registers(arguments.top)
     placed = {}
@@ -502,21 +658,25 @@ def main():
             cells[instance.name] = instance.cell
 
     lines = [f"top {arguments.top}, netlists {' '.join(arguments.netlists)}",
+             f"synthesized netlists {' '.join(arguments.synth)}",
              "",
-             f"{'chain':>5} {'length':>7} {'polarity':>9}  {'clock':<10} partitions"]
+             f"{'chain':>5} {'length':>7} {'plan':>7} {'polarity':>9}  {'clock':<10} partitions"]
     for chain in chains:
         polarity = "inverting" if chain.invert else "same"
         crossings = " ".join(f"{name}.{index}" for name, index in chain.crossings) or "-"
         length = str(chain.length) if chain.complete else "broken"
+        planned = str(plan.length(chain.index)) if chain.index < len(plan.chains) else "-"
         clock = ",".join(chain.clocks) or "-"
-        lines.append(f"{chain.index:>5} {length:>7} {polarity:>9}  {clock:<10} {crossings}")
+        lines.append(f"{chain.index:>5} {length:>7} {planned:>7} {polarity:>9}  {clock:<10} {crossings}")
     lines.append("")
-    lines.append(f"registers {len(registers)}, on chains {len(placed)}, on no chain {len(missing)}")
+    lines.append(plan.summary())
+    lines.append(f"registers in the netlist {len(registers)}, on chains {len(placed)}, on no chain {len(missing)}")
 
     errors = []
     for chain in chains:
         errors.extend(f"chain {chain.index}: {message}" for message in chain.errors)
     errors.extend(partition_order(design, arguments.top, chains))
+    errors.extend(plan_errors(plan, chains))
     if duplicates:
         errors.append(f"{len(duplicates)} flops on two chains, first {duplicates[0]}")
     if missing:
@@ -535,14 +695,14 @@ def main():
         with open(arguments.report, "w") as handle:
             handle.write(text)
 
-    # expectations for the testbench, for chains traced end to end
+    # the testbench expects the planned lengths, and since the scan flop's only output is inverted, a chain of odd
+    # length inverts
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as handle:
-            handle.write(f"+scan_chains={len(chains)}\n")
-            for chain in chains:
-                if chain.complete and chain.length:
-                    handle.write(f"+scan_length_{chain.index}={chain.length}\n")
-                    handle.write(f"+scan_invert_{chain.index}={chain.invert}\n")
+            handle.write(f"+scan_chains={len(plan.chains)}\n")
+            for index in range(len(plan.chains)):
+                handle.write(f"+scan_length_{index}={plan.length(index)}\n")
+                handle.write(f"+scan_invert_{index}={plan.length(index) % 2}\n")
     if arguments.members:
         with open(arguments.members, "w") as handle:
             handle.write("chain,position,flop\n")

@@ -110,7 +110,7 @@ module ckd_scan_tb;
     int first = -1;
     int unknown = 0;
     if (!expected[chain]) begin
-      $error("chain %0d: no traced length, %s", chain, measured(chain));
+      $error("chain %0d: no planned length, %s", chain, measured(chain));
       failures++;
       return;
     end
@@ -140,11 +140,11 @@ module ckd_scan_tb;
 
   initial begin
 
-    // expected lengths and polarities from the netlist trace
+    // expected lengths and polarities from the chain plan
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("scan_chains=%d", chains) || chains != CHAINS) begin
-      $error("the trace gives %0d chains, the testbench has %0d", chains, CHAINS);
+      $error("the plan gives %0d chains, the testbench has %0d", chains, CHAINS);
       $display("SCAN FAIL");
       $finish;
     end

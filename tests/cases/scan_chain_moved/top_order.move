@@ -1,0 +1,1 @@
+2 u_part0/scan_in[2]
