@@ -43,6 +43,17 @@ Deliverables
      - ``ckd_part``, ``ckd_top``
      - ``constraints/``
 
+``make handoff`` collects the views into ``build/handoff/``. Each level has
+its GDS, LEF abstract, final netlist, Liberty and SPEF at the slow, typical and
+fast corners, and the SDC of the modes ``func`` and ``shift``. The top's views
+refer to the partition's by path and do not copy them. The bump map, both grid
+scripts, the grid's feed points and the flat IR report with its map serve both
+levels. ``MANIFEST.csv`` gives the size, SHA-256, source and commit of every
+file, how it was made and which checks compared it with the other views. It
+marks as estimates the views that rest on the SRAMs' typical-only timing view
+or on their abstract. The kit has one set of extraction rules, so the three
+SPEF files of a level carry the same parasitics.
+
 The block routes signals on M1 to M7. M8 and M9 carry its power grid over the
 whole die, and the bumps land on M9, so no wire of the chip crosses the block.
 

@@ -1,0 +1,1 @@
+/^ ckd_part u_part3 (/,/);/s/\.rdi_retry(/.rdi_retry_x(/

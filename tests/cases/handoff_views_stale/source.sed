@@ -1,0 +1,1 @@
+s|/final/ckd_part\.odb$|/route/ckd_part.odb|

@@ -104,8 +104,9 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 | `make gds-part`, `make gds-top` | Each level from synthesis to GDS |
 | `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks below |
 | `make flat-timing`, `make port-clocks`, `make level-figures`, `make flat-ir` | Flat timing across both levels, port-register clocks, SLVT share, utilization and channels, and the flat static drop |
-| `make scan-part`, `make scan-top`, `make fourstate-netlist-part`, `make fourstate-netlist-top` | Scan shift and four-state runs of the final netlists |
+| `make scan-part`, `make scan-top`, `make fourstate-netlist-part`, `make fourstate-netlist-top` | Scan chains of the final netlists held against the chain plan drawn from the synthesized netlists, their shift simulation, and four-state runs of the final netlists |
 | `make model` | The two protocol models (outside CI) |
+| `make handoff` | The hand-off views of both levels in `build/handoff/`, checked against each other and listed in `MANIFEST.csv` (`make handoff-collect` on an existing build) |
 
 Each of the project's own checks has a case under `tests/cases/` on which it
 must fail, run by the matching `-case` target.
