@@ -15,3 +15,8 @@ proc repair_on_extracted_wires {setup_margin hold_margin rules drc_report} {
 proc write_block_abstract {file} {
   write_abstract_lef -bloat_factor 0 -edge_detail 2 $file
 }
+
+# a block's abstract with its exact shapes everywhere
+proc write_block_abstract_exact {file} {
+  write_abstract_lef -bloat_factor 0 $file
+}

@@ -34,7 +34,25 @@ $(PART_VIEWS)/ckd_part.lef:
 	    $(TOP_LAYPNR) flow/ckd_top/part_views.tcl >$(@D)/$$corner.log 2>&1 \
 	    || { tail -n 20 $(@D)/$$corner.log; exit 1; }; \
 	done
+	python3 scripts/abstract_pins.py --detail $(@D)/ckd_part.detail.lef --exact $(@D)/ckd_part.exact.lef \
+	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer M5 --out $(@D)/ckd_part.lef.new \
+	  >$(@D)/abstract_pins.log || { cat $(@D)/abstract_pins.log; exit 1; }
+	cat $(@D)/abstract_pins.log
+	mv $(@D)/ckd_part.lef.new $(@D)/ckd_part.lef
 	@echo "views-part: $(PART_DB)" | tee $(@D)/source.txt
+
+# the abstract's pin script must fail on a wire beside a pin's end
+.PHONY: views-part-case
+views-part-case:
+	mkdir -p $(BUILD)/case/abstract_pins_keepout
+	python3 scripts/abstract_pins.py --detail tests/cases/abstract_pins_keepout/detail.lef \
+	  --exact tests/cases/abstract_pins_keepout/exact.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --layer M5 --out $(BUILD)/case/abstract_pins_keepout/small.lef >$(BUILD)/case/abstract_pins_keepout/log; \
+	  status=$$?; cat $(BUILD)/case/abstract_pins_keepout/log; \
+	  test $$status -eq 1 || { echo "views-part-case: exit $$status where 1 is expected"; exit 1; }; \
+	  test $$(grep -c -f tests/cases/abstract_pins_keepout/expected.txt $(BUILD)/case/abstract_pins_keepout/log) \
+	    -eq $$(wc -l <tests/cases/abstract_pins_keepout/expected.txt) \
+	    || { echo "views-part-case: not every line of expected.txt is found"; exit 1; }
 
 # floorplan, pins, taps and grid
 floorplan-top: $(TOP_BUILD)/floorplan/ckd_top.odb
