@@ -20,5 +20,6 @@ step early_part signoff_early ckd_part "$build/ckd_part/place/ckd_part.def" "$bu
 
 # top: synthesis against the partition as a black box, and its constraints on the placed partition's views
 step views_part make views-part
+step views_part_case make views-part-case
 step synth_top make synth-top
 step early_top signoff_early ckd_top "$build/ckd_top/synth/ckd_top.v" "$build/signoff/ckd_top.early"

@@ -35,6 +35,8 @@ if {$stage in {route final}} {
 write_timing_model -library_name ckd_part_$corner -cell_name ckd_part $out_dir/ckd_part_$corner.lib
 if {$corner eq "slow"} {
   # exact shapes near the edge, so that the top's wires meet the pins beside the partition's own wires and
-  # not a grown obstruction that covers the pins
-  write_block_abstract $out_dir/ckd_part.lef
+  # not a grown obstruction that covers the pins; and exact shapes everywhere, from which the pins on M5 take
+  # the metal that runs straight on from them (scripts/abstract_pins.py makes the abstract from the two)
+  write_block_abstract $out_dir/ckd_part.detail.lef
+  write_block_abstract_exact $out_dir/ckd_part.exact.lef
 }
