@@ -61,9 +61,10 @@ to = ["u_apb_reset_sync.stage1"]
 reason = "asynchronous APB reset into its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_core_n"]
-reason = "asynchronous core reset into its two-stage synchronizer; synthesis merged the test-mode bypass mux into the reset logic behind it, so the raw reset reaches the core registers through gates that test_mode = 0 closes, which the structural check cannot follow (equivalence with the RTL covers the function)"
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset into its two-stage synchronizer"
 
 # the hardened partition, placed eight times; its views come from its own layout
 [[macro]]

@@ -5,7 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bands and straps over the die
-define_pdn_grid -name top -voltage_domains CORE
+# the top straps on M9 are the supply pins of the block, under its bumps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 {*}$band_m5

@@ -75,7 +75,7 @@ set channel_registers {
 
 # registers at the centre, the rank counters' shared ones among them
 set centre_registers {
-  {^u_apb\.} {^u_cdc\.} {^u_registers\.} {^u_report\.} {^u_apb_reset_sync\.} {^u_core_reset_sync\.}
+  {^u_apb\.} {^u_cdc\.} {^u_registers\.} {^u_report\.} {^u_apb_reset_sync[./]} {^u_core_reset_sync[./]}
   {^u_rank_counters\.} {^kind_select\[}
 }
 
