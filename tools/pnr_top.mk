@@ -13,7 +13,7 @@ TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 TOP_FLOW_SDC = constraints/ckd_top_flow.sdc
 TOP_LATE_ENV = $(subst TOP_SDC=$(TOP_SDC),TOP_SDC=$(TOP_FLOW_SDC),$(TOP_ENV))
 
-.PHONY: views-part floorplan-top place-top cts-top route-top reroute-top final-top gds-top picture-top bumps ir-grid ir-grid-case
+.PHONY: views-part floorplan-top place-top cts-top route-top reroute-top final-top gds-top picture-top picture-top-final bumps ir-grid ir-grid-case
 
 # partition views from its latest database, by stage
 # the views are made only on request or when missing, so that the top never rebuilds the partition; the
@@ -151,8 +151,15 @@ $(TOP_BUILD)/final/ckd_top.gds: $(TOP_BUILD)/final/ckd_top.def flow/common/merge
 	  >$(@D)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/gds.log; exit 1; }
 	@grep -h "^merge_gds:" $(@D)/gds.log
 
-# picture of the placed top
+# pictures of the placed top and, smaller, of the routed one
 picture-top: $(TOP_BUILD)/place/ckd_top.png
+
+picture-top-final: $(TOP_BUILD)/final/ckd_top.png
+
+$(TOP_BUILD)/final/ckd_top.png: $(TOP_BUILD)/final/ckd_top.def flow/common/picture.tcl
+	$(TOP_ENV) PICTURE_SETTINGS=flow/ckd_top/setup.tcl PICTURE_DEF=$(TOP_BUILD)/final/ckd_top.def PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl >$(@D)/picture.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture.log; exit 1; }
 
 $(TOP_BUILD)/place/ckd_top.png: $(TOP_BUILD)/place/ckd_top.odb flow/common/picture.tcl
 	$(TOP_ENV) PICTURE_SETTINGS=flow/ckd_top/setup.tcl PICTURE_DEF=$(TOP_BUILD)/place/ckd_top.def PICTURE_PNG=$@ \
