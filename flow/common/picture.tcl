@@ -11,4 +11,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # cells, memories and pins; the supply straps would hide the placement
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
