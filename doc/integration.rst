@@ -7,6 +7,12 @@ and the shared logic in a band along its north edge. It sits between the PHY at
 its south edge and the scheduler and fabric at its north edge, and it is fed by
 bumps over its whole area.
 
+The figures in these notes come from the partition's run part-final-09, the
+top's layout run top-final-12 and its whole sign-off run top-signoff-12, as
+named in each table. The top's sign-off run ends in SIGNOFF FAIL, so the block
+is not signed off. What that run and the others leave open is listed in the
+last section.
+
 Deliverables
 ------------
 
@@ -21,24 +27,25 @@ Deliverables
      - ``ckd_part``, ``ckd_top``
      - Built by ``make signoff``
    * - LEF abstract
-     - ``ckd_part``
-     - Built by ``make signoff``
-   * - Bump map and grid scripts
+     - ``ckd_part``, ``ckd_top``
+     - ``ckd_part`` built by ``make signoff``, ``ckd_top`` by ``make handoff``
+   * - Bump map, grid scripts and the grid's feed points
      - ``ckd_top``
      - ``flow/ckd_top/bumps.csv`` (from ``scripts/bump_map.py``),
-       ``flow/ckd_top/pdn.tcl``, ``flow/ckd_part/pdn.tcl``
+       ``flow/ckd_top/pdn.tcl``, ``flow/ckd_part/pdn.tcl``,
+       ``signoff/ckd_top.sources.toml`` (from ``scripts/ir_grid.tcl``)
    * - Flat IR report at 1.25 times peak power, every placement
      - ``ckd_top``
-     - Built by ``make signoff``
-   * - Liberty timing view, slow and fast corners
+     - ``doc/reports/flat_ir.rpt``, built by ``make signoff``
+   * - Liberty timing view, slow, typical and fast corners
      - ``ckd_part``, ``ckd_top``
-     - Built by ``make signoff``
+     - ``ckd_part`` built by ``make signoff``, ``ckd_top`` by ``make handoff``
    * - Gate netlist
      - ``ckd_part``, ``ckd_top``
      - Built by ``make signoff``
-   * - SPEF
+   * - SPEF, slow, typical and fast corners
      - ``ckd_part``, ``ckd_top``
-     - Built by ``make signoff``
+     - Built by ``make handoff``
    * - SDC, modes ``func`` and ``shift``
      - ``ckd_part``, ``ckd_top``
      - ``constraints/``
@@ -54,174 +61,849 @@ marks as estimates the views that rest on the SRAMs' typical-only timing view
 or on their abstract. The kit has one set of extraction rules, so the three
 SPEF files of a level carry the same parasitics.
 
-The block routes signals on M1 to M7. M8 and M9 carry its power grid over the
-whole die, and the bumps land on M9, so no wire of the chip crosses the block.
+Signals are routed on M2 to M6 inside the partitions and on M2 to M7 at the
+top. M8 and M9 carry the power grid over the whole die, and the bumps land on
+M9, so no wire of the chip crosses the block.
 
-Placement of the partitions
----------------------------
+Placement
+---------
 
-The die is 399.168 by 217.620 um for the partition outline of 45.792 by
-183.870 um. The partitions are placed in orientation R0, so subchannel A is in
-the west half of every placement and DFI runs in device order from west to
-east. They sit side by side at a pitch of 50.112 um, which leaves channels of
-4.320 um free of cells between them. A band of 4.050 um along the south edge
-holds the DFI port buffers, and a band of 27.000 um along the north edge holds
-the shared logic and the other port buffers, each band one empty row away from
-the partitions. The derivation of these sizes is in the specification, section
-Floorplan.
+The eight partitions stand side by side in orientation R0 at a pitch of 50.112
+um, which the PHY's channels must match along the south edge. Subchannel A is
+in the west half of every placement, and DFI runs in device order from west to
+east. The channels of 4.320 um between the partitions hold no cells. A band
+along the south edge holds the DFI port buffers, and a band along the north
+edge holds the shared logic and the other port buffers, each band one empty row
+away from the partitions. The derivation of these sizes is in the
+specification, section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - Size (um)
+     - Run
+   * - ``ckd_top`` die
+     - 399.168 by 217.620
+     - top-final-12
+   * - ``ckd_top`` core
+     - 396.576 by 215.460, from (1.296, 1.080)
+     - top-final-12
+   * - ``ckd_part`` outline
+     - 45.792 by 183.870
+     - part-final-09
+   * - ``ckd_part`` core
+     - 45.792 by 183.330, 848 sites by 679 rows
+     - part-final-09
+   * - Partition pitch and channel
+     - 50.112 and 4.320
+     - top-final-12
+   * - South band
+     - 15 rows, y 1.080 to 5.130. Tap insertion cut the 7 rows next to the
+       partitions, so cells stand in 8 rows, y 1.080 to 3.240.
+     - top-final-12
+   * - North band
+     - 100 rows, y 189.540 to 216.540. Tap insertion cut the 7 rows next to
+       the partitions, so cells stand in 93 rows, y 191.430 to 216.540.
+     - top-final-12
 
 The bumps are a checkerboard of VDD and VSS on a 50 um grid, 8 columns by 5
 rows centred on the die, with the first bump centre at (24.584, 8.810) um from
 the die's south-west corner and 16 um pads. Bump ``(row, column)`` is VDD when
-``row + column`` is even. The rows lie 3.410, 53.410, 103.410 and 153.410 um
-above the partitions' south edge, and the fifth row over the north band. Column ``k`` falls over partition ``k``,
-0.112 um further west at each placement, so every placement sees nearly the
-same offset. The map is ``flow/ckd_top/bumps.csv``, made by
-``scripts/bump_map.py`` (``make bumps``).
+``row + column`` is even. Column ``k`` falls over partition ``k``, 0.112 um
+further west at each placement, so every placement sees nearly the same
+offset. Rows 0 to 3 lie 3.410, 53.410, 103.410 and 153.410 um above the
+partitions' south edge, and row 4 lies 203.410 um above it, over the north
+band. The origins below are those of the top's DEF, and the bump columns are
+those of ``flow/ckd_top/bumps.csv`` (run top-final-12).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 15 25 15
+   :widths: 14 20 12 12 20 11 11
 
    * - Placement
      - Origin (um)
+     - Orientation
      - Bump column
      - Column from west edge (um)
-     - VDD in rows
+     - VDD rows
+     - VSS rows
    * - ``u_part0``
      - (1.296, 5.400)
+     - R0
      - 0
      - 23.288
      - 0, 2, 4
+     - 1, 3
    * - ``u_part1``
      - (51.408, 5.400)
+     - R0
      - 1
      - 23.176
      - 1, 3
+     - 0, 2, 4
    * - ``u_part2``
      - (101.520, 5.400)
+     - R0
      - 2
      - 23.064
      - 0, 2, 4
+     - 1, 3
    * - ``u_part3``
      - (151.632, 5.400)
+     - R0
      - 3
      - 22.952
      - 1, 3
+     - 0, 2, 4
    * - ``u_part4``
      - (201.744, 5.400)
+     - R0
      - 4
      - 22.840
      - 0, 2, 4
+     - 1, 3
    * - ``u_part5``
      - (251.856, 5.400)
+     - R0
      - 5
      - 22.728
      - 1, 3
+     - 0, 2, 4
    * - ``u_part6``
      - (301.968, 5.400)
+     - R0
      - 6
      - 22.616
      - 0, 2, 4
+     - 1, 3
    * - ``u_part7``
      - (352.080, 5.400)
+     - R0
      - 7
      - 22.504
      - 1, 3
+     - 0, 2, 4
 
-The static drop limit is 3% of each rail at 1.25 times peak power, analysed flat
-at every placement. It is shared 0.4% for the partition and 2.0% for the top at
-peak. The chip must keep the bump map, because the IR report holds only for it.
+The chip must keep the bump map, because the IR results hold only for it.
 
-Ports
------
+Pin map
+-------
 
-Each channel's DFI ports are on the die's south edge, straight below their
-partition pins, so the PHY of channel ``k`` faces placement ``k``. The
-read-issue, retry, return and correction ports of a channel are on the north
-edge above their partition. Clocks, resets, test and APB ports are at the centre
-of the north edge.
+Partition edges
+~~~~~~~~~~~~~~~
 
-The port budgets of the specification's limits are counted from the mean
-arrival of the port's clock at the block's registers. The blocks around it must
-keep the other part of each period.
+DFI enters the partition's south edge and every other pin leaves its north
+edge, 642 pins on the south edge and 790 on the north. Pins stand on free
+tracks of M3 (0.036 um pitch) and M5 (0.048 um pitch) beside the power straps,
+spread evenly over the free tracks of their span in the order given, so
+neighbouring pins mix the two layers. The pitch column gives the mean distance
+between neighbouring pins. The partition's router draws an M5 pin 0.024 by
+0.084 um and an M3 pin 0.018 by 0.038 um at the edge, and the abstract
+lengthens the M5 pins as described below. Positions are the pin centres from the
+partition's west edge, taken from its abstract (run part-final-09).
+
+The north edge runs west to east in this order: read issue, retry, the return
+port's control and the low half of the line, the core reset and scan inputs,
+``clk_core`` at the middle of the edge, the scan outputs and ``test_mode``, the
+high half of the line, the correction, the error report and the erasure map
+port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 24 30 16 8 14 8
+
+   * - Interface
+     - Pins
+     - Layers
+     - Count
+     - Span (um)
+     - Pitch (um)
+   * - Read issue
+     - ``rdi_*``
+     - M5
+     - 27
+     - 1.020 to 4.092
+     - 0.118
+   * - Retry
+     - ``rty_*``
+     - M5
+     - 25
+     - 4.188 to 7.548
+     - 0.140
+   * - Return control
+     - ``ret_valid``, ``ret_tag``, ``ret_status``
+     - M5
+     - 13
+     - 7.644 to 9.084
+     - 0.120
+   * - Return line, low half
+     - ``ret_data[255:0]``
+     - M3 124, M5 132
+     - 256
+     - 9.132 to 22.284
+     - 0.052
+   * - Reset and scan inputs
+     - ``rst_core_n``, ``scan_en``, ``scan_in[15:0]``
+     - M3 9, M5 9
+     - 18
+     - 22.329 to 22.905
+     - 0.034
+   * - Core clock
+     - ``clk_core``
+     - M5
+     - 1
+     - 22.908
+     -
+   * - Scan outputs and test mode
+     - ``scan_out[15:0]``, ``test_mode``
+     - M3 11, M5 6
+     - 17
+     - 22.941 to 23.373
+     - 0.027
+   * - Return line, high half
+     - ``ret_data[511:256]``
+     - M3 141, M5 115
+     - 256
+     - 23.388 to 30.444
+     - 0.028
+   * - Correction
+     - ``ret_cor_*``
+     - M3 15, M5 66
+     - 81
+     - 30.492 to 35.964
+     - 0.068
+   * - Error report
+     - ``err_*``
+     - M5
+     - 20
+     - 36.012 to 37.692
+     - 0.088
+   * - Erasure map port
+     - ``mrk_*``
+     - M5
+     - 76
+     - 37.740 to 44.748
+     - 0.093
+
+On the south edge each subchannel takes its half, in device order. Device
+``d`` takes 32 pins, the bits ``40*b + 4*d + k`` in the order of beat ``b``
+and then DQ bit ``k``, and each valid pin stands in the middle of its half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 16 8 14 8
+
+   * - Interface
+     - Pins
+     - Layers
+     - Count
+     - Span (um)
+     - Pitch (um)
+   * - DFI, subchannel A
+     - ``dfi_rddata_a[319:0]``
+     - M3 186, M5 134
+     - 320
+     - 1.020 to 22.860
+     - 0.068
+   * - DFI valid, subchannel A
+     - ``dfi_rddata_valid_a``
+     - M3
+     - 1
+     - 11.961
+     -
+   * - DFI, subchannel B
+     - ``dfi_rddata_b[319:0]``
+     - M3 185, M5 135
+     - 320
+     - 22.908 to 44.748
+     - 0.068
+   * - DFI valid, subchannel B
+     - ``dfi_rddata_valid_b``
+     - M3
+     - 1
+     - 33.849
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Device
+     - Subchannel A span (um)
+     - Subchannel B span (um)
+   * - 0
+     - 1.020 to 3.357
+     - 22.908 to 25.245
+   * - 1
+     - 3.420 to 5.388
+     - 25.308 to 27.276
+   * - 2
+     - 5.445 to 7.425
+     - 27.333 to 29.313
+   * - 3
+     - 7.497 to 9.837
+     - 29.385 to 31.725
+   * - 4
+     - 9.900 to 11.868
+     - 31.788 to 33.756
+   * - 5
+     - 12.012 to 14.337
+     - 33.900 to 36.225
+   * - 6
+     - 14.409 to 16.380
+     - 36.297 to 38.268
+   * - 7
+     - 16.428 to 18.405
+     - 38.316 to 40.293
+   * - 8
+     - 18.477 to 20.817
+     - 40.365 to 42.705
+   * - 9
+     - 20.889 to 22.860
+     - 42.777 to 44.748
+
+The partition's abstract gives each M5 pin on its north and south edges the
+partition's own M5 metal that runs straight on from the pin into the block, so
+the top may land on any part of it and its wire does not end beside the
+partition's own wire. ``scripts/abstract_pins.py`` builds these pins from the
+router's two abstracts and fails when any other shape lies within the M5
+end-of-line keepout of a pin's inner end. M3 pins keep the shape that the
+partition's router drew. The abstract under top-final-12 still had the short
+edge pins, and the 3,734 keepout markers of top-signoff-12 stand at them. No
+top run has yet been routed on the extended pins.
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+The top has 10,528 ports, 5,136 on its south edge and 5,392 on its north edge,
+and none on the west or east edge (run top-final-12). Each port of a channel
+stands straight below or above its partition pin, at the same offset from the
+placement's origin and on the same layer, so the channel port table repeats
+the partition's pin map. Its x position is the placement's origin plus the
+span below, and y is 0 on the south edge and 217.620 um on the north edge. The
+PHY of channel ``N`` therefore faces placement ``u_partN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 8 16 8 12 6
+
+   * - Interface
+     - Ports of channel ``N``
+     - Edge
+     - Layers
+     - Count
+     - Span from origin (um)
+     - Pitch (um)
+   * - DFI
+     - ``dfi_chN_rddata_a``, ``dfi_chN_rddata_b``, ``dfi_chN_rddata_valid_a``,
+       ``dfi_chN_rddata_valid_b``
+     - south
+     - M3 373, M5 269
+     - 642
+     - 1.020 to 44.748
+     - 0.068
+   * - Read issue
+     - ``rdi_chN_*``
+     - north
+     - M5
+     - 27
+     - 1.020 to 4.092
+     - 0.118
+   * - Retry
+     - ``rty_chN_*``
+     - north
+     - M5
+     - 25
+     - 4.188 to 7.548
+     - 0.140
+   * - Return control
+     - ``ret_chN_valid``, ``ret_chN_tag``, ``ret_chN_status``
+     - north
+     - M5
+     - 13
+     - 7.644 to 9.084
+     - 0.120
+   * - Return line
+     - ``ret_chN_data[511:0]``
+     - north
+     - M3 265, M5 247
+     - 512
+     - 9.132 to 22.284 and 23.388 to 30.444
+     - 0.052, 0.028
+   * - Correction
+     - ``ret_chN_cor_*``
+     - north
+     - M3 15, M5 66
+     - 81
+     - 30.492 to 35.964
+     - 0.068
+
+The top's own 128 ports enter the north edge. The clocks, resets, test
+controls, APB and scan chain 16 stand at the centre, between the crowded
+middles of the pin columns of ``u_part3`` and ``u_part4``. The scan inputs of
+chains 0 to 15 stand above ``u_part0``, whose chains they enter, and their
+outputs above ``u_part7``. Positions are from the die's west edge (run
+top-final-12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 16 8 16
+
+   * - Group
+     - Ports
+     - Layers
+     - Count
+     - x (um)
+   * - Clocks
+     - ``clk_core``, ``pclk``
+     - M3
+     - 2
+     - 206.001, 215.433
+   * - Resets
+     - ``rst_core_n``, ``presetn``
+     - M3
+     - 2
+     - 205.281, 213.705
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - M3
+     - 2
+     - 206.289, 202.833
+   * - APB inputs
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - M3 36, M5 18
+     - 54
+     - 185.409 to 215.820
+   * - APB outputs
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - M3 26, M5 8
+     - 34
+     - 214.209 to 216.588
+   * - Scan chain 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - M3, M5
+     - 2
+     - 185.337, 203.148
+   * - Scan inputs, chains 0 to 15
+     - ``scan_in[15:0]``
+     - M3 8, M5 8
+     - 16
+     - 23.676 to 24.201
+   * - Scan outputs, chains 0 to 15
+     - ``scan_out[15:0]``
+     - M3 10, M5 6
+     - 16
+     - 375.021 to 375.420
+
+The top's supply pins are ``VDD`` and ``VSS`` on its M9 straps (section
+Power).
+
+Clock spine
+-----------
+
+``clk_core`` and ``pclk`` enter at the centre of the north edge. ``pclk``
+feeds only the top's own tree. ``clk_core`` feeds the top's own tree and,
+apart from it, a spine that reaches the eight partitions' clock pins, each in
+the middle of its partition's north edge. The spine is built after the top's
+tree, which is balanced against the partitions' clock pins less the insertion
+delay that their timing view states. Trim buffers then bring the middle of
+each partition's insertion delay level with the mean arrival at the top's own
+registers, at the slow and the fast corner. A partition that arrives late at
+the fast corner costs a hold buffer on each of its 640 DFI inputs, so the fast
+corner is trimmed to stop short of that level. The trim is done once on
+estimated wires after the tree and once more on the extracted routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 46 16
+
+   * - Element
+     - Cell
+     - Place (run top-final-12)
+     - Count
+   * - Spine root
+     - BUFx16f
+     - Below the ``clk_core`` port, at (205.416, 216.270)
+     - 1
+   * - Branches
+     - BUFx16f
+     - Over the middle of each half of the die, at (98.766, 191.430) and
+       (299.214, 191.430), each feeding four leaves
+     - 2
+   * - Leaves
+     - BUFx8
+     - Beside each partition's clock pin, in its fence of the north band
+     - 8
+   * - Trim after the tree
+     - BUFx4
+     - Between the leaf and the pin
+     - 1, 1, 1, 1, 1, 2, 2, 1 for ``u_part0`` to ``u_part7``
+   * - Trim on extracted wires
+     - BUFx4
+     - At the pin, after the first trim
+     - 2, 3, 3, 2, 2, 2, 2, 2 for ``u_part0`` to ``u_part7``
+   * - Delay ahead of the top's tree
+     - BUFx4
+     - Between the port and the root of the top's own tree, off the spine
+     - 3
+
+One trim buffer adds about 24.5 ps at the slow corner and 14.1 ps at the fast
+corner (run top-final-12). The path from the port to a partition's clock pin is
+therefore the root, one branch, one leaf and three or four trim buffers.
+
+Insertion delay of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All eight placements share the partition's timing view. Its clock tree path
+tables give the insertion delay from the ``clk_core`` pin, here at a clock
+slew of 20 ps, which the trimmed pins see within 15 ps. The partition's own
+port-register check measures its registers from the pin, driven by the BUFx2
+of its constraints, and ran at SS and FF only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 12 26 26
+
+   * - Corner
+     - Timing view, shortest to longest (ps)
+     - Middle (ps)
+     - Partition alone, every sink, mean and range (ps)
+     - Partition alone, 1,472 port registers, mean and range (ps)
+   * - SS
+     - 246.8 to 300.1
+     - 273.4
+     - 294.7, 281.6 to 324.9
+     - 295.5, 288.4 to 311.0
+   * - TT
+     - 183.9 to 222.5
+     - 203.2
+     - not analysed
+     - not analysed
+   * - FF
+     - 147.8 to 178.5
+     - 163.2
+     - 167.7, 160.7 to 185.6
+     - 167.9, 161.7 to 178.3
+
+All figures of this table are from run part-final-09.
+
+The same view gives the delay from the ``clk_core`` pin to each output, which
+includes the insertion delay. The table gives the shortest early and the
+longest late arc of each group at a clock slew of 20 ps, with no load beyond
+the pin's own wire (run part-final-09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 20 19 19
+
+   * - Outputs
+     - Count
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``rdi_ready``, ``rdi_retry_ready``
+     - 2
+     - 416.3 to 443.1
+     - 299.0 to 314.9
+     - 232.4 to 242.6
+   * - ``rty_*`` outputs
+     - 24
+     - 388.9 to 475.7
+     - 281.1 to 333.8
+     - 219.3 to 254.4
+   * - ``ret_valid``, ``ret_tag``, ``ret_status``, ``ret_data``
+     - 525
+     - 375.7 to 561.7
+     - 270.8 to 386.5
+     - 211.6 to 305.0
+   * - ``ret_cor_*``
+     - 81
+     - 391.3 to 556.2
+     - 280.9 to 387.1
+     - 218.3 to 301.2
+   * - ``err_*``
+     - 20
+     - 374.1 to 467.9
+     - 269.0 to 327.9
+     - 209.3 to 250.2
+   * - ``mrk_ready``, ``mrk_rvalid``, ``mrk_rdata``
+     - 34
+     - 369.2 to 463.2
+     - 266.7 to 327.2
+     - 208.1 to 251.1
+   * - ``scan_out``
+     - 16
+     - 373.2 to 576.1
+     - 269.1 to 397.3
+     - 209.5 to 297.1
+
+Arrival at each placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target of each clock pin is the mean arrival at the top's own registers
+less the middle of the partition's insertion delay. At the final stage of run
+top-final-12 the top's registers arrive at a mean of 585.3 ps at SS and
+340.4 ps at FF, so the targets are 311.9 ps and 177.2 ps. The pin arrivals are
+the flow's on extracted wires at that stage. The port-register columns give
+the mean arrival at the partition's 650 south and 822 north port registers in
+the flat analysis of the whole die (both run top-final-12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 22 22
+
+   * - Placement
+     - Trim buffers
+     - Pin, SS (ps)
+     - Pin, FF (ps)
+     - Port registers, SS, south and north (ps)
+     - Port registers, FF, south and north (ps)
+   * - ``u_part0``
+     - 3
+     - 282.8
+     - 162.2
+     - 543.7, 550.3
+     - 315.9, 319.4
+   * - ``u_part1``
+     - 4
+     - 302.1
+     - 172.0
+     - 562.9, 569.5
+     - 325.6, 329.1
+   * - ``u_part2``
+     - 4
+     - 300.9
+     - 171.2
+     - 561.8, 568.5
+     - 324.9, 328.3
+   * - ``u_part3``
+     - 3
+     - 281.4
+     - 160.7
+     - 542.4, 549.1
+     - 314.5, 317.9
+   * - ``u_part4``
+     - 3
+     - 284.0
+     - 162.4
+     - 544.9, 551.6
+     - 316.1, 319.6
+   * - ``u_part5``
+     - 4
+     - 302.0
+     - 171.0
+     - 562.8, 569.5
+     - 324.7, 328.1
+   * - ``u_part6``
+     - 4
+     - 301.7
+     - 170.3
+     - 562.5, 569.2
+     - 324.0, 327.4
+   * - ``u_part7``
+     - 3
+     - 281.1
+     - 160.2
+     - 542.0, 548.7
+     - 313.9, 317.4
+
+Every pin arrives ahead of its target, by 9.8 to 30.8 ps at SS and by 5.2 to
+17.0 ps at FF.
+
+Insertion delay of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip balances its own clock tree against the top's timing view, which
+``make handoff`` writes at the slow, typical and fast corners. No run record
+holds the figures of that view yet, so the table gives the flat analysis of
+the whole die at the final stage of run top-final-12, with the partitions' own
+extracted wires, and no typical figure. In the top's own timing, with the
+partitions as timing models, the port budgets refer to the mean over the top's
+registers, 585.3 ps at SS and 340.4 ps at FF at the same stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 22 22 22
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Every sink, mean and range (ps)
+     - Port registers, count
+     - Port registers, mean and range (ps)
+   * - ``clk_core``
+     - SS
+     - 54,418
+     - 557.9, 531.9 to 602.6
+     - 11,792
+     - 556.6, 538.7 to 596.2
+   * - ``clk_core``
+     - FF
+     - 54,418
+     - 323.1, 308.6 to 371.8
+     - 11,792
+     - 321.9, 309.7 to 365.6
+   * - ``pclk``
+     - SS
+     - 92
+     - 152.3, 150.2 to 154.8
+     - 87
+     - 152.3, 150.2 to 154.8
+   * - ``pclk``
+     - FF
+     - 92
+     - 77.7, 75.2 to 78.8
+     - 87
+     - 77.9, 75.2 to 78.8
+
+The flat timing of the whole die across both levels gives a setup slack of
++32.9 ps in the mode ``func`` and +944.0 ps in the mode ``shift`` at SS, and a
+hold slack of +7.5 ps at FF in both modes (run top-final-12). The die's port
+registers lie up to 39.5 ps (SS) and 43.7 ps (FF) from their mean, against the
+limit of 30 ps (section What was not checked).
+
+Port budgets
+------------
+
+Each port budget is a delay outside the block, counted from a reference edge,
+the mean arrival of the port's clock at the block's own registers. The clock
+arrival at every rising-edge register of that clock, midway between its early
+and late values, is averaged at each corner, with macros and clock gates left
+out. The register that lies nearest that mean at every corner serves as the
+reference pin. Before the clock tree exists the clocks are ideal and the
+reference is the port's clock edge. The block's insertion delay is therefore
+not charged to its neighbours. The chip's clock tree must bring ``clk_core``
+and ``pclk`` to the registers of the PHY, scheduler, fabric and APB bridge that
+face these ports at the block's mean arrival (section Clock spine).
+
+An input's maximum is the latest arrival of new data at the port after the
+reference edge, and its minimum of 0 ps means that the data must not change
+before that edge. An output's maximum is the part of the period that the
+neighbour keeps for its wire and setup, and its minimum of 0 ps means that the
+output may change at the reference edge itself, so the neighbour covers its
+own hold time and any lateness of its clock against the reference. What
+remains of the period inside the block is derived in the specification,
+section Timing budgets. The budgets are those of the top's locked limits and of
+``constraints/ckd_top_func.sdc`` and ``constraints/ckd_top_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 10 20 20
 
    * - Ports
+     - Neighbour
      - Clock
-     - Delay outside the block
-   * - ``dfi_*``, in
+     - Input, max and min (ps)
+     - Output, max and min (ps)
+   * - ``dfi_chN_rddata_a``, ``dfi_chN_rddata_b``,
+       ``dfi_chN_rddata_valid_a``, ``dfi_chN_rddata_valid_b``
+     - PHY
      - ``clk_core``
-     - 440 ps
-   * - ``rdi_*`` and ``rty_*``, in and out
+     - 440, 0
+     -
+   * - ``rdi_chN_valid``, ``_sub``, ``_tag``, ``_rank``, ``_bank``, ``_row``,
+       ``_retry``, and ``rty_chN_ready``
+     - Scheduler
      - ``clk_core``
-     - 560 ps
-   * - ``ret_*``, out
+     - 560, 0
+     -
+   * - ``rdi_chN_ready``, ``rdi_chN_retry_ready``, and ``rty_chN_valid``,
+       ``_sub``, ``_tag``, ``_rank``, ``_bank``, ``_row``
+     - Scheduler
      - ``clk_core``
-     - 690 ps
-   * - ``apb_*``, in and out
+     -
+     - 560, 0
+   * - ``ret_chN_*``
+     - Fabric
+     - ``clk_core``
+     -
+     - 690, 0
+   * - ``apb_*``
+     - APB bridge
      - ``pclk``
-     - 5 ns
+     - 5,000, 0
+     - 5,000, 0
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Tester
+     - ``clk_core``
+     - 625, 0 (``func``) and 5,000, 0 (``shift``)
+     - 625, 0 (``func``) and 5,000, 0 (``shift``)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - Tester
+     - ``pclk``
+     - 5,000, 0
+     - 5,000, 0
 
-Clocks and resets
------------------
+Each input was timed with a BUFx2 driving it and each output into 10 fF for
+the neighbour's pin and wire. A weaker driver or a heavier load must be timed
+again against the block's views.
 
-``clk_core`` is 800 MHz and ``pclk`` 100 MHz, with no phase relation between
-them. Both enter at the centre of the north edge, and the block's own clock
-trees reach every partition and register. The insertion delay of ``clk_core``
-is given in the block's timing view, and the chip's clock tree must balance it
-against the PHY, scheduler and fabric registers that share the ports.
+``rst_core_n`` and ``presetn`` are asynchronous and active low, and they have
+no budget. Each is launched at an edge of its own clock with no delay outside,
+its path inside the block is bounded to one period of that clock (1,250 ps for
+``rst_core_n`` in ``func``, 10,000 ps in ``shift`` and for ``presetn``), and
+it has no hold check. Each is synchronized inside, and the logic behind it
+resets synchronously, so its clock must run while it is low. Each must stay
+low for at least four cycles of its own clock, so that its synchronizer takes
+it whatever its phase. Either reset may be applied alone. After ``rst_core_n``
+rises the block clears its erasure maps for 256 cycles with the readies low,
+and APB accesses to core registers end with ``apb_pslverr`` until ``STATUS``
+bit 0 is high (Interface, section Reset and clear).
 
-``rst_core_n`` and ``presetn`` are asynchronous and active low. Each is
-synchronized inside, and the logic behind it resets synchronously, so its clock
-must run while it is low. Each must stay low for at least four cycles of its
-own clock, so that its synchronizer takes it whatever its phase. After
-``rst_core_n`` rises, the block clears its erasure maps for 256 cycles with the
-readies low, and APB accesses to core registers end with ``apb_pslverr`` until
-``STATUS`` bit 0 is high. Either reset may be applied alone. What each one does
-is given in the specification, section Clocks, resets, modes and test, and in
-the interface chapter, section Reset and clear.
-
-``scan_en`` and ``test_mode`` are held low in use. In test, chains 0 to 15 shift
-on ``clk_core`` and chain 16 on ``pclk``, both at 100 MHz. Leaving test mode
-needs both resets with both clocks running.
+``scan_en`` and ``test_mode`` are held constant in each mode, low in ``func``
+and high in ``shift``, and have no budget.
 
 Obligations of the neighbouring blocks
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is correct only if its neighbours keep the rules of the interface
-chapter.
+The block is correct only if its neighbours keep the rules of the chapter
+Interface. Each row names its section there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
    * - Interface section
      - Rule for the neighbouring blocks
    * - Read-issue port
+     - A read is taken at a rising edge where ``rdi_valid`` and the ready of
+       its kind are both high, ``rdi_ready`` for a new read and
+       ``rdi_retry_ready`` for a re-issued one. ``rdi_valid`` and its payload
+       need not wait for a ready, and a new read that was not taken may be
+       replaced with a re-issued one. The scheduler issues the read to the
+       DRAM only after the transfer.
+   * - Read-issue port
      - The scheduler takes at most one read of each subchannel every two
        cycles. The first valid cycle of a burst comes at least 12 cycles after
-       its read is taken. A re-issued read carries the fields of a taken retry
-       request, and requests are re-issued in the order in which they were
-       taken.
-   * - Retry port
-     - ``rty_ready`` may stay low for any time, but neither it nor the re-issue
-       may depend on ``rdi_ready``.
+       its read is taken. A re-issued read carries the subchannel, tag, rank,
+       bank and row of a taken retry request, and requests are re-issued in
+       the order in which they were taken.
+   * - Read-issue port, Retry port
+     - A retry request holds ``rty_valid`` and its payload until it is taken.
+       ``rty_ready`` may stay low for any time, but neither it nor a re-issue
+       may wait for ``rdi_ready``, or the two ports can deadlock.
    * - Writes and retries
      - The fabric sends no write to a line until every older read of that line
-       has a final verdict.
+       has its final verdict (clean, corrected or poison). Retry is not a
+       final verdict.
    * - Return and correction
-     - The fabric takes every return with no backpressure and applies the
-       correction to the named device's nibbles.
+     - The fabric takes every return with no backpressure. It applies a
+       correction by writing the low nibble of byte ``i`` of ``ret_cor_data``
+       into beat ``2i`` and the high nibble into beat ``2i+1`` of the named
+       device, when that device is 0 to 7.
    * - DFI framing
      - The PHY delivers every burst as two consecutive valid cycles, and the
        reads of a subchannel return in issue order.
+   * - Reset and clear
+     - After a core reset the PHY delivers every burst of a read taken before
+       the reset before the clear ends, and the scheduler discards the retry
+       requests that it took before the reset.
 
-Stated limits
--------------
+The design has these stated limits, from the specification, section Stated
+limits.
 
 - A PHY that loses one valid cycle inside a back-to-back stream misframes every
   following burst until the next idle cycle, and no syndrome shows it.
@@ -231,3 +913,302 @@ Stated limits
   each request in the cycle it is presented.
 - A counter mark that finds its channel's mark queue full is lost, and its
   pair counts again from 0.
+
+Power
+-----
+
+Each partition has its own grid with its M6 straps as supply pins. The top
+feeds them from M7 straps over the whole die, spreads the bumps' current on M8
+and M9, and has a grid of its own in the two bands. The pitch below is that of
+each pair of VDD and VSS straps. The grid is that of runs part-final-09 and
+top-final-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 24 12 30
+
+   * - Level
+     - Layer
+     - Direction
+     - Width and spacing (um)
+     - Pitch (um)
+     - Use
+   * - Partition
+     - M1, M2
+     - rows
+     - 0.018
+     - 0.540
+     - Rails
+   * - Partition
+     - M5
+     - vertical
+     - 0.120, 0.072
+     - 5.4
+     - Straps, and over each SRAM every 1.35 um to its M4 supply pins
+   * - Partition
+     - M6
+     - horizontal
+     - 0.288, 0.096
+     - 5.4
+     - Straps and the partition's supply pins, 102 shapes of each net
+   * - Top
+     - M1, M2
+     - rows
+     - 0.018
+     - 0.540
+     - Rails in the bands
+   * - Top
+     - M5
+     - vertical
+     - 0.120, 0.072
+     - 5.4
+     - Straps in the bands
+   * - Top
+     - M6
+     - horizontal
+     - 0.288, 1.0
+     - 4.05
+     - Straps in the bands
+   * - Top
+     - M7
+     - vertical
+     - 0.544, 0.5
+     - 10.8
+     - Over the whole die, landing on the partitions' M6 pins
+   * - Top
+     - M8
+     - horizontal
+     - 1.6, 1.0
+     - 10.0
+     - Over the whole die
+   * - Top
+     - M9
+     - vertical
+     - 1.6, 1.0
+     - 5.2
+     - Over the whole die, under the bumps, and the top's supply pins
+
+The via arrays from M6 to M7 and from M7 to M8 have a cut pitch of 0.078 um,
+and those from M8 to M9 0.114 um, to keep the deck's cut spacing. A 16 um bump
+pad covers three or four M9 straps of its own net. The bump map is given in
+section Placement. It has 40 bumps, 20 of VDD and 20 of VSS, in 5 rows of 8 at a
+50 um pitch. The top's own sign-off feeds VDD at 62 points and VSS at 60
+points on the M9 straps under the bumps (run top-signoff-12).
+
+The top's supply pins are ``VDD`` and ``VSS`` on its M9 straps, where the
+bumps land. The layout of top-final-12 was written before the straps were
+made pins, so its DEF lists signal ports only, and its sign-off took the
+supplies at the bumps' feed points.
+
+The requirements limit the static drop to 3% of each rail at 1.25 times peak
+power, analysed flat at every placement. That is 2.4% at peak, which the locked
+limits share as 0.4% for the partition, from its M6 pins, and 2.0% for the top,
+from the bumps to the partition pins. Each level's sign-off measures its own
+share at its own peak power, and a script of the project analyses the whole die
+flat at 1.25 times the sign-off power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 32 18
+
+   * - Analysis
+     - Limit
+     - Result
+     - Run
+   * - Partition, sign-off, at peak
+     - 0.4%
+     - 0.363% (2.54 mV) on each rail
+     - part-final-09
+   * - Top, sign-off, at peak
+     - 2.0%
+     - VDD 1.062% (7.44 mV), VSS 0.843% (5.90 mV)
+     - top-signoff-12
+   * - Whole die, flat, 1.25 times sign-off power
+     - 3% per rail
+     - VDD 1.221% (``u_part3``), VSS 1.232% (``u_part5``)
+     - top-final-12
+   * - Top grid alone, 1.25 times the estimated peak
+     - 2.5%
+     - VDD 1.339%, VSS 1.164%
+     - top-ir-grid-03
+
+The flat analysis takes the SRAMs at the power of the specification, section
+Power, 1.0 mW for each fakeram7_64x28 (16 on the die) and 2.0 mW for each
+fakeram7_256x32 (8 on the die) at one access a cycle, before the factor of
+1.25. With them the die draws 98.04 mW after the factor (run top-final-12). The
+partition's own sign-off power on the peak workload is 11.90 mW at the typical
+corner (run part-final-09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 16 18
+
+   * - Region
+     - Bump column from west edge (um)
+     - VDD (mV)
+     - VDD (%)
+     - VSS (mV)
+     - VSS (%)
+   * - ``u_part0``
+     - 23.288
+     - 5.43
+     - 0.776
+     - 6.27
+     - 0.896
+   * - ``u_part1``
+     - 23.176
+     - 6.66
+     - 0.952
+     - 8.43
+     - 1.204
+   * - ``u_part2``
+     - 23.064
+     - 7.87
+     - 1.125
+     - 8.20
+     - 1.171
+   * - ``u_part3``
+     - 22.952
+     - 8.55
+     - 1.221
+     - 6.35
+     - 0.908
+   * - ``u_part4``
+     - 22.840
+     - 6.47
+     - 0.924
+     - 7.88
+     - 1.125
+   * - ``u_part5``
+     - 22.728
+     - 6.23
+     - 0.890
+     - 8.62
+     - 1.232
+   * - ``u_part6``
+     - 22.616
+     - 7.97
+     - 1.138
+     - 6.42
+     - 0.917
+   * - ``u_part7``
+     - 22.504
+     - 7.33
+     - 1.047
+     - 7.91
+     - 1.130
+   * - Top bands
+     -
+     - 5.15
+     - 0.735
+     - 5.90
+     - 0.843
+
+This table is the flat analysis of run top-final-12 at 1.25 times the
+sign-off power, from ``doc/reports/flat_ir.rpt``. The worst point of every
+placement is at its north edge, over an in-flight table.
+
+Test
+----
+
+Every register is a scan flop, and the chains are stitched by location. The
+kit's scan flop SDFHx1 has only an inverted output, so the data inverts at
+each flop and a chain of odd length returns the complement of what was shifted
+in. Each partition has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+balanced within one flop, with 394 flops in chains 0, 2, 5, 8, 10 and 13 and
+395 in the others, 6,314 in all. At the top, chain ``j`` of 0 to 15 runs
+through chain ``j`` of ``u_part0`` to ``u_part7`` in order and then through
+a column of the top's own ``clk_core`` registers, columns taken from west to
+east. Chain 16 holds the ``pclk`` registers. No chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 12 14
+
+   * - Chains
+     - Clock
+     - Path
+     - Length
+     - Output
+   * - 0, 2, 5, 8, 10, 13
+     - ``clk_core``
+     - ``u_part0`` to ``u_part7`` chain ``j`` (394 each), then 242 of the
+       top's registers
+     - 3,394
+     - as shifted in
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+     - ``clk_core``
+     - ``u_part0`` to ``u_part7`` chain ``j`` (395 each), then 243 of the
+       top's registers
+     - 3,403
+     - inverted
+   * - 16
+     - ``pclk``
+     - The top's ``pclk`` registers
+     - 92
+     - as shifted in
+
+The lengths are those of the final netlists of runs part-final-09 and
+top-final-12, 54,486 registers in all, every one on a chain.
+
+``scan_en`` selects the scan input of every flop and opens every clock gate,
+so the whole chain shifts. ``test_mode`` passes ``rst_core_n`` and
+``presetn`` around their two-flop synchronizers, so the tester controls the
+resets directly, and it holds the SRAMs' chip enable and write enable low, as
+``scan_en`` does, so shift never writes a memory. In test, chains 0 to 15 shift
+on ``clk_core`` and chain 16 on ``pclk``, both at 100 MHz, with both resets
+held still. The mode ``shift`` of the constraints has ``scan_en`` and
+``test_mode`` high. In use both are held low. Leaving test mode needs both
+resets with both clocks running, because the synchronizers that the bypass
+hands back to still hold scan data.
+
+What was not checked
+--------------------
+
+- The top is not signed off. Its whole sign-off run ends in SIGNOFF FAIL (run
+  top-signoff-12). Routing fails on 3,734 LEF58 end-of-line keepout markers on
+  M5 where the top's wires end on the partitions' north pins, against the
+  partition's own wires under and beside each pin in its abstract. The router
+  reported none and the GDS deck passes. The extended M5 pins of the abstract
+  (section Pin map) have not yet been through a top run.
+- The top's clocks, sdc, constrained and exceptions checks were not judged,
+  because the timing audit that they read ran past its 60 minute time-out
+  (run top-signoff-12), and past 45 minutes alone with twice the patience. The
+  top's constraints are therefore not audited for unconstrained paths or
+  exceptions. The top has no recorded row in ``runs/signoff.csv``.
+- The port registers of the whole die lie up to 43.7 ps (FF) and 39.5 ps (SS)
+  from their mean, against 30 ps (run top-final-12). The top's own port
+  registers arrive up to 56 ps after the partitions', because the top's tree
+  spreads about 100 ps. Each level alone is within its limit, and neither
+  level's own sign-off sees this.
+- The kit has only a typical timing view of the SRAMs. Their cells take a
+  derate of 10% in place of 5% at every corner, and paths through them, with
+  the partition's and the top's slow and fast timing views, are estimates.
+- The SRAMs have no layout in the kit, only an abstract, so DRC and LVS see
+  them at their LEF pins. Their power in the IR analysis is the assumed
+  1.0 mW and 2.0 mW (section Power).
+- Signal integrity was not analysed. No crosstalk delay or noise analysis ran
+  at either level or flat, and the top's flow does no crosstalk repair. The
+  kit has one set of extraction rules, so the three corners share their
+  parasitics and no RC corner was analysed.
+- Only static drop was analysed, with ideal supplies at the partition's pins
+  and at the bumps' feed points. No dynamic drop and no electromigration
+  analysis ran.
+- Antennas were not checked, because the kit has no antenna rules (runs
+  part-final-09 and top-signoff-12).
+- The flat timing and port-register analyses ran at SS and FF only. No run
+  gives a typical-corner figure of the top's clocks.
+- Sign-off times the modes ``func`` and ``shift``. Capture with ``test_mode``
+  high is in neither. The layout flow's constraints leave ``scan_en`` and
+  ``test_mode`` free, so the flow times those paths, but no sign-off figure
+  exists for them. No test patterns were generated and no fault coverage is
+  known.
+- The scan shift simulation recorded for top-final-12 took its expected chain
+  lengths from the netlist itself, so a wrong but consistent stitch would have
+  passed it.
+- In top-signoff-12 the crossing of the core reset was taken on its reason,
+  since synthesis merged the test-mode bypass mux into the reset logic and the
+  structural check could not follow it.
+- Mutants 91, 99 and 106 of the top (retry read-back, mark arbiter queue,
+  capture's syndrome valid) survive and need better tests. Mutants 94, 104 and
+  105 of the partition survive, and the bench cannot see them at the ports.
