@@ -24,3 +24,5 @@ top-final-11,2026-12-21,cb08a81,ckd_top,final,40.9,0,2.8,0,0,,84.0,north band 10
 top-ir-grid-03,2026-12-21,cb08a81,ckd_top,grid,,,,,,,,grid-only drop on the taller die with 8 x 5 bumps: VDD 1.339% and VSS 1.164% at 1.25 times the estimated peak against 2.5%
 top-final-12,2026-12-21,ee45644,ckd_top,final,85.6,0,9.2,0,0,,84.0,18 trim buffers at the partitions' clock pins on the extracted top (2 or 3 a partition); flat setup +32.9 ps and hold +7.5 ps; die port registers within 39.5 ps of their mean at SS (95.4 before); figures are the flow's and the flat script's
 top-signoff-12,2026-12-21,ee45644,ckd_top,signoff,102.4,0,8.9,0,3734,4227,,whole signoff run: FAIL; 24 checks pass (slack; electrical; ir 1.062%; equiv; rtl; crossings; gatesim; coverage 99.7/99.6%; mutants; drc; lvs; levels); routing fails on 3734 LEF58 end-of-line keepout markers at the partitions' north M5 pins; clocks sdc constrained exceptions ran past the 60 minute time-out; no recorded row yet
+part-route-10,2026-12-21,5298ad9-dirty,ckd_part,route,108.4,0,-1.4,0,42620,,,routing blockage beyond every edge pin's inner end (1432 boxes) and 0.2 um pins: the first detailed-routing round left 42620 violations with the pin bands walled off; stopped and dropped
+top-final-13,2026-12-21,6a74d90,ckd_top,final,31.1,0,10.5,0,0,,84.0,partition abstract with each M5 edge pin carrying its own straight metal: router check 0 markers on all 16 partition edges (466 on u_part7's two edges with the old abstract); reset synchronizers kept whole (top 18121 cells); supply pins on M9; figures are the flow's
