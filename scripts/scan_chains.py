@@ -583,12 +583,16 @@ def plan_errors(plan, chains):
                     errors.append(f"chain {chain.index}: segment {owner} holds {length} flops, plan {segment.length}")
 
     # clocks, and the registers of synthesis against the flops on chains, by instance name
+    # a register of a module that synthesis kept is 'u/q' there and the escaped '\\u/q' in a flattened netlist
+    def bare(name):
+        return name[1:] if name.startswith("\\") else name
+    planned = {bare(flop): clock for flop, clock in plan.clocks.items()}
     misplaced = {}
-    on_chains = set()
+    on_chains = {}
     for chain in chains:
-        on_chains.update(chain.flops)
+        on_chains.update((bare(flop), flop) for flop in chain.flops)
         for flop in chain.flops:
-            clock = plan.clocks.get(flop)
+            clock = planned.get(bare(flop))
             if clock in plan.allowed and chain.index not in plan.allowed[clock]:
                 misplaced.setdefault((chain.index, clock), []).append(flop)
     for (index, clock), flops in sorted(misplaced.items()):
@@ -596,8 +600,8 @@ def plan_errors(plan, chains):
         where = f"chain {allowed[0]}" if len(allowed) == 1 else f"chains {allowed[0]} to {allowed[-1]}"
         more = f", and {len(flops) - 1} more" if len(flops) > 1 else ""
         errors.append(f"chain {index}: {clock} flop {flops[0]}{more}, planned for {where}")
-    missing = [flop for flop in plan.clocks if flop not in on_chains]
-    extra = sorted(on_chains - plan.clocks.keys(), key=natural_key)
+    missing = [flop for flop in plan.clocks if bare(flop) not in on_chains]
+    extra = sorted((flop for key, flop in on_chains.items() if key not in planned), key=natural_key)
     if missing:
         errors.append(f"registers of synthesis on no chain: {len(missing)}, first {missing[0]}")
     if extra:
