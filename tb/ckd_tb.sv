@@ -1766,6 +1766,36 @@ module ckd_tb;
     if (data[11:4] != 8'd0)
       fail($sformatf("RANK_COUNT after two leak intervals reads %h, expected count 0", data));
     check_error_counts();
+    map_behind_marks();
+  endtask
+
+  // APB map accesses of every channel while each corrected report marks
+  task automatic map_behind_marks();
+    int index [CHANNELS];
+    logic [31:0] value [CHANNELS];
+    write_threshold(1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channels[channel].full_rate = 1;
+      channels[channel].max_pending = 4;
+      channels[channel].row_low = 0;
+      channels[channel].row_high = 15;
+      index[channel] = {channel[0], 2'(channel / 2), 5'(24 + channel)};
+      value[channel] = apb_random.word();
+    end
+    cycles(100);
+
+    // A report every cycle marks faster than the map port takes marks, so each
+    // access meets a full mark queue and must still end, after the marks ahead of it.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic [31:0] merged = {value[channel][31:24], ~value[channel][23:8], value[channel][7:0]};
+      map_write(channel, index[channel], value[channel]);
+      map_expect(channel, index[channel], value[channel], "entry written behind a full mark queue");
+      apb_write(ADDRESS_MAP_DATA, ~value[channel], 4'b0110);
+      top.map_write(channel, index[channel], merged, apb_start_cycle, apb_end_cycle + APB_WRITE_LATENCY);
+      map_expect(channel, index[channel], merged, "entry after a write of bytes 1 and 2 behind a full mark queue");
+    end
+    drain();
+    check_error_counts();
   endtask
 
   // run 7: scan shift with clocks running and both resets, then test mode alone
