@@ -26,3 +26,8 @@ top-final-12,2026-12-21,ee45644,ckd_top,final,85.6,0,9.2,0,0,,84.0,18 trim buffe
 top-signoff-12,2026-12-21,ee45644,ckd_top,signoff,102.4,0,8.9,0,3734,4227,,whole signoff run: FAIL; 24 checks pass (slack; electrical; ir 1.062%; equiv; rtl; crossings; gatesim; coverage 99.7/99.6%; mutants; drc; lvs; levels); routing fails on 3734 LEF58 end-of-line keepout markers at the partitions' north M5 pins; clocks sdc constrained exceptions ran past the 60 minute time-out; no recorded row yet
 part-route-10,2026-12-21,5298ad9-dirty,ckd_part,route,108.4,0,-1.4,0,42620,,,routing blockage beyond every edge pin's inner end (1432 boxes) and 0.2 um pins: the first detailed-routing round left 42620 violations with the pin bands walled off; stopped and dropped
 top-final-13,2026-12-21,6a74d90,ckd_top,final,31.1,0,10.5,0,0,,84.0,partition abstract with each M5 edge pin carrying its own straight metal: router check 0 markers on all 16 partition edges (466 on u_part7's two edges with the old abstract); reset synchronizers kept whole (top 18121 cells); supply pins on M9; figures are the flow's
+part-final-14,2026-12-21,82462bd,ckd_part,final,150.3,0,6.5,0,0,3760,51.65,closing run (make signoff from a clean checkout): partition laid out again from the RTL; same figures as part-final-09
+part-signoff-14,2026-12-21,82462bd,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,closing run whole sign-off with --record: SIGNOFF PASS (28 passed); drop 0.363%; 11.90 mW
+part-release-14,2026-12-21,82462bd,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,release run (--release) on part-final-14: SIGNOFF PASS (29 passed incl. record)
+top-final-14,2026-12-21,82462bd,ckd_top,final,31.6,0,10.2,0,0,4130,83.7,closing run: top laid out again on the new abstract and synthesis; flow figures; flat func setup +31.6 ps hold +6.3 ps; die port registers within 50.8 ps (SS) of their mean
+top-signoff-14,2026-12-21,82462bd,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,closing run whole sign-off with --record: SIGNOFF PASS (29 passed); routing 0 markers; timing audit 98 min a mode; drop 1.101%; 101.1 mW

@@ -12,3 +12,17 @@ ckd_part,setup_slack_ns,0.15034
 ckd_part,synth_cells,15818
 ckd_part,timed_endpoints,27022
 ckd_part,wire_length_um,226675
+ckd_top,bench_codewords_per_kcycle,8000
+ckd_top,cell_area_um2,4130.06
+ckd_top,core_area_um2,85446.3
+ckd_top,die_area_um2,86866.9
+ckd_top,excepted_endpoints,10294
+ckd_top,exceptions,20
+ckd_top,hold_slack_ns,0.009777
+ckd_top,max_delays_ns,11.25
+ckd_top,period_ns,1.25
+ckd_top,power_mw,101.109
+ckd_top,setup_slack_ns,0.063216
+ckd_top,synth_cells,18121
+ckd_top,timed_endpoints,38012
+ckd_top,wire_length_um,484993
