@@ -10,10 +10,10 @@ bumps over its whole area.
 The figures in these notes come from the closing run at commit 82462bd, as
 named in each table: the partition's layout part-final-14, its whole sign-off
 run part-signoff-14 and its release run part-release-14, the top's layout
-top-final-14, and the project's own flat analyses of these layouts. Both runs
-of the partition end in SIGNOFF PASS. The top's whole sign-off run
-top-signoff-14 had not finished when these notes were written, so the block is
-not yet signed off. What the runs leave open is listed in the last section.
+top-final-14, its whole sign-off run top-signoff-14, and the project's own
+flat analyses of these layouts. Every sign-off run of both levels ends in
+SIGNOFF PASS, so the block is signed off. What the runs leave open is listed in
+the last section.
 
 Deliverables
 ------------
@@ -1037,7 +1037,7 @@ flat at 1.25 times the sign-off power.
      - part-signoff-14
    * - Top, sign-off, at peak
      - 2.0%
-     - passes
+     - 1.101%
      - top-signoff-14
    * - Whole die, flat, 1.25 times sign-off power
      - 3% per rail
@@ -1187,16 +1187,12 @@ that the bypass hands back to still hold scan data.
 What was not checked
 --------------------
 
-- The top is not yet signed off. Its whole sign-off run top-signoff-14 had not
-  finished when these notes were written. Of its checks, routing passes with
-  no marker, ir passes, crossings passes 8 of 8 and lvs passes. Its other
-  verdicts and its figures are not given here, and the top has no recorded row
-  in ``runs/signoff.csv``.
-- The top's clocks, sdc, constrained and exceptions checks have not been
-  judged in a finished top run. In top-signoff-12 the timing audit that they
-  read ran past its 60 minute time-out, and past 45 minutes alone with twice
-  the patience. They are being judged in top-signoff-14. Until then the top's
-  constraints are not audited for unconstrained paths or exceptions.
+- The top's sign-off run top-signoff-14 passes every check (29), among them
+  routing with no marker, crossings 8 of 8, LVS, and the clocks, sdc,
+  constrained and exceptions checks that read the top's timing audit, which
+  took 98 minutes a mode (run record closing-14). Its setup slack is +63.2 ps
+  at SS and its hold slack +9.8 ps at FF; the figures are recorded in
+  ``runs/signoff.csv``.
 - Synthesis builds the core reset's test-mode bypass as one OA222 gate whose
   consensus term ``rst_core_n & stage2`` keeps a structural arc from the raw
   reset to the core registers. The crossings check takes ``rst_core_n`` as a
