@@ -2,7 +2,8 @@ Design review
 =============
 
 This table keeps the faults that were shown in the plan before design work
-(R1 to R14) and in a second pass over it (cases 1 to 4). Each row gives the
+(R1 to R14), in a second pass over it (cases 1 to 4), and in the review of the
+layouts before release (cases 5 to 8). Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it.
 
@@ -177,3 +178,39 @@ that covers it.
      - Each rank counter holds two device-and-count pairs, both leaking, and a
        device never restarts another device's count.
      - ``+test=marks``
+   * - Case 5
+     - The top's wires end on the partitions' M5 pins, whose abstract showed
+       a short stub with the partition's own wire beyond it as another net's
+       obstruction: 3,734 end-of-line keep-out markers at the top.
+     - serious
+     - Each M5 edge pin of the abstract carries the metal that runs straight
+       on from it, and the views fail if a shape lies in the keep-out beyond a
+       pin's new end. A routing blockage in the partition walled the pins off
+       and was dropped.
+     - ``make views-part-case``, sign-off routing of ckd_top (runs
+       top-final-13, closing-14)
+   * - Case 6
+     - Synthesis merged the core reset's test-mode bypass into the reset
+       logic, so the crossing check could not see a reset synchronizer.
+     - minor
+     - Synthesis keeps each synchronizer a module of its own. ``rst_core_n``
+       is a reset crossing into its first stage; the bypass gate's consensus
+       arc is listed apart with its argument.
+     - Sign-off crossings and equivalence of ckd_top (run closing-14)
+   * - Case 7
+     - The scan check took its expected chain lengths from the netlist under
+       test, so a consistent but wrong stitch passed.
+     - minor
+     - The expected chains come from the synthesized netlists and the chain
+       plan: every register on one chain, partition chains balanced within
+       one flop, top chains in partition order, chain 16 for pclk alone.
+     - ``make scan-case``, ``make scan-top-case``
+   * - Case 8
+     - Six control mutants survived the bench (top 91, 99, 106; partition
+       94, 104, 105).
+     - minor
+     - The marks run keeps the mark queue full while APB map accesses run,
+       which kills 99. The other five are argued: equivalent, a reordering
+       that the interface leaves free, or an unreachable count.
+     - ``make bench-mutations`` (``apb_ahead_bit2_stuck``), run record
+       mutants-03
