@@ -28,6 +28,7 @@ Verdicts
    SIGNOFF PASS ckd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ckd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS ckd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS ckd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults            (--release)
    signoff: partition 0, top 0, scripts 0 (0 passed)
 
 The excerpts are in ``doc/reports/signoff_ckd_part.txt`` and ``doc/reports/signoff_ckd_top.txt``; the

@@ -31,3 +31,4 @@ part-signoff-14,2026-12-21,82462bd,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,c
 part-release-14,2026-12-21,82462bd,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,release run (--release) on part-final-14: SIGNOFF PASS (29 passed incl. record)
 top-final-14,2026-12-21,82462bd,ckd_top,final,31.6,0,10.2,0,0,4130,83.7,closing run: top laid out again on the new abstract and synthesis; flow figures; flat func setup +31.6 ps hold +6.3 ps; die port registers within 50.8 ps (SS) of their mean
 top-signoff-14,2026-12-21,82462bd,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,closing run whole sign-off with --record: SIGNOFF PASS (29 passed); routing 0 markers; timing audit 98 min a mode; drop 1.101%; 101.1 mW
+top-release-14,2026-12-21,82462bd,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,release run (--release) on top-final-14: SIGNOFF PASS (30 passed incl. record against top-signoff-14)
