@@ -33,7 +33,8 @@ def partition_views(build):
         view("ckd_part/ckd_part.gds", "ckd_part", "GDS", f"{final}/ckd_part.gds",
              "gds-part: the final DEF merged with the kit's cell GDS", estimate=SRAM_LAYOUT),
         view("ckd_part/ckd_part.lef", "ckd_part", "LEF abstract", f"{views}/ckd_part.lef",
-             "views-part: abstract of the final database, exact shapes within 2 um of the edge and the inside closed"),
+             "views-part: abstract of the final database, exact shapes within 2 um of the edge and the inside closed "
+             "but on M5, where every shape is exact and each edge pin carries the metal that runs straight on from it"),
         view("ckd_part/ckd_part.v", "ckd_part", "netlist", f"{final}/ckd_part.v",
              "final-part: the final database without taps and fill"),
     ]
