@@ -57,15 +57,16 @@ sign-off figures of both levels.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. The RTL has not changed since its
-freeze at 95836c3. Its layouts and figures are those of
-the closing run at 82462bd; the commits after it change the bench (a new
-section of the marks run, which kills a surviving control mutant), the
+freeze at 95836c3. The layouts and figures are those of the closing run at
+82462bd; the commits after it change the bench (a new section of the marks
+run, which kills a surviving control mutant), the manifest's wording, the
 documents and the run records, and CI passes at the tag (bench, coverage and
 mutants at both levels among its steps).
 
 - `signoff run --release` on the closing run's layouts: `ckd_part` gives
-  SIGNOFF PASS with nothing open (part-release-14). `ckd_top` gives SIGNOFF PASS with
-  nothing open and its figures within the record (top-release-14).
+  SIGNOFF PASS with nothing open (part-release-14), and `ckd_top` gives
+  SIGNOFF PASS with nothing open and its figures within the record
+  (top-release-14).
 - `make handoff` builds the hand-off views into `build/handoff/` and lists them
   in `MANIFEST.csv` with size, SHA-256, source run and commit, and the checks
   that compared them: for each level the GDS, the LEF abstract, the final
