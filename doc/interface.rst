@@ -399,14 +399,23 @@ Address  Name           Access Content
                                27:20 count 1
 0x200    ERROR_COUNT    RO     32 words at ``0x200 + 16*channel + 4*n``, n = 0 corrected,
                                1 retry, 2 poison, 3 dropped data; 16-bit saturating
+0x040    LOST_COUNT     RO     8 words at ``0x040 + 4*channel``, from release 1.1:
+                               bits 7:0 marks of the channel lost at a full mark
+                               queue, saturating at 255
+0x060    LOST_MARK      RO     8 words at ``0x060 + 4*channel``, from release 1.1:
+                               the channel's last lost mark, bits 3:0 device,
+                               bits 15:8 entry index ``{sub, rank[1:0], row[4:0]}``
+                               as in ``MAP_SELECT``; 0 until a mark is lost
 0x300    LOG_DATA       RO     Oldest logged event, removed by the read: bit 31 valid,
                                29:28 kind, 26:24 channel, 23 sub, 22:21 rank,
                                20:16 bank, 12:8 row, 3:0 device; 0 when empty
 0x304    LOG_OVERFLOW   RO     Bits 15:0: saturating count of events not logged
 ======== ============== ====== ========================================================
 
-The ``ERROR_COUNT``, ``RANK_COUNT``, log and core registers are reset by
-``rst_core_n`` alone.
+The ``ERROR_COUNT``, ``RANK_COUNT``, ``LOST_COUNT``, ``LOST_MARK``, log and
+core registers are reset by ``rst_core_n`` alone. A read clears none of them
+except ``LOG_DATA``. Release 1.0 has no ``LOST_COUNT`` or ``LOST_MARK``, and
+reads 0 at their addresses.
 
 Rank counters
 -------------
@@ -433,6 +442,59 @@ down by one, except a count that counts up in the same cycle.
 
 A counter mark and an APB write that reach the same channel's arbiter in the
 same cycle are both performed, the mark first, so the APB value remains.
+
+Lost marks
+~~~~~~~~~~
+
+A mark that finds its channel's queue full is lost, whatever holds the queue
+(marks ahead of it, an APB map access, or re-issued reads' lookups holding the
+partition's map port). Each lost mark counts up the channel's ``LOST_COUNT`` by
+one, saturating at 255, and ``LOST_MARK`` takes its entry index and device. The
+pair that reached ``THRESHOLD`` returns to 0 as for a mark that is queued, so
+``RANK_COUNT`` cannot tell the two apart. Software can repeat a lost mark by
+writing ``MAP_SELECT`` with the channel and ``LOST_MARK`` bits 15:8, and then
+``MAP_DATA`` with state 1 and the device.
+
+=========================================== ==========================================
+Event in the cycle of a lost mark           Outcome
+=========================================== ==========================================
+APB access of ``MAP_DATA`` on the channel   Both take effect: the access is performed
+                                            as it would be alone, and the mark is
+                                            counted as lost and leaves the map as it is
+Leak step                                   Both take effect: the leak step acts on
+                                            every count as it would alone, the pair
+                                            that marked returns to 0, and the mark is
+                                            counted as lost
+Core reset (``rst_core_n`` low)             The counts and words return to 0; marks
+                                            still in the queue are dropped and are not
+                                            counted as lost
+``presetn`` alone                           No effect on the counts, the words or the
+                                            queue
+=========================================== ==========================================
+
+The queue holds four marks, counting one that the arbiter presents on the
+partition's ``mrk_*`` port. The cycle timing below is exact, so that a
+testbench can predict every lost mark from the ports.
+
+- A verdict of corrected at ``ret_cor_valid`` in cycle ``t`` is counted in its
+  rank counter in cycle ``t+1``, and a mark that it causes is offered to the
+  channel's queue in cycle ``t+2``.
+- An offered mark enters the queue when fewer than four marks are held at the
+  start of its cycle. A mark that leaves in the same cycle makes no room, so
+  the mark is lost.
+- The arbiter presents one access at a time. A mark or an APB access is loaded
+  into the presented stage at the end of a cycle in which nothing is presented
+  or the presented access is taken, and is presented from the next cycle.
+- The partition takes a presented access whenever ``mrk_ready`` is high. An
+  access taken in cycle ``c`` uses the map in cycle ``c+1`` unless the lookup of
+  a re-issued read uses it then, and waits one cycle for each such lookup.
+  ``mrk_ready`` is low from cycle ``c+1`` until the cycle after the access uses
+  the map, and during reset and the clear.
+- An APB access of ``MAP_DATA`` waits for the marks queued before it, including
+  a mark offered in the cycle in which the access reaches the arbiter. A read
+  or a partial write then holds the port until its read data return, and a
+  partial write is presented again with the merged entry. Marks that arrive
+  meanwhile wait in the queue.
 
 Report unit
 -----------
