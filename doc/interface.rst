@@ -459,12 +459,11 @@ writing ``MAP_SELECT`` with the channel and ``LOST_MARK`` bits 15:8, and then
 Event in the cycle of a lost mark           Outcome
 =========================================== ==========================================
 APB access of ``MAP_DATA`` on the channel   Both take effect: the access is performed
-                                            as it would be alone, and the mark is
+reaching the arbiter                        as it would be alone, and the mark is
                                             counted as lost and leaves the map as it is
 Leak step                                   Both take effect: the leak step acts on
-                                            every count as it would alone, the pair
-                                            that marked returns to 0, and the mark is
-                                            counted as lost
+                                            every count as it would alone, and the
+                                            mark is counted as lost
 Core reset (``rst_core_n`` low)             The counts and words return to 0; marks
                                             still in the queue are dropped and are not
                                             counted as lost
@@ -472,29 +471,79 @@ Core reset (``rst_core_n`` low)             The counts and words return to 0; ma
                                             queue
 =========================================== ==========================================
 
+The pair that marked returned to 0 one cycle before its mark is offered, when it
+counted up. A leak step in that earlier cycle does not act on it, since a count
+that counts up skips the leak step of its cycle.
+
 The queue holds four marks, counting one that the arbiter presents on the
-partition's ``mrk_*`` port. The cycle timing below is exact, so that a
-testbench can predict every lost mark from the ports.
+partition's ``mrk_*`` port. An APB access that the arbiter presents takes no
+place in it. The cycle timing below is exact, so that a testbench can predict
+every lost mark from the ports.
 
 - A verdict of corrected at ``ret_cor_valid`` in cycle ``t`` is counted in its
   rank counter in cycle ``t+1``, and a mark that it causes is offered to the
   channel's queue in cycle ``t+2``.
 - An offered mark enters the queue when fewer than four marks are held at the
-  start of its cycle. A mark that leaves in the same cycle makes no room, so
-  the mark is lost.
-- The arbiter presents one access at a time. A mark or an APB access is loaded
-  into the presented stage at the end of a cycle in which nothing is presented
-  or the presented access is taken, and is presented from the next cycle.
+  start of its cycle. A mark leaves the queue in the cycle in which the
+  partition takes it. A mark that leaves in the same cycle as an offer makes no
+  room for it, so the offered mark is lost.
+- The arbiter presents one access at a time, from the cycle after it is loaded
+  until the cycle in which the partition takes it. A mark is loaded at the end
+  of cycle ``c`` when it entered the queue before cycle ``c``, nothing is
+  presented in cycle ``c`` or the presented access is taken in it, and no APB
+  access holds the port. A mark offered in cycle ``c`` is therefore presented
+  from cycle ``c+2`` at the earliest.
 - The partition takes a presented access whenever ``mrk_ready`` is high. An
   access taken in cycle ``c`` uses the map in cycle ``c+1`` unless the lookup of
-  a re-issued read uses it then, and waits one cycle for each such lookup.
-  ``mrk_ready`` is low from cycle ``c+1`` until the cycle after the access uses
-  the map, and during reset and the clear.
+  a re-issued read uses it then, and waits one cycle for each such lookup. A
+  lookup uses the map in the cycle after its re-issued read is taken.
+  ``mrk_ready`` is low from cycle ``c+1`` through the cycle in which the access
+  uses the map, and high again from the next cycle. It is also low during reset
+  and the clear. A read that uses the map in cycle ``u`` returns its data with
+  ``mrk_rvalid`` in cycle ``u+2``.
 - An APB access of ``MAP_DATA`` waits for the marks queued before it, including
-  a mark offered in the cycle in which the access reaches the arbiter. A read
-  or a partial write then holds the port until its read data return, and a
-  partial write is presented again with the merged entry. Marks that arrive
-  meanwhile wait in the queue.
+  a mark offered in the cycle in which the access reaches the arbiter. It is
+  loaded at the end of the first later cycle that finds every one of those
+  marks loaded and in which nothing is presented or the presented access is
+  taken. Marks behind it are not loaded while it waits.
+- An APB access holds the port from the cycle in which it is loaded. A full
+  write (``apb_pstrb`` = 0xF) holds it through the cycle in which the partition
+  takes it. A read holds it through the cycle in which its data return. A
+  partial write is first presented as a read, and in the cycle after its data
+  return it is presented again as a write of the merged entry, which holds the
+  port through the cycle in which it is taken. Marks wait in the queue
+  meanwhile. When the hold ends with cycle ``h``, the next mark is loaded at
+  the end of cycle ``h+1`` at the earliest.
+
+A ``MAP_DATA`` access reaches the arbiter in one ``clk_core`` cycle, here
+called cycle ``A``, that follows from the APB ports when the two clocks have a
+fixed phase. Let ``E`` be the ``pclk`` rising edge that ends the access's setup
+phase (``apb_psel`` high and ``apb_penable`` low), and count the ``clk_core``
+rising edges after ``E``. An edge at the same instant as ``E`` does not count,
+since the synchronizer samples the request as it was before ``E``.
+
+================================================ ================================
+Step                                             ``clk_core`` edge after ``E``
+================================================ ================================
+Request enters the first synchronizer stage      1st
+Request leaves the second synchronizer stage     2nd
+Core registers take the access                   3rd
+Arbiter sees the access, cycle ``A`` begins      4th
+Arbiter takes the access, cycle ``A`` ends       5th
+================================================ ================================
+
+This holds when the core domain is out of reset and its clear, the crossing is
+idle, and the clocks run at their periods of 1.25 ns and 10 ns. An access may
+follow another access that crossed to the core domain with no idle ``pclk``
+cycle between them, so that ``E`` is the second ``pclk`` edge after the edge at
+which the previous ``apb_pready`` rose. The acknowledge of the previous access
+has then not yet fallen at ``E``, so the request rises one ``pclk`` cycle later
+and every edge in the table counts from the next ``pclk`` edge instead of
+``E``. With one idle ``pclk`` cycle or more there is no such delay.
+
+A read of ``LOST_COUNT`` or ``LOST_MARK`` crosses in the same way and returns
+the value at the start of its own cycle ``A``. It therefore includes every mark
+lost before that cycle and not one lost in it.
 
 Report unit
 -----------
