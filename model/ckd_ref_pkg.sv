@@ -197,4 +197,218 @@ package ckd_ref_pkg;
     return result;
   endfunction
 
+  // mark queue and arbiter of one channel, cycle by cycle
+  localparam int MARK_QUEUE_DEPTH = 4;
+  localparam int LOST_SATURATION = 255;
+
+  typedef enum int {
+    MAP_ACCESS_WRITE,
+    MAP_ACCESS_PARTIAL,
+    MAP_ACCESS_READ
+  } map_access_t;
+
+  typedef enum int {
+    STAGE_EMPTY,
+    STAGE_MARK,
+    STAGE_ACCESS
+  } stage_t;
+
+  typedef struct packed {
+    logic [7:0] index;
+    logic [3:0] device;
+  } mark_t;
+
+  class ckd_mark_queue;
+    mark_t waiting[$];
+    int entered[$];
+    stage_t stage;
+    mark_t stage_mark;
+    map_access_t stage_access;
+    bit presented;
+    bit holding;
+    int hold_end;
+    bit access_pending;
+    int access_cycle;
+    map_access_t pending_access;
+    int marks_ahead;
+    bit use_pending;
+    bit use_reads;
+    int data_cycle;
+    int lost_count;
+    logic [15:0] lost_mark;
+    int lost_total;
+    int taken_marks;
+    mark_t taken_mark;
+
+    // every change of the two words, for reads whose cycle in the core is known
+    int word_cycle[$];
+    logic [31:0] count_word[$];
+    logic [31:0] mark_word[$];
+    int total_word[$];
+
+    function new();
+      core_reset(0);
+    endfunction
+
+    // a core reset drops the queue, and its marks are not counted as lost
+    function void core_reset(int cycle);
+      waiting.delete();
+      entered.delete();
+      stage = STAGE_EMPTY;
+      stage_mark = '0;
+      stage_access = MAP_ACCESS_WRITE;
+      presented = 0;
+      holding = 0;
+      hold_end = -10;
+      access_pending = 0;
+      access_cycle = -1;
+      pending_access = MAP_ACCESS_WRITE;
+      marks_ahead = 0;
+      use_pending = 0;
+      use_reads = 0;
+      data_cycle = -1;
+      lost_count = 0;
+      lost_mark = '0;
+      lost_total = 0;
+      taken_marks = 0;
+      taken_mark = '0;
+      word_cycle.delete();
+      count_word.delete();
+      mark_word.delete();
+      total_word.delete();
+      record(cycle);
+    endfunction
+
+    function void record(int cycle);
+      word_cycle.push_back(cycle);
+      count_word.push_back(32'(lost_count));
+      mark_word.push_back({16'd0, lost_mark});
+      total_word.push_back(lost_total);
+      while (word_cycle.size() > 64) begin
+        void'(word_cycle.pop_front());
+        void'(count_word.pop_front());
+        void'(mark_word.pop_front());
+        void'(total_word.pop_front());
+      end
+    endfunction
+
+    function int held();
+      return waiting.size() + (stage == STAGE_MARK ? 1 : 0);
+    endfunction
+
+    // words as they stand at the end of a cycle
+    function logic [31:0] count_at(int cycle);
+      logic [31:0] value = count_word[0];
+      foreach (word_cycle[change])
+        if (word_cycle[change] <= cycle)
+          value = count_word[change];
+      return value;
+    endfunction
+
+    function int total_at(int cycle);
+      int value = total_word[0];
+      foreach (word_cycle[change])
+        if (word_cycle[change] <= cycle)
+          value = total_word[change];
+      return value;
+    endfunction
+
+    function logic [31:0] mark_at(int cycle);
+      logic [31:0] value = mark_word[0];
+      foreach (word_cycle[change])
+        if (word_cycle[change] <= cycle)
+          value = mark_word[change];
+      return value;
+    endfunction
+
+    // one cycle; ready is the partition's reset and clear alone
+    function bit step(int cycle, bit offer, mark_t mark, bit access, map_access_t kind, bit lookup, bit ready);
+      bit lost = 0;
+      bit port_ready = ready && !use_pending;
+      bit free;
+
+      if (offer) begin
+        if (held() < MARK_QUEUE_DEPTH) begin
+          waiting.push_back(mark);
+          entered.push_back(cycle);
+        end else begin
+          lost = 1;
+          lost_total++;
+          if (lost_count < LOST_SATURATION)
+            lost_count++;
+          lost_mark = {mark.index, 4'd0, mark.device};
+          record(cycle);
+        end
+      end
+      if (access) begin
+        access_pending = 1;
+        access_cycle = cycle;
+        pending_access = kind;
+        marks_ahead = waiting.size();
+      end
+
+      // the partition's map port
+      if (use_pending && !lookup) begin
+        use_pending = 0;
+        if (use_reads)
+          data_cycle = cycle + 2;
+      end
+      if (presented && port_ready) begin
+        presented = 0;
+        use_pending = 1;
+        use_reads = stage == STAGE_ACCESS && stage_access != MAP_ACCESS_WRITE;
+        if (stage == STAGE_MARK) begin
+          taken_marks++;
+          taken_mark = stage_mark;
+          stage = STAGE_EMPTY;
+        end else if (!use_reads) begin
+          holding = 0;
+          hold_end = cycle;
+          stage = STAGE_EMPTY;
+        end
+      end
+
+      // data of a read end its hold; a partial write is presented again from the next cycle
+      if (holding && !presented && data_cycle == cycle) begin
+        data_cycle = -1;
+        if (stage_access == MAP_ACCESS_PARTIAL) begin
+          stage_access = MAP_ACCESS_WRITE;
+          presented = 1;
+        end else begin
+          holding = 0;
+          hold_end = cycle;
+          stage = STAGE_EMPTY;
+        end
+      end
+
+      // loads at the end of the cycle
+      free = stage == STAGE_EMPTY && !holding;
+      if (free && marks_ahead > 0) begin
+        if (entered[0] < cycle && cycle > hold_end) begin
+          marks_ahead--;
+          load_mark();
+        end
+      end else if (free && access_pending) begin
+        if (cycle > access_cycle) begin
+          access_pending = 0;
+          stage = STAGE_ACCESS;
+          stage_access = pending_access;
+          presented = 1;
+          holding = 1;
+        end
+      end else if (free && waiting.size() > 0) begin
+        if (entered[0] < cycle && cycle > hold_end)
+          load_mark();
+      end
+      return lost;
+    endfunction
+
+    function void load_mark();
+      stage = STAGE_MARK;
+      stage_mark = waiting.pop_front();
+      void'(entered.pop_front());
+      presented = 1;
+    endfunction
+  endclass
+
 endpackage
