@@ -1,0 +1,598 @@
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/../ckd_top/setup.tcl
+source $eco_dir/../common/stage.tcl
+source $eco_dir/../ckd_top/latency.tcl
+source $eco_dir/setup.tcl
+
+set ::clock_tree_built 1
+set start_db $::env(ECO_START_DB)
+set patch_file $::env(ECO_PATCH)
+set eco_build $::env(ECO_BUILD)
+file mkdir $eco_build/eco
+
+read_corner_libraries
+read_db $start_db
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $patch_file
+
+proc eco_fail {message} {
+  flow_fail "eco: $message"
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    eco_fail "no instance $name in the released database"
+  }
+  return $inst
+}
+
+proc find_iterm {inst_name pin} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_fail "no pin $inst_name/$pin"
+  }
+  return $iterm
+}
+
+proc is_register {inst} {
+  return [string match {*DFF*} [[$inst getMaster] getName]] || [string match {SDF*} [[$inst getMaster] getName]]
+}
+
+proc output_iterms {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# an input port's net inside its port buffer
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    eco_fail "no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]]} {
+      return [[lindex [output_iterms $inst] 0] getNet]
+    }
+  }
+  return $net
+}
+
+# references of the patch, resolved before anything moves
+set resolved {}
+proc resolve {reference} {
+  global resolved block
+  if {[dict exists $resolved $reference]} {
+    return [dict get $resolved $reference]
+  }
+  set kind [lindex $reference 0]
+  switch $kind {
+    new {
+      set name [lindex $reference 1]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    port {
+      set net [port_net [lindex $reference 1]]
+    }
+    net {
+      set net [$block findNet [lindex $reference 1]]
+      if {$net eq "NULL"} {
+        eco_fail "no net [lindex $reference 1] in the released database"
+      }
+    }
+    pin - driven {
+      set name [lindex $reference 1]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        # a new register, made before its readers
+        set net [$block findNet eco1_[string map {/ _} $name]_[lindex $reference 2]]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block eco1_[string map {/ _} $name]_[lindex $reference 2]]
+        }
+      } else {
+        set iterm [find_iterm $name [lindex $reference 2]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block eco1_[string map {/ _} $name]_[lindex $reference 2]]
+          $iterm connect $net
+        }
+      }
+    }
+    default {
+      eco_fail "unknown reference $reference"
+    }
+  }
+  dict set resolved $reference $net
+  return $net
+}
+
+# endpoints that the patch drives anew, and the released drivers of the replaced modules' outputs
+foreach sink $eco_sinks {
+  lassign $sink name pin reference
+  resolve $reference
+}
+foreach driver $eco_drivers {
+  lassign $driver old_name old_pin new_name new_pin
+  resolve [list driven $old_name $old_pin]
+}
+foreach entry $eco_pins {
+  lassign $entry name pin reference
+  if {[lindex $reference 0] ne "clock"} {
+    resolve $reference
+  }
+}
+
+remove_fillers
+
+# the released layout, to find afterwards every cell that moved or changed size and every net that changed
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# released logic taken off its endpoints
+set dropped {}
+foreach sink $eco_sinks {
+  lassign $sink name pin reference
+  set iterm [find_iterm $name $pin]
+  set net [$iterm getNet]
+  $iterm disconnect
+  lappend dropped $net
+}
+foreach driver $eco_drivers {
+  lassign $driver old_name old_pin new_name new_pin
+  set iterm [find_iterm $old_name $old_pin]
+  $iterm disconnect
+  lappend dropped [odb::dbNet_create $block eco1_dropped_[string map {/ _} $old_name]]
+  [find_iterm $old_name $old_pin] connect [lindex $dropped end]
+}
+
+# logic that drives nothing any more, back from the dropped nets; nets that the patch reads stay
+set kept_nets {}
+dict for {reference net} $resolved {
+  dict set kept_nets $net 1
+}
+set removed {}
+set candidates {}
+foreach net $dropped {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend candidates [$iterm getInst]
+    }
+  }
+}
+while {[llength $candidates] > 0} {
+  set candidates [lassign $candidates inst]
+  if {[catch {$inst getName}]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_register $inst] || [string match {ICG*} [$master getName]]} {
+    continue
+  }
+  set live 0
+  foreach output [output_iterms $inst] {
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 || [dict exists $kept_nets $net]} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      $iterm disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        lappend candidates [$iterm getInst]
+      }
+    }
+  }
+}
+foreach net $dropped {
+  if {![catch {$net getName}] && ![dict exists $kept_nets $net] && [llength [$net getITerms]] <= 1
+      && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $removed] released cells removed"
+
+# new cells
+set added {}
+set new_registers {}
+foreach entry $eco_cells {
+  lassign $entry name master_name kind
+  if {[$block findInst $name] ne "NULL"} {
+    eco_fail "the new cell $name meets a released one"
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    eco_fail "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  if {$kind eq "register"} {
+    lappend new_registers $inst
+  }
+}
+set clocked {}
+foreach entry $eco_pins {
+  lassign $entry name pin reference
+  set iterm [find_iterm $name $pin]
+  if {[lindex $reference 0] eq "clock"} {
+    lappend clocked [list $iterm [lindex $reference 1]]
+    continue
+  }
+  set net [resolve $reference]
+  if {[lindex $reference 0] eq "pin" && [$block findInst [lindex $reference 1]] ne "NULL"
+      && [[find_iterm [lindex $reference 1] [lindex $reference 2]] getNet] eq "NULL"} {
+    [find_iterm [lindex $reference 1] [lindex $reference 2]] connect $net
+  }
+  $iterm connect $net
+}
+foreach sink $eco_sinks {
+  lassign $sink name pin reference
+  [find_iterm $name $pin] connect [resolve $reference]
+}
+foreach driver $eco_drivers {
+  lassign $driver old_name old_pin new_name new_pin
+  set net [resolve [list driven $old_name $old_pin]]
+  set iterm [find_iterm $new_name $new_pin]
+  if {[$iterm getNet] ne $net} {
+    $iterm connect $net
+  }
+}
+puts "eco: [llength $added] cells added, [llength $new_registers] of them registers"
+
+# the new registers' outputs that no pin references yet still need a net for the chain
+foreach inst $new_registers {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block eco1_[string map {/ _} [$inst getName]]_QN]
+    $iterm connect $net
+  }
+}
+
+# placement
+# each new cell starts at the mean of the released pins it connects to, then of its placed neighbours; the placer
+# and the legalizer then move only new cells, the released ones being locked around them
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    return {}
+  }
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed $inst 1
+}
+foreach inst $added {
+  dict unset placed $inst
+}
+for {set pass 0} {$pass < 12} {incr pass} {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set others [$net getITerms]
+      if {[llength $others] > 64} {
+        set others [lsearch -all -inline -not -exact [list [$net getFirstOutput]] NULL]
+      }
+      foreach other $others {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ![dict exists $placed $other_inst]} {
+          continue
+        }
+        set point [pin_point $other]
+        if {$point ne {}} {
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setOrient R0
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $added {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed $inst 1
+    }
+  }
+}
+foreach inst $added {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    eco_fail "[$inst getName] has no placed neighbour"
+  }
+}
+
+# clocks of the new registers: the clock leaf of the nearest released register of the same module, so that the
+# new registers see the arrivals of the logic they serve and the mean arrival that the port budgets use stays put
+proc clock_leaf {flop_net} {
+  set driver [$flop_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  if {![string match {clkbuf_leaf_*} [[$driver getInst] getName]]} {
+    return {}
+  }
+  return $flop_net
+}
+proc module_prefix {name} {
+  return [string range $name 0 [string last . $name]]
+}
+set released_flops {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0 || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [clock_leaf $net] eq {}} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend released_flops [list [module_prefix [$inst getName]] [$box xCenter] [$box yCenter] $net]
+}
+set leaf_loads {}
+foreach pair $clocked {
+  lassign $pair iterm clock
+  set inst [$iterm getInst]
+  set prefix [module_prefix [$inst getName]]
+  set box [$inst getBBox]
+  set best {}
+  set best_distance 1e30
+  foreach same {1 0} {
+    foreach flop $released_flops {
+      lassign $flop flop_prefix x y net
+      if {$same && $flop_prefix ne $prefix} {
+        continue
+      }
+      if {[string match *pclk [[[$net getFirstOutput] getInst] getName]] != [string equal $clock pclk]} {
+        continue
+      }
+      set loads [expr {[dict exists $leaf_loads $net] ? [dict get $leaf_loads $net] : 0}]
+      if {$loads >= $eco_leaf_loads} {
+        continue
+      }
+      set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne {}} {
+      break
+    }
+  }
+  if {$best eq {}} {
+    eco_fail "no clock leaf for [$inst getName]"
+  }
+  $iterm connect $best
+  dict incr leaf_loads $best
+}
+puts "eco: [llength $clocked] registers on [dict size $leaf_loads] leaves of the clock tree"
+
+# legal sites for the new cells only
+proc legalize {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+# the placer then spreads the new cells for wire length among the locked released ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -incremental -density $place_density
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set movable {}
+foreach inst $added {
+  dict set movable $inst 1
+}
+legalize $movable
+
+# scan: the new registers join the core chains in the top's own segment, a share of them to each chain as the
+# chain plan gives it, away from the chain's ends
+source $eco_dir/scan.tcl
+eco_stitch $new_registers
+
+# repair of the new logic on global routes
+# synthesis leaves the buffering of wide fanouts to layout, and the patch's read multiplexer gathers the map
+# ports of all eight partitions; released cells and the released nets whose pins are unchanged are kept out of
+# reach, since the estimates of global routes would rework much of the released top
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# new cells and released cells that changed size move; every other released cell stays where it was
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    dict set changed $inst 1
+  } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $inst 1
+  }
+}
+legalize $changed
+
+# routing: every net whose pins changed or whose cells moved or changed size loses its wires
+set moved {}
+set resized {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    lappend new_cells $name
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+  if {$x != [lindex [$inst getLocation] 0] || $y != [lindex [$inst getLocation] 1]} {
+    lappend moved $name
+  }
+}
+set shifted {}
+foreach name [concat $moved $resized] {
+  dict set shifted $name 1
+}
+set removed_cells {}
+dict for {name entry} $start_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed_cells $name
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $shifted $inst_name]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $removed_cells] released cells removed, [llength $new_cells] added, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets routed again"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+detailed_route -output_drc $eco_build/eco/drc.rpt -verbose 1
+puts "eco: [detailed_route_num_drvs] markers after detailed routing"
+
+# repair on extracted wires, as the released route stage ends
+repair_on_extracted_wires $eco_setup_margin $hold_margin $platform_dir/rcx_patterns.rules $eco_build/eco/drc.rpt
+set markers [detailed_route_num_drvs]
+puts "eco: $markers markers after repair"
+if {$markers != 0} {
+  flow_fail "eco: $markers router markers are left"
+}
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+filler_placement $filler_cells
+global_connect
+
+set report [open $eco_build/eco/changes.txt w]
+foreach {label names} [list removed $removed_cells added $new_cells resized $resized moved $moved rerouted $rerouted] {
+  puts $report "$label [llength $names]"
+  foreach name [lsort $names] {
+    puts $report "  $name"
+  }
+}
+close $report
+
+file mkdir $eco_build/eco
+set ::build_dir $eco_build
+save_stage eco

@@ -1,0 +1,11 @@
+# new registers a clock leaf may take, so that the leaves keep their slew and skew
+set eco_leaf_loads 6
+
+# links at each end of the top's own segment of a chain that take no new register; the last ones lead to
+# scan_out, which holds the flat worst path
+set eco_chain_keep_head 1
+set eco_chain_keep_tail 4
+
+# setup margin of the ECO's repair, in ps; the released flow's own margin would rework released paths that
+# already pass sign-off
+set eco_setup_margin 0
