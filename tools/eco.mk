@@ -20,3 +20,71 @@ $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(wildcard $(addsuffix /*,$(ECO_COPIED)))
 	done
 	mv $(ECO_SRC)/applied.txt.new $@
 	@echo "eco-source: $(ECO_SRC) with $(words $(ECO_PATCHES)) patches"
+
+# synthesis of the patched copy, with the released design's script and settings, run from the copy's root
+ECO_SYNTH = $(ECO_BUILD)/synth
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)/ckd_top.v
+
+$(ECO_SYNTH)/ckd_top.v: $(ECO_SRC)/applied.txt tools/synth.tcl
+	rm -rf $(@D).new && mkdir -p $(@D).new
+	cd $(ECO_SRC) && PLATFORM_DIR=$(PLATFORM_DIR) gatesyn $(abspath tools/synth.tcl) ckd_top $(abspath $(@D).new) $(THREADS) \
+	  >$(abspath $(@D).new)/synth.log 2>&1 || { tail -n 20 $(abspath $(@D).new)/synth.log; exit 1; }
+	rm -rf $(@D) && mv $(@D).new $(@D)
+	@grep FLOW-040 $(@D)/synth.log
+	@cat $(@D)/counts.rpt
+
+# the patch: the patched netlist's logic at every endpoint whose function changed, cut at the registers, ports
+# and partition pins that both netlists share and at the released layout's nets of equal function
+ECO_PATCH_DIR = $(ECO_BUILD)/patch
+
+.PHONY: eco-patch eco-layout eco-final eco-gds eco
+
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+
+$(ECO_PATCH_DIR)/patch.tcl: $(BUILD)/ckd_top/synth/ckd_top.v $(BUILD)/ckd_top/final/ckd_top.def $(ECO_SYNTH)/ckd_top.v \
+    scripts/eco_patch.py scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --synth $(TOP_SYNTH)/ckd_top.v --released $(TOP_BUILD)/final/ckd_top.v \
+	  --new $(ECO_SYNTH)/ckd_top.v --liberty-dir $(PLATFORM_DIR)/lib/NLDM --block rtl/ckd_part.sv \
+	  --out $@.new --report $(@D)/patch.txt
+	mv $@.new $@
+	@grep -v '^  ' $(@D)/patch.txt
+
+# the ECO stage on the released top's routed database
+ECO_FLOW = $(wildcard flow/ckd_top_eco1/*.tcl)
+ECO_TOP_FLOW = flow/ckd_top/setup.tcl flow/ckd_top/scan.tcl flow/ckd_part/scan.tcl flow/common/stage.tcl tools/pnr_hooks.tcl
+ECO_ENV = $(subst TOP_SDC=$(TOP_SDC),TOP_SDC=$(TOP_FLOW_SDC),$(TOP_ENV)) ECO_START_DB=$(TOP_BUILD)/final/ckd_top.odb \
+  ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_BUILD=$(ECO_BUILD)
+
+eco-layout: $(ECO_BUILD)/eco/ckd_top.odb
+
+$(ECO_BUILD)/eco/ckd_top.odb: $(ECO_PATCH_DIR)/patch.tcl $(BUILD)/ckd_top/final/ckd_top.def $(ECO_FLOW) $(ECO_TOP_FLOW) constraints/ckd_top_flow.sdc
+	rm -f $@ && mkdir -p $(@D)
+	$(ECO_ENV) $(TOP_LAYPNR) flow/ckd_top_eco1/eco.tcl >$(@D)/eco.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/eco.log; exit 1; }
+	@grep '^eco:' $(@D)/eco.log
+
+# final views by the released top's own final stage, which opens its stage before, here the ECO's database
+ECO_FINAL_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(ECO_BUILD),$(TOP_LATE_ENV))
+
+eco-final: $(ECO_BUILD)/final/ckd_top.def
+
+$(ECO_BUILD)/final/ckd_top.def: $(ECO_BUILD)/eco/ckd_top.odb flow/ckd_top/final.tcl $(ECO_TOP_FLOW) flow/common/checks.tcl flow/ckd_top/latency.tcl
+	rm -f $@ && mkdir -p $(@D) $(ECO_BUILD)/reroute
+	cp $< $(ECO_BUILD)/reroute/ckd_top.odb
+	$(ECO_FINAL_ENV) $(TOP_LAYPNR) flow/ckd_top/final.tcl >$(@D)/final.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/final.log; exit 1; }
+	@grep '^final:\|^worst slack\|^tns\|^Design area' $(@D)/final.log
+
+eco-gds: $(ECO_BUILD)/final/ckd_top.gds
+
+$(ECO_BUILD)/final/ckd_top.gds: $(ECO_BUILD)/final/ckd_top.def flow/common/merge_gds.py
+	rm -f $@
+	klayout -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+	  -rd def_file=$< -rd gds="$(TOP_CELL_GDS)" -rd blocks="$(PART_GDS)" -rd design=ckd_top \
+	  -rd allow_empty='$(if $(PART_GDS),fakeram7_.*,ckd_part)' -rd out=$@ \
+	  >$(@D)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/gds.log; exit 1; }
+	@grep -h "^merge_gds:" $(@D)/gds.log
+
+eco: eco-gds
