@@ -605,8 +605,7 @@ def main():
         return f"{head}/{PREFIX}{last}" if head else PREFIX + last
 
     def net_name(bit):
-        head, _, last = bit.rpartition("/")
-        return f"{head}/{PREFIX}{last}" if head else PREFIX + last
+        return PREFIX + re.sub(r"[^A-Za-z0-9_]", "_", bit)
 
     def net_ref(bit):
         if is_constant(bit):

@@ -120,3 +120,35 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# the ECO starts from the released top, rebuilt from the locked sources; its clock tree gains the new registers
+# as sinks, so the tree is not kept
+[frozen]
+start = "build/ckd_top/final/ckd_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_apb_reset_sync._05_", "u_apb_reset_sync._06_", "u_core_reset_sync._09_", "u_core_reset_sync._10_",
+          "u_core_reset_sync._11_", "u_core_reset_sync._12_"]
+reason = "the released test-mode bypass gates of both reset synchronizers, which the patch replaces by the inverter and AND-OR cell of ckd_reset_bypass"
+
+# goals of the change's size: the patch holds 727 cells, 160 of them registers, and removes the six bypass gates;
+# repair adds buffers up to a third of the patch; the router takes up the nets of the new cells (about 1,200)
+# and those of their neighbours, about five times as many
+[[goal]]
+figure = "cells_added"
+max = 970
+
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7200

@@ -71,6 +71,11 @@ proc port_net {name} {
   return $net
 }
 
+# names of new nets carry no character that the netlist or the parasitics would escape
+proc plain_net {name} {
+  return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
 # references of the patch, resolved before anything moves
 set resolved {}
 proc resolve {reference} {
@@ -101,15 +106,15 @@ proc resolve {reference} {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         # a new register, made before its readers
-        set net [$block findNet eco1_[string map {/ _} $name]_[lindex $reference 2]]
+        set net [$block findNet [plain_net eco1_${name}_[lindex $reference 2]]]
         if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block eco1_[string map {/ _} $name]_[lindex $reference 2]]
+          set net [odb::dbNet_create $block [plain_net eco1_${name}_[lindex $reference 2]]]
         }
       } else {
         set iterm [find_iterm $name [lindex $reference 2]]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block eco1_[string map {/ _} $name]_[lindex $reference 2]]
+          set net [odb::dbNet_create $block [plain_net eco1_${name}_[lindex $reference 2]]]
           $iterm connect $net
         }
       }
@@ -177,7 +182,7 @@ foreach driver $eco_drivers {
   lassign $driver old_name old_pin new_name new_pin
   set iterm [find_iterm $old_name $old_pin]
   $iterm disconnect
-  lappend dropped [odb::dbNet_create $block eco1_dropped_[string map {/ _} $old_name]]
+  lappend dropped [odb::dbNet_create $block [plain_net eco1_dropped_$old_name]]
   [find_iterm $old_name $old_pin] connect [lindex $dropped end]
 }
 
@@ -304,7 +309,7 @@ puts "eco: [llength $added] cells added, [llength $new_registers] of them regist
 foreach inst $new_registers {
   set iterm [$inst findITerm QN]
   if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block eco1_[string map {/ _} [$inst getName]]_QN]
+    set net [odb::dbNet_create $block [plain_net eco1_[$inst getName]_QN]]
     $iterm connect $net
   }
 }
@@ -475,6 +480,15 @@ legalize $movable
 source $eco_dir/scan.tcl
 eco_stitch $new_registers
 
+# released cells stay locked through the repairs, whose own legalizing would otherwise nudge them
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
 # repair of the new logic on global routes
 # synthesis leaves the buffering of wide fanouts to layout, and the patch's read multiplexer gathers the map
 # ports of all eight partitions; released cells and the released nets whose pins are unchanged are kept out of
@@ -569,6 +583,9 @@ puts "eco: [detailed_route_num_drvs] markers after detailed routing"
 
 # repair on extracted wires, as the released route stage ends
 repair_on_extracted_wires $eco_setup_margin $hold_margin $platform_dir/rcx_patterns.rules $eco_build/eco/drc.rpt
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 set markers [detailed_route_num_drvs]
 puts "eco: $markers markers after repair"
 if {$markers != 0} {
