@@ -28,12 +28,29 @@ step() {
 
 signoff_only() {
   local level="$1" checks="$2" out="$3"
-  signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-12}" --only "$checks" --out "$out"
+  signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-5}" --only "$checks" --out "$out"
 }
 
 signoff_early() {
   local level="$1" database="$2" out="$3"
   signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-12}" --early "$database" --out "$out"
+}
+
+# a step's command started in the background, and the step that waits for it and shows its output
+declare -A started
+start_job() {
+  local name="$1"
+  shift
+  "$@" >"$log_dir/$name.job.log" 2>&1 &
+  started[$name]=$!
+}
+
+finish_job() {
+  local name="$1"
+  wait "${started[$name]}"
+  local status=$?
+  cat "$log_dir/$name.job.log"
+  return $status
 }
 
 source scripts/ci_steps.sh
