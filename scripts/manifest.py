@@ -20,6 +20,12 @@ ONE_RULE_SET = ("the kit's only extraction rule set (rcx_patterns.rules, model 0
                 "files carry the same parasitics with no corner scaling")
 SDC_HELPER = "sources /opt/signoff/sdc.tcl for at_mean_arrival, which the hand-off does not carry"
 
+# the make targets that build each top: its GDS, its final database, its flat IR
+TOP_TARGETS = {
+    "ckd_top": ("gds-top", "final-top", "make flat-ir"),
+    "ckd_top_eco1": ("eco-gds", "eco-final", "make eco-flat-ir-check on the ECO'd top"),
+}
+
 
 def view(file, level, name, source, made, corner="", mode="", estimate="", committed=False, reference=None):
     return {"file": file, "level": level, "view": name, "corner": corner, "mode": mode, "source": source,
@@ -53,20 +59,20 @@ def partition_views(build):
     return rows
 
 
-def top_views(build):
-    final = f"{build}/ckd_top/final"
+def top_views(final, level):
+    gds_target, final_target, _ = TOP_TARGETS[level]
     rows = [
-        view("ckd_top/ckd_top.gds", "ckd_top", "GDS", f"{final}/ckd_top.gds",
-             "gds-top: the final DEF merged with the kit's cell GDS and the partition's GDS at each placement",
+        view("ckd_top/ckd_top.gds", level, "GDS", f"{final}/ckd_top.gds",
+             f"{gds_target}: the final DEF merged with the kit's cell GDS and the partition's GDS at each placement",
              estimate=f"holds the partition's GDS, where {SRAM_LAYOUT}"),
-        view("ckd_top/ckd_top.lef", "ckd_top", "LEF abstract", f"{final}/ckd_top.odb",
+        view("ckd_top/ckd_top.lef", level, "LEF abstract", f"{final}/ckd_top.odb",
              "flow/handoff/top_views.tcl: abstract of the final database, exact shapes within 2 um of the edge and "
              "the inside closed"),
-        view("ckd_top/ckd_top.v", "ckd_top", "netlist", f"{final}/ckd_top.v",
-             "final-top: the final database without taps and fill; ckd_part stays a module of its own"),
+        view("ckd_top/ckd_top.v", level, "netlist", f"{final}/ckd_top.v",
+             f"{final_target}: the final database without taps and fill; ckd_part stays a module of its own"),
     ]
     for corner in CORNERS:
-        rows.append(view(f"ckd_top/ckd_top_{corner}.lib", "ckd_top", "Liberty", f"{final}/ckd_top.odb",
+        rows.append(view(f"ckd_top/ckd_top_{corner}.lib", level, "Liberty", f"{final}/ckd_top.odb",
                          "flow/handoff/top_views.tcl: timing model of the final database on extracted wires, in a timer "
                          f"session with only the {corner} libraries and ckd_part/ckd_part_{corner}.lib loaded, from "
                          "constraints/ckd_top_func.sdc without set_driving_cell; the timer leaves out the exceptions "
@@ -74,12 +80,12 @@ def top_views(build):
                          corner=corner, mode="func",
                          estimate=f"rests on ckd_part/ckd_part_{corner}.lib, where {SRAM_TIMING}"))
     for corner in CORNERS:
-        rows.append(view(f"ckd_top/ckd_top_{corner}.spef", "ckd_top", "SPEF", f"{final}/ckd_top.odb",
+        rows.append(view(f"ckd_top/ckd_top_{corner}.spef", level, "SPEF", f"{final}/ckd_top.odb",
                          f"flow/handoff/spef.tcl: extracted from the final database with {ONE_RULE_SET}; the "
                          f"partitions' wires are in ckd_part/ckd_part_{corner}.spef, read once for each placement",
                          corner=corner))
     for mode in MODES:
-        rows.append(view(f"ckd_top/ckd_top_{mode}.sdc", "ckd_top", "SDC", f"constraints/ckd_top_{mode}.sdc",
+        rows.append(view(f"ckd_top/ckd_top_{mode}.sdc", level, "SDC", f"constraints/ckd_top_{mode}.sdc",
                          f"committed; {SDC_HELPER}", mode=mode, committed=True))
 
     # the partition's views that the top uses, listed by their path and not copied
@@ -87,26 +93,27 @@ def top_views(build):
     used += [f"ckd_part/ckd_part_{corner}.lib" for corner in CORNERS]
     used += [f"ckd_part/ckd_part_{corner}.spef" for corner in CORNERS]
     for path in used:
-        rows.append(view(path, "ckd_top", "partition view, referenced", "", "not copied: ckd_top places ckd_part "
+        rows.append(view(path, level, "partition view, referenced", "", "not copied: ckd_top places ckd_part "
                          "eight times (u_part0 to u_part7)", reference=path))
     return rows
 
 
-def common_views():
+def common_views(level, ir_report, ir_map):
+    ir_target = TOP_TARGETS[level][2]
     return [
         view("common/bumps.csv", "both", "bump map", "flow/ckd_top/bumps.csv",
              "committed, from scripts/bump_map.py (make bumps)", committed=True),
-        view("common/ckd_top_pdn.tcl", "ckd_top", "grid script", "flow/ckd_top/pdn.tcl",
+        view("common/ckd_top_pdn.tcl", level, "grid script", "flow/ckd_top/pdn.tcl",
              "committed; reads the grid settings of flow/ckd_top/setup.tcl", committed=True),
         view("common/ckd_part_pdn.tcl", "ckd_part", "grid script", "flow/ckd_part/pdn.tcl",
              "committed", committed=True),
-        view("common/ckd_top.sources.toml", "ckd_top", "grid feed points", "signoff/ckd_top.sources.toml",
+        view("common/ckd_top.sources.toml", level, "grid feed points", "signoff/ckd_top.sources.toml",
              "committed, from scripts/ir_grid.tcl (make ir-grid) on the bump map", committed=True),
-        view("common/flat_ir.rpt", "both", "flat IR report", "doc/reports/flat_ir.rpt",
-             "committed, from scripts/flat_ir.py and scripts/flat_ir.tcl (make flat-ir)", committed=True,
+        view("common/flat_ir.rpt", "both", "flat IR report", ir_report,
+             f"committed, from scripts/flat_ir.py and scripts/flat_ir.tcl ({ir_target})", committed=True,
              estimate="the SRAMs' power is assumed (1 mW and 2 mW each before scaling) and fed at their abstract"),
-        view("common/flat_ir.png", "both", "flat IR map", "doc/images/flat_ir.png",
-             "committed, drawn with the report by make flat-ir", committed=True,
+        view("common/flat_ir.png", "both", "flat IR map", ir_map,
+             f"committed, drawn with the report by {ir_target}", committed=True,
              estimate="drawn from the flat IR report's analysis"),
     ]
 
@@ -168,6 +175,11 @@ def main():
     parser.add_argument("--checks", action="append", default=[], help="CSV of check_views.py")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=RUN")
+    parser.add_argument("--top-level", default="ckd_top", choices=TOP_TARGETS,
+                        help="the top's level, as the sign-off configuration names it")
+    parser.add_argument("--top-final", help="the top's final views (default BUILD/ckd_top/final)")
+    parser.add_argument("--ir-report", default="doc/reports/flat_ir.rpt", help="committed flat IR report")
+    parser.add_argument("--ir-map", default="doc/images/flat_ir.png", help="committed flat IR map")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -180,7 +192,9 @@ def main():
         return 2
     signoff = read_signoff(pairs(args.signoff, "--signoff"))
 
-    views = partition_views(args.build) + top_views(args.build) + common_views()
+    top_final = args.top_final or f"{args.build}/ckd_top/final"
+    views = (partition_views(args.build) + top_views(top_final, args.top_level)
+             + common_views(args.top_level, args.ir_report, args.ir_map))
     listed = {row["file"] for row in views}
     logs = []
     for folder, _, files in os.walk(os.path.join(args.dir, "logs")):

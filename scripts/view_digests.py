@@ -34,6 +34,16 @@ def views(level):
             for view, path, kind in rows]
 
 
+# where a hand-off folder holds a build's view, or None for views that only the build has
+def handoff_file(level, path):
+    if path.startswith("handoff/"):
+        return path[len("handoff/"):]
+    folder, name = os.path.split(path)
+    if folder == f"{level}/views" or path in (f"{level}/final/{level}.gds", f"{level}/final/{level}.v"):
+        return f"{level}/{name}"
+    return None
+
+
 class Unreadable(Exception):
     pass
 
@@ -221,7 +231,7 @@ def read_manifest(path):
     return rows
 
 
-def check_manifest(build, manifest, levels, expect_differ, skip_handoff):
+def check_manifest(build, manifest, levels, expect_differ, skip_handoff, handoff):
     rows = read_manifest(manifest)
     listed = {row["level"] for row in rows}
     for level in set(levels) | set(expect_differ):
@@ -238,6 +248,12 @@ def check_manifest(build, manifest, levels, expect_differ, skip_handoff):
             print(f"skipped: {level} {view}: {path}: hand-off view, not checked")
             counts["skipped"] += 1
             continue
+        if handoff:
+            path = handoff_file(level, path)
+            if path is None:
+                print(f"skipped: {level} {view}: {row['path']}: not in the hand-off")
+                counts["skipped"] += 1
+                continue
         expected = " (expected to differ)" if level in expect_differ else ""
         try:
             digest, note = view_digest(os.path.join(build, path), row["kind"])
@@ -262,7 +278,7 @@ def check_manifest(build, manifest, levels, expect_differ, skip_handoff):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--build", required=True, help="build folder")
+    parser.add_argument("--build", required=True, help="build folder, or hand-off folder with --handoff")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--out", help="write the build's manifest here")
     action.add_argument("--check", help="compare the build with this manifest")
@@ -271,17 +287,22 @@ def main():
                         help="report this level's differences without failing on them; a missing view still fails (repeatable)")
     parser.add_argument("--skip-handoff", action="store_true",
                         help="leave out the views that only the hand-off folder holds")
+    parser.add_argument("--handoff", action="store_true",
+                        help="--build is a hand-off folder as make handoff-collect writes it; the views that it "
+                             "does not hold are left out")
     args = parser.parse_args()
     if not os.path.isdir(args.build):
         sys.exit(f"view_digests: FAILED: no build folder {args.build}")
     levels = selected(args.level)
     if args.out:
-        if args.expect_differ or args.skip_handoff:
-            parser.error("--expect-differ and --skip-handoff go with --check")
+        if args.expect_differ or args.skip_handoff or args.handoff:
+            parser.error("--expect-differ, --skip-handoff and --handoff go with --check")
         return write_manifest(args.build, args.out, levels or list(LEVELS))
     selected(args.expect_differ)
     # without --level, every level of the manifest
-    return check_manifest(args.build, args.check, levels, args.expect_differ, args.skip_handoff)
+    if args.skip_handoff and args.handoff:
+        parser.error("--skip-handoff and --handoff exclude each other")
+    return check_manifest(args.build, args.check, levels, args.expect_differ, args.skip_handoff, args.handoff)
 
 
 if __name__ == "__main__":
