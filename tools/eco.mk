@@ -91,10 +91,12 @@ eco: eco-gds
 
 # the project's own checks on the ECO'd top and the unchanged partitions: the released targets with the top's
 # views, its synthesized netlist for the chain plan, its sign-off power and the patched four-state bench
+ECO_SIGNOFF ?= $(BUILD)/signoff/$(ECO)
+ECO_FLAT_IR ?= $(ECO_BUILD)/flat_ir
 ECO_CHECK_VARS = TOP_FINAL=$(ECO_BUILD)/final TOP_FINAL_NETLIST=$(ECO_BUILD)/final/ckd_top.v \
   TOP_SYNTH_NETLIST=$(ECO_SYNTH)/ckd_top.v REPORTS=$(ECO_BUILD)/reports NETLIST_SIM=$(ECO_BUILD)/netlist_sim \
-  FLAT_IR_TOP_FINAL=$(ECO_BUILD)/final FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(ECO)/power/instances.tsv \
-  FLAT_IR_DIR=$(ECO_BUILD)/flat_ir FOURSTATE_BENCH=$(ECO_SRC)/tb/ckd_fourstate_tb.sv
+  FLAT_IR_TOP_FINAL=$(ECO_BUILD)/final FLAT_IR_TOP_POWER=$(ECO_SIGNOFF)/power/instances.tsv \
+  FLAT_IR_DIR=$(ECO_FLAT_IR) FOURSTATE_BENCH=$(ECO_SRC)/tb/ckd_fourstate_tb.sv
 
 .PHONY: eco-scripts eco-%-check
 

@@ -5,18 +5,44 @@ HANDOFF_TOP_RUN ?=
 HANDOFF_PART_FINAL = $(BUILD)/ckd_part/final
 HANDOFF_PART_VIEWS = $(BUILD)/ckd_part/views
 HANDOFF_TOP_FINAL = $(BUILD)/ckd_top/final
+HANDOFF_TOP_LEVEL = ckd_top
+HANDOFF_PART_SIGNOFF = $(BUILD)/signoff/ckd_part/report.json
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/ckd_top/report.json
+HANDOFF_FLAT_IR = $(BUILD)/flat_ir
+HANDOFF_IR_REPORT = doc/reports/flat_ir.rpt
+HANDOFF_IR_MAP = doc/images/flat_ir.png
+# a release to compare the views with, by its digests in releases/, and the levels that may differ from it
+HANDOFF_RELEASE =
+HANDOFF_EXPECT_DIFFER =
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_LAYPNR = laypnr -threads $(THREADS) -exit
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=tools/pnr_hooks.tcl
 PYTHON_EXE ?= python3
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_views.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: handoff handoff-part-views handoff-collect handoff-case
+.PHONY: handoff handoff-part-views handoff-collect handoff-case handoff-1.1 handoff-1.1-collect
 
 # every hand-off view of both levels, with whatever it needs built first, one after another
 .NOTPARALLEL: handoff
 handoff: gds-part handoff-part-views gds-top flat-ir
 	$(MAKE) --no-print-directory handoff-collect
+
+# release 1.1: the unchanged partition, the ECO'd top with its own sign-off report and flat IR, and the views
+# compared with release 1.0's digests, where only the top may differ
+HANDOFF_ECO_DIR ?= $(BUILD)/handoff-1.1
+HANDOFF_ECO_IR_REPORT ?= doc/reports/flat_ir_1.1.rpt
+HANDOFF_ECO_IR_MAP ?= doc/images/flat_ir_1.1.png
+HANDOFF_ECO_VARS = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_TOP_FINAL=$(ECO_BUILD)/final HANDOFF_TOP_LEVEL=$(ECO) \
+  HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF)/report.json HANDOFF_FLAT_IR=$(ECO_FLAT_IR) \
+  HANDOFF_IR_REPORT=$(HANDOFF_ECO_IR_REPORT) HANDOFF_IR_MAP=$(HANDOFF_ECO_IR_MAP) HANDOFF_RELEASE=1.0 HANDOFF_EXPECT_DIFFER=ckd_top
+
+.NOTPARALLEL: handoff-1.1
+handoff-1.1: gds-part handoff-part-views eco-gds
+	$(MAKE) --no-print-directory eco-flat-ir-check
+	$(MAKE) --no-print-directory handoff-collect $(HANDOFF_ECO_VARS)
+
+handoff-1.1-collect:
+	$(MAKE) --no-print-directory handoff-collect $(HANDOFF_ECO_VARS)
 
 # the partition's views are made again only when missing or older than its final database, because views-part
 # always writes them anew and the top's layout, which reads them, would then be rebuilt from its floorplan
@@ -44,6 +70,13 @@ define handoff_check
 $(HANDOFF_CHECK) $(2) --results $(HANDOFF_DIR)/logs/check_views_$(1).csv >$(HANDOFF_DIR)/logs/check_views_$(1).log 2>&1
 endef
 
+# the hand-off's own files against a release's digests, into logs/release_RELEASE_compare.log, which the manifest lists
+# handoff_compare: release
+define handoff_compare
+$(VIEW_DIGESTS) --build $(HANDOFF_DIR) --handoff --check releases/$(1)/views.csv $(addprefix --expect-differ ,$(HANDOFF_EXPECT_DIFFER)) \
+  >$(HANDOFF_DIR)/logs/release_$(1)_compare.log 2>&1
+endef
+
 handoff-collect:
 	@test -n "$(HANDOFF_DIR)" && test -f $(HANDOFF_PART_FINAL)/ckd_part.odb && test -f $(HANDOFF_TOP_FINAL)/ckd_top.odb \
 	  || { echo "handoff-collect: no final databases of both levels under $(BUILD)"; exit 2; }
@@ -63,7 +96,9 @@ handoff-collect:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,ckd_top_views_$(corner),flow/handoff/top_views.tcl, \
 	  VIEW_CORNER=$(corner) HANDOFF_DB=$(HANDOFF_TOP_FINAL)/ckd_top.odb HANDOFF_SDC=$(HANDOFF_DIR)/logs/ckd_top.views.sdc \
 	  PART_VIEWS=$(HANDOFF_DIR)/ckd_part HANDOFF_OUT=$(HANDOFF_DIR)/ckd_top);)
-	cp -p flow/ckd_top/bumps.csv signoff/ckd_top.sources.toml doc/reports/flat_ir.rpt doc/images/flat_ir.png $(HANDOFF_DIR)/common/
+	cp -p flow/ckd_top/bumps.csv signoff/ckd_top.sources.toml $(HANDOFF_DIR)/common/
+	cp -p $(HANDOFF_IR_REPORT) $(HANDOFF_DIR)/common/flat_ir.rpt
+	cp -p $(HANDOFF_IR_MAP) $(HANDOFF_DIR)/common/flat_ir.png
 	cp -p flow/ckd_top/pdn.tcl $(HANDOFF_DIR)/common/ckd_top_pdn.tcl
 	cp -p flow/ckd_part/pdn.tcl $(HANDOFF_DIR)/common/ckd_part_pdn.tcl
 	$(call handoff_check,ckd_part,$(HANDOFF_PART_CHECK) $(HANDOFF_PART_SPEF) \
@@ -71,15 +106,18 @@ handoff-collect:
 	  --database $(HANDOFF_PART_FINAL)/ckd_part.odb); part=$$?; \
 	$(call handoff_check,ckd_top,$(HANDOFF_TOP_CHECK) $(HANDOFF_TOP_SPEF) --spef-reference $(HANDOFF_TOP_FINAL)/ckd_top.spef \
 	  --instances-of ckd_part=$(HANDOFF_DIR)/ckd_part/ckd_part.v); top=$$?; \
-	$(call handoff_check,common,--ir-report $(HANDOFF_DIR)/common/flat_ir.rpt --ir-build $(BUILD)/flat_ir/flat_ir.rpt); common=$$?; \
+	$(call handoff_check,common,--ir-report $(HANDOFF_DIR)/common/flat_ir.rpt --ir-build $(HANDOFF_FLAT_IR)/flat_ir.rpt); common=$$?; \
 	grep -h '^pass:\|^MISS:\|^CHECK' $(addprefix $(HANDOFF_DIR)/logs/check_views_,$(addsuffix .log,ckd_part ckd_top common)); \
+	$(if $(HANDOFF_RELEASE),$(call handoff_compare,$(HANDOFF_RELEASE)); compare=$$?; \
+	  grep -h '^DIFFERS\|^MISSING\|^UNREADABLE\|^view_digests' $(HANDOFF_DIR)/logs/release_$(HANDOFF_RELEASE)_compare.log;) \
 	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --build $(BUILD) --output $(HANDOFF_DIR)/MANIFEST.csv \
 	  $(addprefix --checks $(HANDOFF_DIR)/logs/check_views_,$(addsuffix .csv,ckd_part ckd_top common)) \
-	  --signoff ckd_part=$(BUILD)/signoff/ckd_part/report.json --signoff ckd_top=$(BUILD)/signoff/ckd_top/report.json \
-	  $(if $(HANDOFF_PART_RUN),--run ckd_part=$(HANDOFF_PART_RUN)) $(if $(HANDOFF_TOP_RUN),--run ckd_top=$(HANDOFF_TOP_RUN)); \
+	  --signoff ckd_part=$(HANDOFF_PART_SIGNOFF) --signoff $(HANDOFF_TOP_LEVEL)=$(HANDOFF_TOP_SIGNOFF) \
+	  --top-level $(HANDOFF_TOP_LEVEL) --top-final $(HANDOFF_TOP_FINAL) --ir-report $(HANDOFF_IR_REPORT) --ir-map $(HANDOFF_IR_MAP) \
+	  $(if $(HANDOFF_PART_RUN),--run ckd_part=$(HANDOFF_PART_RUN)) $(if $(HANDOFF_TOP_RUN),--run $(HANDOFF_TOP_LEVEL)=$(HANDOFF_TOP_RUN)); \
 	  manifest=$$?; \
-	echo "handoff-collect: checks ckd_part $$part, ckd_top $$top, common $$common, manifest $$manifest (0 passed)"; \
-	test $$part -eq 0 && test $$top -eq 0 && test $$common -eq 0 && test $$manifest -eq 0
+	echo "handoff-collect: checks ckd_part $$part, ckd_top $$top, common $$common, manifest $$manifest$(if $(HANDOFF_RELEASE),$(comma) release $(HANDOFF_RELEASE) $$compare) (0 passed)"; \
+	test $$part -eq 0 && test $$top -eq 0 && test $$common -eq 0 && test $$manifest -eq 0$(if $(HANDOFF_RELEASE), && test $$compare -eq 0)
 
 # each check must fail on its case, built from the views of $(HANDOFF_DIR), with exit 1 and every line of the
 # case's expected.txt
@@ -93,7 +131,7 @@ $(2) >$(HANDOFF_CASE_DIR)/$(1)/check.log 2>&1; status=$$?; cat $(HANDOFF_CASE_DI
 endef
 
 HANDOFF_CASES = handoff_lef_pin_renamed handoff_gds_label_layer handoff_lib_pins handoff_spef handoff_ir_report \
-  handoff_views_stale handoff_top_instance handoff_manifest_missing
+  handoff_views_stale handoff_top_instance handoff_manifest_missing handoff_release_compare
 HANDOFF_PART = $(HANDOFF_DIR)/ckd_part
 
 handoff-case:
@@ -131,4 +169,10 @@ handoff-case:
 	$(call handoff_expect,handoff_manifest_missing,python3 scripts/manifest.py --dir $(HANDOFF_CASE_DIR)/handoff_manifest_missing/handoff \
 	  --build $(BUILD) --output $(HANDOFF_CASE_DIR)/handoff_manifest_missing/MANIFEST.csv \
 	  $(addprefix --checks $(HANDOFF_CASE_DIR)/handoff_manifest_missing/handoff/logs/check_views_,$(addsuffix .csv,ckd_part ckd_top common)))
+	mkdir -p $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff
+	cp -rs $(abspath $(HANDOFF_PART)) $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff/ckd_part
+	rm $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff/ckd_part/ckd_part.gds
+	$(PYTHON_EXE) $(RELEASE_CASE)/move_shape.py $(HANDOFF_PART)/ckd_part.gds $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff/ckd_part/ckd_part.gds
+	$(call handoff_expect,handoff_release_compare,$(VIEW_DIGESTS) --build $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff --handoff \
+	  --level ckd_part --check releases/1.0/views.csv)
 	@echo "handoff-case: every check failed on its case as expected"
