@@ -121,6 +121,7 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 | `make flat-timing`, `make port-clocks`, `make level-figures`, `make flat-ir` | Flat timing across both levels, port-register clocks, SLVT share, utilization and channels, and the flat static drop |
 | `make scan-part`, `make scan-top`, `make fourstate-netlist-part`, `make fourstate-netlist-top` | Scan chains of the final netlists held against the chain plan drawn from the synthesized netlists, their shift simulation, and four-state runs of the final netlists |
 | `make handoff` | The hand-off views of both levels in `build/handoff/`, checked against each other and listed in `MANIFEST.csv` (`make handoff-collect` on an existing build) |
+| `make handoff-1.1` | Release 1.1's hand-off in `build/handoff-1.1/`: the partition's views as in release 1.0 with the ECO'd top's, its sign-off report and flat IR, checked as `make handoff` does and held against release 1.0's digests, where only the top may differ (`make handoff-1.1-collect` on an existing build) |
 | `make release-manifest RELEASE_BUILD=...` | The date-free digests of a build's views, GDS by its geometry, written to `RELEASE_OUT` |
 | `make check-release-1.0` | The views of `build/` held against release 1.0's digests in `releases/1.0/views.csv`; `RELEASE_EXPECT_DIFFER=ckd_top` reports the top without failing on it, and `RELEASE_HANDOFF=no` leaves out the hand-off views |
 | `make check-release-case` | The case on which the release check must fail |
