@@ -4,13 +4,18 @@ import argparse
 import gzip
 import random
 import re
+import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_chains import Parser, NetlistError, is_constant  # noqa: E402
 
-VECTORS = 16384
+VECTORS = 32768
+BATCH = 2048
+# chance of a one in each batch's leaf values, as the number of random words ANDed (positive) or ORed
+# (negative); skewed batches reach the rare words that address decoders and counters compare against
+SKEWS = (1, 1, 1, 1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 8, -8)
 PREFIX = "eco1_"
 GENERATED = re.compile(r"^_[0-9]+_$")
 
@@ -147,6 +152,104 @@ def compile_function(text):
     return result
 
 
+# proofs of the patch's shortcuts: a reused net and an OR or AND join are taken only when the solver finds no
+# input on which they differ, since random words can miss a rare address or count
+
+class Smt:
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Smt):
+            return value
+        return Smt("false" if value == 0 else "true")
+
+    def join(self, operator, other):
+        return Smt(f"({operator} {self.text} {Smt.of(other).text})")
+
+    def __and__(self, other):
+        return self.join("and", other)
+
+    def __or__(self, other):
+        return self.join("or", other)
+
+    def __xor__(self, other):
+        return self.join("xor", other)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+class Prover:
+    def __init__(self, library, solver="z3"):
+        self.library = library
+        self.solver = solver
+        self.functions = {}
+        self.calls = 0
+
+    def cone(self, flat, root, prefix, definitions, leaves):
+        names = {}
+
+        def name_of(bit):
+            if is_constant(bit):
+                return "true" if bit.endswith("1") else "false"
+            return names[bit]
+
+        stack = [root]
+        while stack:
+            bit = stack[-1]
+            if bit in names or is_constant(bit):
+                stack.pop()
+                continue
+            leaf = leaf_of(flat, bit)
+            if leaf is not None:
+                name = "l_" + re.sub(r"[^A-Za-z0-9_]", "_", repr(leaf)) + f"_{abs(hash(repr(leaf))) % 100000}"
+                leaves.add(name)
+                names[bit] = name
+                stack.pop()
+                continue
+            cell_name, pin, _ = flat.driver[bit]
+            cell, pins = flat.cells[cell_name]
+            inputs, _ = flat.directions(cell)
+            missing = [b for p in inputs for b in pins.get(p, []) if b not in names and not is_constant(b)]
+            if missing:
+                stack.extend(missing)
+                continue
+            if cell == "=":
+                expression = Smt(name_of(pins["A"][0]))
+            else:
+                key = (cell, pin)
+                if key not in self.functions:
+                    self.functions[key] = compile_function(self.library[cell]["outputs"][pin])
+                arguments = {p: Smt(name_of(pins[p][0])) for p in inputs}
+                expression = Smt.of(self.functions[key](arguments, Smt("true")))
+            name = f"{prefix}{len(definitions)}"
+            definitions.append(f"(define-fun {name} () Bool {expression.text})")
+            names[bit] = name
+            stack.pop()
+        return name_of(root)
+
+    def equal(self, left, right, join=None, other=None):
+        definitions = []
+        leaves = set()
+        left_name = self.cone(*left, "a", definitions, leaves)
+        right_name = self.cone(*right, "b", definitions, leaves)
+        if join is not None:
+            other_name = self.cone(*other, "c", definitions, leaves)
+            right_name = f"({join} {right_name} {other_name})"
+        text = "\n".join([f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)] + definitions +
+                         [f"(assert (not (= {left_name} {right_name})))", "(check-sat)"])
+        self.calls += 1
+        try:
+            result = subprocess.run([self.solver, "-in", "-smt2", "-T:60"], input=text, capture_output=True,
+                                    text=True, timeout=120)
+        except (OSError, subprocess.TimeoutExpired):
+            return False
+        return result.stdout.strip() == "unsat"
+
+
 # a netlist flattened through its kept modules, with every bit's driver
 
 class Flat:
@@ -272,7 +375,18 @@ def signatures(flat, rng_seed):
         if leaf[0] == "const":
             return mask if leaf[1] == "1" else 0
         generator = random.Random(f"{rng_seed}:{key}")
-        return generator.getrandbits(VECTORS)
+        value = 0
+        for batch, skew in enumerate(SKEWS):
+            # half the leaves of a skewed batch take its skew and the other half stay even, so that rare words
+            # of one field meet ordinary values of the others
+            if skew != 1 and generator.random() < 0.5:
+                skew = 1
+            word = generator.getrandbits(BATCH)
+            for _ in range(abs(skew) - 1):
+                other = generator.getrandbits(BATCH)
+                word = word & other if skew > 0 else word | other
+            value |= word << (batch * BATCH)
+        return value
 
     def value(bit):
         if bit in values:
@@ -490,14 +604,21 @@ def main():
         if value not in released_nets or rank < released_nets[value][0]:
             released_nets[value] = (rank, bit)
 
+    prover = Prover(library)
+    proved = {}
+
     def reuse(bit):
         if bit in drivers or is_constant(bit):
             return None
         source = new.driver.get(bit)
-        if source is None or source[0] in replaced_cells:
+        if source is None or source[0] in replaced_cells or leaf_of(new, bit) is not None:
             return None
         match = released_nets.get(new_value(bit))
-        return match[1] if match else None
+        if match is None:
+            return None
+        if bit not in proved:
+            proved[bit] = prover.equal((new, bit), (old, match[1]))
+        return match[1] if proved[bit] else None
 
     # the new logic: the cones of the changed endpoints and of the replaced outputs, down to leaves and reused nets
     cells = set()
@@ -578,9 +699,11 @@ def main():
             inputs, _ = new.directions(cell)
             for pin in inputs:
                 queue.extend(pins.get(pin, []))
-        if found:
-            _, _, master, bit = min(found)
-            rectified[key] = (master, old_ends[key], bit)
+        for _, _, master, bit in sorted(found):
+            operator = "or" if master.startswith("OR") else "and"
+            if prover.equal((new, root), (old, old_ends[key]), operator, (new, bit)):
+                rectified[key] = (master, old_ends[key], bit)
+                break
 
     for key, _ in changed:
         if key in rectified:
@@ -698,6 +821,7 @@ def main():
     report.append(f"new registers: {len(new_registers)}")
     report.append(f"released nets reused by function: {len(set(reused.values()))}")
     report.append(f"changed endpoints that keep their released logic behind one gate: {len(rectified)}")
+    report.append(f"proofs of reused nets and joins: {prover.calls}, {sum(proved.values()) + len(rectified)} proved")
     report.append(f"cells of the patch: {sum(counts.values())} ({', '.join(f'{k} {v}' for k, v in sorted(counts.items()))})")
     report.append(f"outputs of replaced modules: {len(drivers)}")
     Path(args.report).write_text("\n".join(report) + "\n")

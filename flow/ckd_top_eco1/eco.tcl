@@ -3,6 +3,7 @@ source $eco_dir/../ckd_top/setup.tcl
 source $eco_dir/../common/stage.tcl
 source $eco_dir/../ckd_top/latency.tcl
 source $eco_dir/setup.tcl
+source $eco_dir/scan.tcl
 
 set ::clock_tree_built 1
 set start_db $::env(ECO_START_DB)
@@ -276,6 +277,36 @@ foreach entry $eco_cells {
     lappend new_registers $inst
   }
 }
+# the new logic reads a released net through one buffer of its own, so that the released paths see one small
+# load where the patch reads them; the joins' released inputs and the replaced synchronizers' cells read directly
+set taps {}
+proc tap {net} {
+  global taps block db added eco_tap_buffer
+  if {[dict exists $taps $net]} {
+    return [dict get $taps $net]
+  }
+  set index [dict size $taps]
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_tap_buffer] eco1_tap_$index]
+  set output [odb::dbNet_create $block eco1_tap_${index}_y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lappend added $buffer
+  dict set taps $net $output
+  return $output
+}
+proc released_reference {reference} {
+  global block start_cells
+  switch [lindex $reference 0] {
+    net - port {
+      return 1
+    }
+    pin {
+      return [dict exists $start_cells [lindex $reference 1]]
+    }
+  }
+  return 0
+}
+
 set clocked {}
 foreach entry $eco_pins {
   lassign $entry name pin reference
@@ -285,6 +316,9 @@ foreach entry $eco_pins {
     continue
   }
   set net [resolve $reference]
+  if {[released_reference $reference] && [string first / $name] < 0 && ![string match eco1_join_* $name]} {
+    set net [tap $net]
+  }
   if {[lindex $reference 0] eq "pin" && [$block findInst [lindex $reference 1]] ne "NULL"
       && [[find_iterm [lindex $reference 1] [lindex $reference 2]] getNet] eq "NULL"} {
     [find_iterm [lindex $reference 1] [lindex $reference 2]] connect $net
@@ -303,7 +337,7 @@ foreach driver $eco_drivers {
     $iterm connect $net
   }
 }
-puts "eco: [llength $added] cells added, [llength $new_registers] of them registers"
+puts "eco: [llength $added] cells added, [llength $new_registers] of them registers, [dict size $taps] of them buffers on released nets"
 
 # the new registers' outputs that no pin references yet still need a net for the chain
 foreach inst $new_registers {
@@ -379,15 +413,30 @@ foreach inst $added {
 
 # clocks of the new registers: the clock leaf of the nearest released register of the same module, so that the
 # new registers see the arrivals of the logic they serve and the mean arrival that the port budgets use stays put
-proc clock_leaf {flop_net} {
+# a leaf counts only when buffers and inverters alone lead back from it to the clock's port, since the leaves of
+# gated clocks carry the same names
+proc leaf_clock {flop_net} {
   set driver [$flop_net getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || ![string match {clkbuf_leaf_*} [[$driver getInst] getName]]} {
     return {}
   }
-  if {![string match {clkbuf_leaf_*} [[$driver getInst] getName]]} {
-    return {}
+  set net $flop_net
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set input [single_input $inst]
+    if {$input eq ""} {
+      return {}
+    }
+    set net [$input getNet]
   }
-  return $flop_net
+  return [[lindex [$net getBTerms] 0] getName]
 }
 proc module_prefix {name} {
   return [string range $name 0 [string last . $name]]
@@ -398,11 +447,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [clock_leaf $net] eq {}} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  set port [leaf_clock $net]
+  if {$port eq {}} {
     continue
   }
   set box [$inst getBBox]
-  lappend released_flops [list [module_prefix [$inst getName]] [$box xCenter] [$box yCenter] $net]
+  lappend released_flops [list [module_prefix [$inst getName]] [$box xCenter] [$box yCenter] $net $port]
 }
 set leaf_loads {}
 foreach pair $clocked {
@@ -414,11 +467,8 @@ foreach pair $clocked {
   set best_distance 1e30
   foreach same {1 0} {
     foreach flop $released_flops {
-      lassign $flop flop_prefix x y net
-      if {$same && $flop_prefix ne $prefix} {
-        continue
-      }
-      if {[string match *pclk [[[$net getFirstOutput] getInst] getName]] != [string equal $clock pclk]} {
+      lassign $flop flop_prefix x y net port
+      if {$port ne $clock || ($same && $flop_prefix ne $prefix)} {
         continue
       }
       set loads [expr {[dict exists $leaf_loads $net] ? [dict get $leaf_loads $net] : 0}]
@@ -477,7 +527,6 @@ legalize $movable
 
 # scan: the new registers join the core chains in the top's own segment, a share of them to each chain as the
 # chain plan gives it, away from the chain's ends
-source $eco_dir/scan.tcl
 eco_stitch $new_registers
 
 # released cells stay locked through the repairs, whose own legalizing would otherwise nudge them

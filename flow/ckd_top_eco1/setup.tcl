@@ -8,4 +8,7 @@ set eco_chain_keep_tail 4
 
 # setup margin of the ECO's repair, in ps; the released flow's own margin would rework released paths that
 # already pass sign-off
-set eco_setup_margin 0
+set eco_setup_margin 20
+
+# buffer through which the new logic reads a released net
+set eco_tap_buffer BUFx2_ASAP7_75t_R
