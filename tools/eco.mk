@@ -90,7 +90,8 @@ $(ECO_BUILD)/final/ckd_top.gds: $(ECO_BUILD)/final/ckd_top.def flow/common/merge
 eco: eco-gds
 
 # the project's own checks on the ECO'd top and the unchanged partitions: the released targets with the top's
-# views, its synthesized netlist for the chain plan, its sign-off power and the patched four-state bench
+# views, its synthesized netlist for the chain plan, its sign-off power and the patched four-state bench, then
+# the proofs of the final netlist against the patched RTL and of both synchronizers with test_mode free
 ECO_SIGNOFF ?= $(BUILD)/signoff/$(ECO)
 ECO_FLAT_IR ?= $(ECO_BUILD)/flat_ir
 ECO_CHECK_VARS = TOP_FINAL=$(ECO_BUILD)/final TOP_FINAL_NETLIST=$(ECO_BUILD)/final/ckd_top.v \
@@ -101,7 +102,9 @@ ECO_CHECK_VARS = TOP_FINAL=$(ECO_BUILD)/final TOP_FINAL_NETLIST=$(ECO_BUILD)/fin
 .PHONY: eco-scripts eco-%-check
 
 eco-scripts:
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) $(ECO_CHECK_VARS)
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) $(ECO_CHECK_VARS); scripts=$$?; \
+	$(MAKE) -k eco-equivalence eco-bypass-proof; proofs=$$?; \
+	test $$scripts -eq 0 && test $$proofs -eq 0
 
 # one check at a time, for instance make eco-flat-timing-check
 eco-%-check:
