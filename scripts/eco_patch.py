@@ -245,7 +245,9 @@ class Prover:
         try:
             result = subprocess.run([self.solver, "-in", "-smt2", "-T:60"], input=text, capture_output=True,
                                     text=True, timeout=120)
-        except (OSError, subprocess.TimeoutExpired):
+        except OSError as error:
+            raise PatchError(f"the solver {self.solver} cannot run: {error}")
+        except subprocess.TimeoutExpired:
             return False
         return result.stdout.strip() == "unsat"
 
