@@ -153,6 +153,7 @@ handoff-case:
 	  --spef slow=$(HANDOFF_CASE_DIR)/handoff_spef/ckd_part_slow.spef --spef typical=$(HANDOFF_PART)/ckd_part_typical.spef \
 	  --spef-reference $(HANDOFF_PART)/ckd_part_typical.spef)
 	sed -f tests/cases/handoff_ir_report/report.sed $(HANDOFF_DIR)/common/flat_ir.rpt >$(HANDOFF_CASE_DIR)/handoff_ir_report/flat_ir.rpt
+	! cmp -s $(HANDOFF_DIR)/common/flat_ir.rpt $(HANDOFF_CASE_DIR)/handoff_ir_report/flat_ir.rpt
 	$(call handoff_expect,handoff_ir_report,$(HANDOFF_CHECK) --ir-report $(HANDOFF_CASE_DIR)/handoff_ir_report/flat_ir.rpt \
 	  --ir-build $(HANDOFF_DIR)/common/flat_ir.rpt)
 	sed -f tests/cases/handoff_views_stale/source.sed $(HANDOFF_DIR)/logs/ckd_part_views_source.txt \
