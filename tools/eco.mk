@@ -109,3 +109,13 @@ eco-scripts:
 # one check at a time, for instance make eco-flat-timing-check
 eco-%-check:
 	$(MAKE) $* $(ECO_CHECK_VARS)
+
+# a picture of the routed ECO'd top at 0.5 um a pixel
+.PHONY: eco-picture
+
+eco-picture: $(ECO_BUILD)/final/ckd_top.png
+
+$(ECO_BUILD)/final/ckd_top.png: $(ECO_BUILD)/final/ckd_top.def flow/common/picture.tcl
+	$(ECO_FINAL_ENV) PICTURE_SETTINGS=flow/ckd_top/setup.tcl PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl >$(@D)/picture.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture.log; exit 1; }
