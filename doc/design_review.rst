@@ -2,10 +2,12 @@ Design review
 =============
 
 This table keeps the faults that were shown in the plan before design work
-(R1 to R14), in a second pass over it (cases 1 to 4), and in the review of the
-layouts before release (cases 5 to 8). Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or run
-that covers it.
+(R1 to R14), in a second pass over it (cases 1 to 4), in the review of the
+layouts before release (cases 5 to 8), in the reading of release 1.0 that led
+to release 1.1 (cases 9 and 10), and in the review of the plan of release 1.1
+(E1 to E8). Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. The runs of release 1.1
+are named in its release record.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,93 @@ that covers it.
        that the interface leaves free, or an unreachable count.
      - ``make bench-mutations`` (``apb_ahead_bit2_stuck``), run record
        mutants-03
+   * - Case 9
+     - A mark that finds its channel's mark queue full is lost and its pair
+       still returns to 0. Nothing records it, so ``RANK_COUNT`` reads 0 and
+       software cannot tell a device that was marked from one that never was.
+     - serious
+     - Release 1.1 counts each channel's lost marks in ``LOST_COUNT`` (8 bits,
+       saturating) and keeps the last one's entry and device in
+       ``LOST_MARK``, both reset by ``rst_core_n`` alone.
+     - ``+test=marks``, ``+test=retry``, ``+test=core_reset``,
+       ``+test=apb_reset``, ``+test=leak``, ``+test=saturation`` of the ECO's
+       bench, and its mutants (release record 1.1)
+   * - Case 10
+     - Synthesis built the core reset's test-mode bypass as one OA222 whose
+       consensus term ``rst_core_n & stage2`` keeps a timing arc from the raw
+       reset to the core registers with ``test_mode`` at 0. The crossing check
+       took that arc on an argument, and the top's sign-off excepted 10,294 of
+       38,012 endpoints.
+     - minor
+     - Both synchronizers build the bypass from an inverter and an AND-OR cell
+       behind ``ckd_reset_bypass``, kept through synthesis, so that case
+       analysis on ``test_mode`` blocks the raw reset's term. Both resets are
+       reset crossings, with no entry of scheme other.
+     - Sign-off crossings and exceptions of ckd_top_eco1, ``make
+       eco-bypass-proof`` and its case, ``+test=test_mode`` on the RTL and the
+       netlists (release record 1.1)
+   * - E1
+     - The ECO edited the frozen design in place and committed the 1.0 top
+       netlist as its base, so make could no longer rebuild the database the
+       ECO starts from.
+     - serious
+     - The 1.0 RTL, bench, constraints and layout scripts stay locked. The
+       changes are patches in ``eco/ckd_top_eco1``, which ``make eco-source``
+       applies to a copy. The ECO is a stage on the rebuilt 1.0 database, with
+       its own configuration ``ckd_top_eco1`` and a ``[frozen]`` table.
+     - Sign-off of ckd_top_eco1 with its frozen figures (release record 1.1)
+   * - E2
+     - "Partitions unchanged" and "base equals 1.0" had nothing committed to
+       compare with, and the GDS writer stamps dates.
+     - serious
+     - ``releases/1.0/views.csv`` holds date-free digests of every 1.0 view,
+       GDS by geometry. ``make check-release-1.0`` holds a build to it, and the
+       1.1 hand-off compares its views with it.
+     - ``make check-release-1.0`` in ``make signoff``, ``make
+       check-release-case``, the hand-off's comparison log
+   * - E3
+     - A bench case filled the mark queue during a partition's clear, when no
+       report and no mark can exist.
+     - serious
+     - Cases that can happen: a core reset with the queue full in mid-traffic,
+       ``presetn`` alone with the queue full, and a full queue while re-issued
+       reads' lookups and APB map traffic hold the arbiter.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=retry``,
+       ``+test=marks`` of the ECO's bench
+   * - E4
+     - The bypass's test-mode function had no check: sign-off holds
+       ``test_mode`` at 0, the scan bench ties the resets high, and the
+       test-mode run never moved a reset.
+     - serious
+     - The kept synchronizer of the final netlist is proved equal to its RTL
+       with ``test_mode`` free, and the test-mode run pulses each reset with
+       ``test_mode`` high and checks the registers.
+     - ``make eco-bypass-proof`` (fails on ``tests/cases/bypass_swapped``),
+       ``+test=test_mode`` on the RTL and, in sign-off, on both netlists
+   * - E5
+     - A count alone does not say which device went unmarked when two pairs of
+       one channel reach ``THRESHOLD`` while the queue is full.
+     - serious
+     - ``LOST_MARK`` holds the subchannel, rank, row region and device of the
+       channel's last lost mark, in the layout that ``MAP_SELECT`` takes.
+     - The ECO's bench checks every word against the model
+   * - E6
+     - ``--record`` and ``--release`` cannot be given together, and the
+       recorded figures move with the change.
+     - minor
+     - ``make signoff SIGNOFF_FLAGS=--record`` records, and the release runs
+       follow apart.
+     - Release record 1.1
+   * - E7
+     - The kit has no multiplexer cell.
+     - minor
+     - The bypass is an inverter on ``test_mode`` and an AO22, both in the
+       wrapper and kept through synthesis.
+     - ``make eco-bypass-proof``, sign-off structure and crossings
+   * - E8
+     - The chain plan gives each chain an equal share, and ``scan_out`` holds
+       the flat worst path.
+     - minor
+     - The new registers are spread over the core chains by the plan's shares
+       (10 each), inside the top's own segment and away from its ends.
+     - ``make eco-scan-top-check`` (chain plan drawn from the ECO's netlist)
