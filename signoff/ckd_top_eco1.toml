@@ -130,9 +130,10 @@ except = ["u_apb_reset_sync._05_", "u_apb_reset_sync._06_", "u_core_reset_sync._
           "u_core_reset_sync._11_", "u_core_reset_sync._12_"]
 reason = "the released test-mode bypass gates of both reset synchronizers, which the patch replaces by the inverter and AND-OR cell of ckd_reset_bypass"
 
-# goals of the change's size: the patch holds 727 cells, 160 of them registers, and removes the six bypass gates;
-# repair adds buffers up to a third of the patch; the router takes up the nets of the new cells (about 1,200)
-# and those of their neighbours, about five times as many
+# goals of the change's size: the patch holds 720 cells, 160 of them registers, and removes the six bypass gates;
+# the stage adds a buffer on each of the 87 released nets that the patch reads and 16 OR joins, and repair adds
+# buffers up to a sixth of the patch; the router takes up the nets of the new cells (about 1,300) and those of
+# their neighbours, about five times as many
 [[goal]]
 figure = "cells_added"
 max = 970

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
---- a/tb/ckd_tb.sv	2026-12-21 11:32:47.551789854 +0000
-+++ b/tb/ckd_tb.sv	2026-12-21 11:32:47.555965104 +0000
+--- a/tb/ckd_tb.sv
++++ b/tb/ckd_tb.sv
 @@ -332,6 +332,8 @@
    localparam logic [11:0] ADDRESS_ERROR_COUNT = 12'h200;
    localparam logic [11:0] ADDRESS_LOG_DATA = 12'h300;
@@ -493,8 +493,8 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
        end
        "write_hazard": begin
 diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
---- a/tb/ckd_tb_pkg.sv	2026-12-21 11:32:47.551952189 +0000
-+++ b/tb/ckd_tb_pkg.sv	2026-12-21 11:32:47.555591443 +0000
+--- a/tb/ckd_tb_pkg.sv
++++ b/tb/ckd_tb_pkg.sv
 @@ -82,10 +82,17 @@
      int early;
      int late;
@@ -573,7 +573,7 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
        map_writes[channel][index].push_back(write);
  
        // fold writes that every later lookup sees
-@@ -416,15 +445,84 @@
+@@ -416,15 +445,89 @@
            pair_count[channel][report_event.sub][report_event.rank][index] = counts[index];
          end
          if (pair >= 0) begin
@@ -613,6 +613,7 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
 +      bit lost;
 +      ckd_mark_queue queue = queues[channel];
 +      int taken_before;
++      int lost_before;
 +      while (offers[channel].size() > 0 && offers[channel][0].cycle < cycle) begin
 +        fail($sformatf("bench: mark of channel %0d offered at cycle %0d left behind", channel,
 +                       offers[channel][0].cycle));
@@ -629,7 +630,11 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
 +        access_valid[channel] = 0;
 +      end
 +      taken_before = queue.taken_marks;
-+      lost = queue.step(cycle, offer, arriving.mark, access, access_kind[channel], lookup, ready);
++      // a lost mark is read from the model's total, not from step's return value, which the simulator returned
++      // as 0 for marks that the model had lost
++      lost_before = queue.lost_total;
++      void'(queue.step(cycle, offer, arriving.mark, access, access_kind[channel], lookup, ready));
++      lost = queue.lost_total != lost_before;
 +      if (offer) begin
 +        if (lost) begin
 +          resolve_mark(channel, arriving.mark.index, arriving.serial, -1);
@@ -664,7 +669,7 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
      endfunction
  
      // RANK_COUNT word of the model
-@@ -513,6 +611,7 @@
+@@ -513,6 +616,7 @@
      int presented = 0;
      int failed = 0;
      int reissued = 0;
@@ -672,7 +677,7 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
  
      // what the bench drove this cycle
      bit present_valid;
-@@ -938,6 +1037,7 @@
+@@ -938,6 +1042,7 @@
        bit events_at [2];
        bit reads_at [2];
        bit checking;
@@ -680,7 +685,7 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
  
        // reset phases
        if (phase == PHASE_GRACE && cycle >= grace_end) begin
-@@ -1017,6 +1117,8 @@
+@@ -1017,6 +1122,8 @@
        // throughput window
        if (cycle >= window_low && cycle < window_high && out.ret_cor_valid === 1)
          window_verdicts++;
@@ -689,7 +694,7 @@ diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
      endfunction
  
      function void check_unknown(channel_out_t out);
-@@ -1366,6 +1468,7 @@
+@@ -1366,6 +1473,7 @@
          read.burst_at = first.reissue_burst_at;
          plan = first.plan_retry;
          reissued++;
