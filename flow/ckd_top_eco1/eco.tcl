@@ -259,6 +259,13 @@ foreach net $dropped {
 }
 puts "eco: [llength $removed] released cells removed"
 
+# a register keeps its synthesized name, whose brackets are part of the name and not a bus index; the database
+# holds them escaped, as it holds the released registers read from the netlist, so that the views and the
+# parasitics name the register as the netlist does and the module prefixes of new and released registers agree
+proc escaped_name {name} {
+  return [regsub -all {\\?([][])} $name {\\\1}]
+}
+
 # new cells
 set added {}
 set new_registers {}
@@ -271,7 +278,7 @@ foreach entry $eco_cells {
   if {$master eq "NULL"} {
     eco_fail "no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped_name $name]]
   lappend added $inst
   if {$kind eq "register"} {
     lappend new_registers $inst
