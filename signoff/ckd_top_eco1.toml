@@ -131,12 +131,14 @@ except = ["u_apb_reset_sync._05_", "u_apb_reset_sync._06_", "u_core_reset_sync._
 reason = "the released test-mode bypass gates of both reset synchronizers, which the patch replaces by the inverter and AND-OR cell of ckd_reset_bypass"
 
 # goals of the change's size: the patch holds 720 cells, 160 of them registers, and removes the six bypass gates;
-# the stage adds a buffer on each of the 87 released nets that the patch reads and 16 OR joins, and repair adds
-# buffers up to a sixth of the patch; the router takes up the nets of the new cells (about 1,300) and those of
-# their neighbours, about five times as many
+# the stage adds a buffer on each of the 87 released nets that the patch reads and 16 OR joins, 823 cells in all,
+# and repair, in the stage and in the released final stage, adds buffers up to a third of the patch (240); the
+# router takes up the nets of the new cells (about 1,300) and those of their neighbours, about five times as many.
+# The first goal on cells added, 970, left out the final stage's repair, and the first sign-off of the ECO
+# counted 1,036
 [[goal]]
 figure = "cells_added"
-max = 970
+max = 1063
 
 [[goal]]
 figure = "cells_removed"
