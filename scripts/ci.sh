@@ -37,17 +37,17 @@ signoff_early() {
 }
 
 # a step's command started in the background, and the step that waits for it and shows its output
-declare -A started
+declare -A job_pids
 start_job() {
   local name="$1"
   shift
   "$@" >"$log_dir/$name.job.log" 2>&1 &
-  started[$name]=$!
+  job_pids[$name]=$!
 }
 
 finish_job() {
   local name="$1"
-  wait "${started[$name]}"
+  wait "${job_pids[$name]}"
   local status=$?
   cat "$log_dir/$name.job.log"
   return $status
