@@ -464,6 +464,35 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend released_flops [list [module_prefix [$inst getName]] [$box xCenter] [$box yCenter] $net $port]
 }
+# a leaf that new registers take gets a twin: a buffer of the leaf's own cell, fed from the leaf's own input and
+# placed among the new cells, that drives the new registers alone; the released leaf keeps its load, its slew and
+# its registers' arrival, and the new registers arrive with the leaf's level of the tree
+set twins {}
+proc leaf_twin {leaf_net} {
+  global twins block added
+  if {[dict exists $twins $leaf_net]} {
+    return [dict get $twins $leaf_net]
+  }
+  set output [$leaf_net getFirstOutput]
+  set leaf [$output getInst]
+  set input [single_input $leaf]
+  if {$input eq ""} {
+    eco_fail "the leaf [$leaf getName] has no single input"
+  }
+  set index [dict size $twins]
+  set twin [odb::dbInst_create $block [$leaf getMaster] eco1_clkbuf_leaf_$index]
+  set net [odb::dbNet_create $block eco1_clk_leaf_$index]
+  $net setSigType CLOCK
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$output getMTerm] getName]] connect $net
+  set box [$leaf getBBox]
+  $twin setLocation [$box xMin] [$box yMin]
+  $twin setOrient R0
+  $twin setPlacementStatus PLACED
+  lappend added $twin
+  dict set twins $leaf_net $net
+  return $net
+}
 set leaf_loads {}
 foreach pair $clocked {
   lassign $pair iterm clock
@@ -495,10 +524,10 @@ foreach pair $clocked {
   if {$best eq {}} {
     eco_fail "no clock leaf for [$inst getName]"
   }
-  $iterm connect $best
+  $iterm connect [leaf_twin $best]
   dict incr leaf_loads $best
 }
-puts "eco: [llength $clocked] registers on [dict size $leaf_loads] leaves of the clock tree"
+puts "eco: [llength $clocked] registers on [dict size $twins] twins of leaves of the clock tree"
 
 # legal sites for the new cells only
 proc legalize {movable} {

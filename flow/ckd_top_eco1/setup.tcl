@@ -1,4 +1,4 @@
-# new registers a clock leaf may take, so that the leaves keep their slew and skew
+# new registers that the twin of a clock leaf may drive
 set eco_leaf_loads 6
 
 # links at each end of the top's own segment of a chain that take no new register; the last ones lead to
