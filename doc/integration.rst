@@ -7,7 +7,8 @@ and the shared logic in a band along its north edge. It sits between the PHY at
 its south edge and the scheduler and fabric at its north edge, and it is fed by
 bumps over its whole area.
 
-The figures in these notes come from the closing run at commit 82462bd, as
+Release 1.1 changes only the top; its figures are in section Release 1.1.
+The other figures in these notes come from the closing run at commit 82462bd, as
 named in each table: the partition's layout part-final-14, its whole sign-off
 run part-signoff-14 and its release run part-release-14, the top's layout
 top-final-14, its whole sign-off run top-signoff-14, and the project's own
@@ -1184,6 +1185,91 @@ has ``scan_en`` and ``test_mode`` high. In use both are held low. Leaving test
 mode needs both resets with both clocks running, because the synchronizers
 that the bypass hands back to still hold scan data.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the released top. The partitions, their views, the
+floorplan, the pin map, the bump map, the grid and every unchanged cell of the
+top keep their release 1.0 layout; ``releases/1.0/views.csv`` holds the digests
+that the partition's views are compared with (run closing-15).
+
+New registers
+~~~~~~~~~~~~~
+
+Two read-only register groups go in address space that release 1.0 left
+unlisted and read as 0 there (interface, Register file). No other register moved
+or changed meaning.
+
+======== ============== ====== ========================================================
+Address  Name           Access Contents
+======== ============== ====== ========================================================
+0x040    LOST_COUNT     RO     8 words at ``0x040 + 4*channel``: bits 7:0 marks of the
+                               channel lost at a full mark queue, saturating at 255
+0x060    LOST_MARK      RO     8 words at ``0x060 + 4*channel``: the channel's last
+                               lost mark, bits 3:0 device, bits 15:8 entry index
+                               ``{sub, rank[1:0], row[4:0]}`` as in ``MAP_SELECT``
+======== ============== ====== ========================================================
+
+Both are reset by ``rst_core_n`` alone; ``presetn`` keeps them and a read clears
+neither. A mark is lost whatever holds the queue: marks ahead of it, an APB map
+access, or re-issued reads' lookups on the partition's map port. Software can
+repeat a lost mark through ``MAP_SELECT`` and ``MAP_DATA`` from ``LOST_MARK``
+(interface, Lost marks).
+
+Test-mode bypass of the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset synchronizer now builds its test-mode bypass as an inverter on
+``test_mode`` and an AND-OR cell (``ckd_reset_bypass``, kept whole through
+synthesis). With ``test_mode`` low the timer blocks the raw reset's term, so
+``rst_core_n`` and ``presetn`` reach only their synchronizers' first flops and
+that blocked input. The test-mode function is proved separately, since sign-off
+holds ``test_mode`` at 0 (section What was not checked).
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the closing run closing-15 at commit 5332ea6: the
+ECO's sign-off run eco-signoff-15 on the layout of eco-layout-10, and the
+project's own checks on the same layout (``make eco-scripts``). Release 1.0's
+are those of top-signoff-14 and top-final-14. Release 1.1 is not signed off:
+eco-signoff-15 failed the clocks check on clock slew at TT (228.5 ps against
+60 ps), and the stage that answers it has not had its whole sign-off (run
+record release-1.1). The figures below are therefore those of a layout that
+will change where the new registers take their clock.
+
+========================================== ====================== ======================
+Figure                                     Release 1.0            Release 1.1
+========================================== ====================== ======================
+Cells of the top after synthesis           18,121                 18,684
+Registers of the top                       3,974                  4,134
+Top setup slack, SS (sign-off)             +63.2 ps               +41.8 ps
+Top hold slack, worst corner (sign-off)    +9.8 ps (FF)           +0.1 ps (SS)
+Excepted of the timed endpoints            10,294 of 38,012       5,646 of 38,652
+Flat setup, func / shift, SS               +31.6 / +851.2 ps      +12.6 / +846.8 ps
+Flat hold, FF                              +6.3 ps                +2.3 ps
+Die's port registers from their mean,      50.8 / 31.7 ps         57.9 / 35.5 ps
+SS / FF (limit 62.5 ps)
+Power of the top (sign-off)                101.1 mW               101.2 mW
+Static drop, top's share (sign-off)        1.101%                 1.157%
+Flat static drop at 1.25 times peak        1.214% VDD, 1.234% VSS 1.215% VDD, 1.234% VSS
+SLVT share, top / die                      0.47% / 0.17%          0.57% / 0.19%
+Scan registers, core chains                54,486                 54,646 (each core
+                                                                  chain 10 longer)
+========================================== ====================== ======================
+
+The timing views of the partition, its abstract, GDS and netlist are those of
+release 1.0, so a chip that holds release 1.0 keeps its partition views. The
+top's own views change: its netlist, GDS, SPEF and the top's timing views,
+which ``make handoff`` writes from the ECO'd top. The clock arrival at the top's
+registers moved against release 1.0's final stage: the mean of the top's own
+registers is 600.4 ps at SS and 341.2 ps at FF, against 596.3 ps and 339.1 ps,
+and the partitions' clock pins arrive 0.2 to 0.8 ps later (final stages of
+top-final-15 and eco-layout-10). The port budgets are unchanged.
+
+The flat static drop map of release 1.1 is ``doc/images/flat_ir_1.1.png``
+and its report ``doc/reports/flat_ir_1.1.rpt``.
+
 What was not checked
 --------------------
 
@@ -1193,13 +1279,12 @@ What was not checked
   took 98 minutes a mode (run record closing-14). Its setup slack is +63.2 ps
   at SS and its hold slack +9.8 ps at FF; the figures are recorded in
   ``runs/signoff.csv``.
-- Synthesis builds the core reset's test-mode bypass as one OA222 gate whose
-  consensus term ``rst_core_n & stage2`` keeps a structural arc from the raw
-  reset to the core registers. The crossings check takes ``rst_core_n`` as a
-  reset crossing into ``u_core_reset_sync.stage1`` and lists that arc as
-  other, on the argument that with ``test_mode`` low the gate's output equals
-  ``stage2`` (run top-final-13), so the arc rests on that argument and not on
-  the structural check.
+- In release 1.0, synthesis built the core reset's test-mode bypass as one
+  OA222 gate whose consensus term ``rst_core_n & stage2`` kept a structural
+  arc from the raw reset to the core registers, which the crossings check took
+  on an argument (run top-final-13). Release 1.1 builds the bypass as one
+  AND-OR cell, and both resets are reset crossings with no other entry (run
+  closing-15).
 - The kit has only a typical timing view of the SRAMs. Their cells take a
   derate of 10% in place of 5% at every corner, and paths through them, with
   the partition's and the top's slow and fast timing views, are estimates.

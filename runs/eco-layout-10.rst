@@ -182,6 +182,27 @@ The sign-off counts cells added after the released final stage's own repair,
 which the stage's count of 948 leaves out. The ECO's whole sign-off is in the
 closing run's record.
 
+Run 11: twins of the clock leaves
+---------------------------------
+
+The ECO's whole sign-off of run 10's layout (eco-signoff-15, run record
+release-1.1) failed the clocks check: 226 of 4,134 register clock pins over the
+60 ps slew limit at TT, at worst 228.5 ps, and a clock skew of 99.9 ps against
+release 1.0's 37.4 ps. The leaves that took new registers drive long extra
+wires along the north band. Run 11 (commit f0ecf04) leaves every released leaf
+as it was: each leaf that new registers take gets a twin, a buffer of the
+leaf's own cell fed from the leaf's input and placed among the new cells, which
+drives those new registers alone (30 twins, up to six registers each).
+
+Checked in part, on the same released top: sign-off's frozen, parasitics and
+slack checks with ``--only`` pass, and its timing table at TT reads a clock
+slew of 62.3 ps at worst, 2 pins still over 60 ps, on
+``g_map[7].u_mark_arbiter.lost_count[6]``. Flat func setup +9.4 ps, hold
++1.4 ps, shift setup +851.4 ps; the die's port registers within 60.4 ps (SS)
+and 32.5 ps (FF) of their mean; 6 cells removed and 1,058 added (goal 1,063),
+none moved or resized. A trial with the twins on BUFx12f cells left flat hold
+at -0.2 ps and was dropped. No whole sign-off has run on run 11.
+
 What was not checked here
 -------------------------
 

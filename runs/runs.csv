@@ -32,3 +32,9 @@ part-release-14,2026-12-21,82462bd,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,r
 top-final-14,2026-12-21,82462bd,ckd_top,final,31.6,0,10.2,0,0,4130,83.7,closing run: top laid out again on the new abstract and synthesis; flow figures; flat func setup +31.6 ps hold +6.3 ps; die port registers within 50.8 ps (SS) of their mean
 top-signoff-14,2026-12-21,82462bd,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,closing run whole sign-off with --record: SIGNOFF PASS (29 passed); routing 0 markers; timing audit 98 min a mode; drop 1.101%; 101.1 mW
 top-release-14,2026-12-21,82462bd,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,release run (--release) on top-final-14: SIGNOFF PASS (30 passed incl. record against top-signoff-14)
+eco-layout-10,2026-12-21,8bd3332,ckd_top_eco1,eco,12.6,0,2.3,0,0,4271.6,83.9,ECO stage on the routed 1.0 top with the new registers' names escaped; flat func setup +12.6 ps hold +2.3 ps; 6 removed 948 added (1036 in sign-off) 0 moved 0 resized; sign-off setup +41.8 ps hold +0.1 ps
+part-signoff-15,2026-12-21,5332ea6,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,closing run for release 1.1 with --record: SIGNOFF PASS (28 passed); figures and views equal to release 1.0's
+part-release-15,2026-12-21,5332ea6,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,release run (--release) on part-final-15: SIGNOFF PASS (29 passed incl. record)
+top-signoff-15,2026-12-21,5332ea6,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,release 1.0 top rebuilt from the locked sources (views equal to release 1.0's) with --record: SIGNOFF PASS (29 passed)
+eco-signoff-15,2026-12-21,5332ea6,ckd_top_eco1,signoff,41.8,0,0.1,0,0,4271.6,83.9,ECO sign-off with --record: SIGNOFF FAIL on clocks only (slew 228.5 ps at TT against 60 ps on 226 pins; new registers on released leaves); 29 passed; excepted endpoints 5646 of 38652 (1.0: 10294 of 38012)
+eco-layout-11,2026-12-21,f0ecf04,ckd_top_eco1,eco,9.4,0,1.4,0,0,,,ECO stage with clock-leaf twins for the new registers; checked in part only: sign-off TT timing table reads clock slew 62.3 ps at worst (2 pins over 60); flat func setup +9.4 ps hold +1.4 ps; 1058 cells added; no whole sign-off
