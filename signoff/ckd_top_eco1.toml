@@ -132,13 +132,15 @@ reason = "the released test-mode bypass gates of both reset synchronizers, which
 
 # goals of the change's size: the patch holds 720 cells, 160 of them registers, and removes the six bypass gates;
 # the stage adds a buffer on each of the 87 released nets that the patch reads and 16 OR joins, 823 cells in all,
-# and repair, in the stage and in the released final stage, adds buffers up to a third of the patch (240); the
-# router takes up the nets of the new cells (about 1,300) and those of their neighbours, about five times as many.
-# The first goal on cells added, 970, left out the final stage's repair, and the first sign-off of the ECO
-# counted 1,036
+# a clock buffer beside the tree's leaves for every four new registers at most (40), since the released leaves
+# keep their own loads, and repair, in the stage and in the released final stage, adds buffers up to a third of
+# the patch (240); the router takes up the nets of the new cells (about 1,300) and those of their neighbours,
+# about five times as many. The first goal on cells added, 970, left out the final stage's repair, the second,
+# 1,063, the clock buffers, which came after the first sign-off of the ECO failed the clock slew on the new
+# registers
 [[goal]]
 figure = "cells_added"
-max = 1063
+max = 1103
 
 [[goal]]
 figure = "cells_removed"

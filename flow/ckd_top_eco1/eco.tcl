@@ -479,7 +479,19 @@ proc leaf_twin {leaf_net} {
   if {$input eq ""} {
     eco_fail "the leaf [$leaf getName] has no single input"
   }
-  set index [dict size $twins]
+  set net [new_twin $leaf_net]
+  dict set twins $leaf_net $net
+  return $net
+}
+# a twin of the leaf that drives leaf_net, with a net of its own and no loads yet
+set twin_count 0
+proc new_twin {leaf_net} {
+  global block added twin_count
+  set output [$leaf_net getFirstOutput]
+  set leaf [$output getInst]
+  set input [single_input $leaf]
+  set index $twin_count
+  incr twin_count
   set twin [odb::dbInst_create $block [$leaf getMaster] eco1_clkbuf_leaf_$index]
   set net [odb::dbNet_create $block eco1_clk_leaf_$index]
   $net setSigType CLOCK
@@ -490,7 +502,6 @@ proc leaf_twin {leaf_net} {
   $twin setOrient R0
   $twin setPlacementStatus PLACED
   lappend added $twin
-  dict set twins $leaf_net $net
   return $net
 }
 set leaf_loads {}
@@ -555,6 +566,60 @@ global_placement -incremental -density $place_density
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# the new registers of one module lie spread along the north band, so that a twin whose registers the placer
+# took far apart drives a long net, and its slew passed the 60 ps of sign-off at two clock pins: each twin's
+# registers are split into groups within eco_twin_reach of the group's first register, each further group gets
+# a twin of its own, and every twin stands at the centre of its registers
+set twin_groups 0
+dict for {leaf_net twin_net} $twins {
+  set loads {}
+  foreach iterm [$twin_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  set groups {}
+  foreach load [lsort -integer -index 1 $loads] {
+    lassign $load iterm x y
+    set joined 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex [lindex $groups $g] 0] first fx fy
+      if {abs($x - $fx) + abs($y - $fy) <= $eco_twin_reach} {
+        lset groups $g [concat [lindex $groups $g] [list $load]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $load]
+    }
+  }
+  set g 0
+  foreach group $groups {
+    if {$g == 0} {
+      set net $twin_net
+    } else {
+      set net [new_twin $leaf_net]
+      foreach load $group {
+        [lindex $load 0] connect $net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set twin [[$net getFirstOutput] getInst]
+    set width [[$twin getMaster] getWidth]
+    set height [[$twin getMaster] getHeight]
+    $twin setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group] - $height / 2}]
+    incr g
+    incr twin_groups
+  }
+}
+puts "eco: [llength $clocked] registers on $twin_groups twins after splitting by reach"
 set movable {}
 foreach inst $added {
   dict set movable $inst 1

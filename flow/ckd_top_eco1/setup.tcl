@@ -1,5 +1,7 @@
 # new registers that the twin of a clock leaf may drive
 set eco_leaf_loads 6
+# greatest distance, in database units, from a twin's first register to the others that it drives
+set eco_twin_reach 20000
 
 # links at each end of the top's own segment of a chain that take no new register; the last ones lead to
 # scan_out, which holds the flat worst path
