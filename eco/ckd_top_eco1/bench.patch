@@ -10,7 +10,17 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    localparam logic [31:0] ID_VALUE = 32'h434B_0001;
    localparam logic [31:0] RANK_MASK = 32'h0FF0_0FF0;
    localparam int APB_TIMEOUT = 200;
-@@ -560,8 +562,12 @@
+@@ -341,6 +343,9 @@
+   localparam int APB_SETTLE = 40;
+ 
+   // bench state
++  localparam string TEST_NAMES [11] = '{"workload", "retry", "core_reset", "apb_reset", "framing", "marks", "test_mode", "write_hazard", "random", "leak", "saturation"};
++  bit bench_set_up = 0;
++  bit known_test = 0;
+   real core_period = 1.25;
+   real pclk_period = 10.0;
+   string test_name = "";
+@@ -560,8 +565,12 @@
    int apb_start_cycle;
    int apb_end_cycle;
    realtime apb_free_at = -1.0;
@@ -23,7 +33,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
      if ($realtime != apb_free_at || presetn !== 1'b1)
        @(negedge pclk);
      while (presetn !== 1'b1)
-@@ -580,6 +586,17 @@
+@@ -580,6 +589,17 @@
        apb_pwdata = data;
      apb_pstrb = write ? strobe : 4'h0;
      apb_pprot = 3'(apb_random.below(8));
@@ -41,7 +51,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
      @(negedge pclk);
      apb_penable = 1'b1;
      forever begin
-@@ -609,13 +626,33 @@
+@@ -609,13 +629,33 @@
        apb_penable = 1'b0;
        apb_free_at = -1.0;
        apb_end_cycle = core_cycle;
@@ -75,7 +85,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    endtask
  
    task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-@@ -834,7 +871,37 @@
+@@ -834,7 +874,37 @@
      return 0;
    endfunction
  
@@ -113,7 +123,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
      check_error_counts(channel_low, channel_high);
      check_rank_counts(channel_low, channel_high);
      check_log();
-@@ -1097,6 +1164,35 @@
+@@ -1097,6 +1167,35 @@
      scenario_end("taken requests at the table depth");
    endtask
  
@@ -149,7 +159,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    // run 2: retries
    task automatic test_retry();
      start_bench();
-@@ -1175,6 +1271,7 @@
+@@ -1175,6 +1274,7 @@
      scenario_read_ahead();
      scenario_table_busy();
      scenario_many_taken();
@@ -157,7 +167,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
      check_reports();
    endtask
  
-@@ -1273,6 +1370,7 @@
+@@ -1273,6 +1373,7 @@
      if (channels[6].first_take != channels[6].clear_end)
        fail("channel 6: first read after the clear not taken in the first ready cycle");
      cycles(60);
@@ -165,7 +175,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
  
      for (int channel = 0; channel < CHANNELS; channel++)
        traffic(channel, 50);
-@@ -1281,6 +1379,65 @@
+@@ -1281,6 +1382,65 @@
      check_reports();
    endtask
  
@@ -231,7 +241,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    // core-domain access with its outcome and times
    typedef struct {
      int start;
-@@ -1333,6 +1490,30 @@
+@@ -1333,6 +1493,30 @@
      end
    endtask
  
@@ -262,7 +272,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    task automatic pulse_presetn(real delay, int length);
      #(delay);
      presetn = 1'b0;
-@@ -1419,6 +1600,7 @@
+@@ -1419,6 +1603,7 @@
      end
      drain();
      check_reports();
@@ -270,7 +280,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
  
      // log pops across presetn: no entry twice, at most the interrupted one lost
      for (int index = 0; index < 10; index++)
-@@ -1782,7 +1964,14 @@
+@@ -1782,7 +1967,14 @@
        index[channel] = {channel[0], 2'(channel / 2), 5'(24 + channel)};
        value[channel] = apb_random.word();
      end
@@ -286,7 +296,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
  
      // A report every cycle marks faster than the map port takes marks, so each
      // access meets a full mark queue and must still end, after the marks ahead of it.
-@@ -1796,6 +1985,34 @@
+@@ -1796,6 +1988,34 @@
      end
      drain();
      check_error_counts();
@@ -321,7 +331,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    endtask
  
    // run 7: scan shift with clocks running and both resets, then test mode alone
-@@ -1889,6 +2106,123 @@
+@@ -1889,6 +2109,123 @@
        map_write(channel, held_index[channel], ~held_value[channel]);
      for (int channel = 0; channel < CHANNELS; channel++)
        map_expect(channel, held_index[channel], ~held_value[channel], "entry after a write out of test mode");
@@ -445,7 +455,7 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    endtask
  
    // run 8: a write waits for the final verdict of every older read of its line
-@@ -2140,6 +2474,37 @@
+@@ -2140,6 +2477,37 @@
                         marked_sub[channel], marked_sub[0]));
      end
      check_reports();
@@ -483,15 +493,170 @@ diff -ruN a/tb/ckd_tb.sv b/tb/ckd_tb.sv
    endtask
  
    // back-to-back bursts on both subchannels of every channel, with no read in flight
-@@ -2252,7 +2617,7 @@
-         test_marks();
-       end
-       "test_mode": begin
+@@ -2226,53 +2594,115 @@
+       channels[channel] = new(channel, 64'(seed) * 64'h9E37_79B9 + 64'(channel), top);
+     quiet_inputs();
+ 
+-    case (test_name)
+-      "workload": begin
+-        watchdog_cycles = 12000;
+-        test_workload();
+-      end
+-      "retry": begin
+-        watchdog_cycles = 20000;
+-        test_retry();
+-      end
+-      "core_reset": begin
+-        watchdog_cycles = 20000;
+-        test_core_reset();
+-      end
+-      "apb_reset": begin
+-        watchdog_cycles = 30000;
+-        test_apb_reset();
+-      end
+-      "framing": begin
+-        watchdog_cycles = 20000;
+-        test_framing();
+-      end
+-      "marks": begin
+-        watchdog_cycles = 45000;
+-        test_marks();
+-      end
+-      "test_mode": begin
 -        watchdog_cycles = 15000;
-+        watchdog_cycles = 25000;
-         test_test_mode();
-       end
-       "write_hazard": begin
+-        test_test_mode();
+-      end
+-      "write_hazard": begin
+-        watchdog_cycles = 12000;
+-        test_write_hazard();
+-      end
+-      "random": begin
+-        watchdog_cycles = 20000;
+-        test_random();
+-      end
+-      "leak": begin
+-        watchdog_cycles = 12000;
+-        test_leak();
+-      end
+-      "saturation": begin
+-        watchdog_cycles = 90000;
+-        test_saturation();
+-      end
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
+-    finish_bench();
++    known_test = 0;
++    foreach (TEST_NAMES[index])
++      if (test_name == TEST_NAMES[index])
++        known_test = 1;
++    if (!known_test) begin
++      fail($sformatf("unknown test %s", test_name));
++      finish_bench();
++    end
++    bench_set_up = 1;
++  end
++
++  // each test runs in a process of its own, so that the simulator's compiled code for the bench is split among
++  // the tests and not held in one function
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "workload") begin
++      watchdog_cycles = 12000;
++      test_workload();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "retry") begin
++      watchdog_cycles = 20000;
++      test_retry();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "core_reset") begin
++      watchdog_cycles = 20000;
++      test_core_reset();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "apb_reset") begin
++      watchdog_cycles = 30000;
++      test_apb_reset();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "framing") begin
++      watchdog_cycles = 20000;
++      test_framing();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "marks") begin
++      watchdog_cycles = 45000;
++      test_marks();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "test_mode") begin
++      watchdog_cycles = 25000;
++      test_test_mode();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "write_hazard") begin
++      watchdog_cycles = 12000;
++      test_write_hazard();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "random") begin
++      watchdog_cycles = 20000;
++      test_random();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "leak") begin
++      watchdog_cycles = 12000;
++      test_leak();
++      finish_bench();
++    end
++  end
++
++  initial begin
++    wait (bench_set_up);
++    if (test_name == "saturation") begin
++      watchdog_cycles = 90000;
++      test_saturation();
++      finish_bench();
++    end
+   end
+ endmodule
 diff -ruN a/tb/ckd_tb_pkg.sv b/tb/ckd_tb_pkg.sv
 --- a/tb/ckd_tb_pkg.sv
 +++ b/tb/ckd_tb_pkg.sv
