@@ -26,3 +26,17 @@ ckd_top,setup_slack_ns,0.063216
 ckd_top,synth_cells,18121
 ckd_top,timed_endpoints,38012
 ckd_top,wire_length_um,484993
+ckd_top_eco1,bench_codewords_per_kcycle,8000
+ckd_top_eco1,cell_area_um2,4276.91
+ckd_top_eco1,core_area_um2,85446.3
+ckd_top_eco1,die_area_um2,86866.9
+ckd_top_eco1,excepted_endpoints,5646
+ckd_top_eco1,exceptions,20
+ckd_top_eco1,hold_slack_ns,0.000899
+ckd_top_eco1,max_delays_ns,11.25
+ckd_top_eco1,period_ns,1.25
+ckd_top_eco1,power_mw,101.24
+ckd_top_eco1,setup_slack_ns,0.050081
+ckd_top_eco1,synth_cells,18676
+ckd_top_eco1,timed_endpoints,38652
+ckd_top_eco1,wire_length_um,508317
