@@ -1191,7 +1191,7 @@ Release 1.1
 Release 1.1 is an ECO on the released top. The partitions, their views, the
 floorplan, the pin map, the bump map, the grid and every unchanged cell of the
 top keep their release 1.0 layout; ``releases/1.0/views.csv`` holds the digests
-that the partition's views are compared with (run closing-15).
+that the partition's views are compared with (runs closing-15 and closing-16).
 
 New registers
 ~~~~~~~~~~~~~
@@ -1229,30 +1229,28 @@ holds ``test_mode`` at 0 (section What was not checked).
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the closing run closing-15 at commit 5332ea6: the
-ECO's sign-off run eco-signoff-15 on the layout of eco-layout-10, and the
-project's own checks on the same layout (``make eco-scripts``). Release 1.0's
-are those of top-signoff-14 and top-final-14. Release 1.1 is not signed off:
-eco-signoff-15 failed the clocks check on clock slew at TT (228.5 ps against
-60 ps), and the stage that answers it has not had its whole sign-off (run
-record release-1.1). The figures below are therefore those of a layout that
-will change where the new registers take their clock.
+The figures come from the closing run closing-16 at commit 4976b3e: the
+ECO's sign-off run eco-signoff-16 (SIGNOFF PASS, 30 checks) on the layout of
+eco-layout-12, and the project's own checks on the same layout (``make
+eco-scripts``). Release 1.0's are those of top-signoff-14 and top-final-14.
 
 ========================================== ====================== ======================
 Figure                                     Release 1.0            Release 1.1
 ========================================== ====================== ======================
-Cells of the top after synthesis           18,121                 18,684
+Cells of the top's logic after synthesis   18,121                 18,676
 Registers of the top                       3,974                  4,134
-Top setup slack, SS (sign-off)             +63.2 ps               +41.8 ps
-Top hold slack, worst corner (sign-off)    +9.8 ps (FF)           +0.1 ps (SS)
+Top setup slack, SS (sign-off)             +63.2 ps               +50.1 ps
+Top hold slack, worst corner (sign-off)    +9.8 ps (FF)           +0.9 ps (FF)
 Excepted of the timed endpoints            10,294 of 38,012       5,646 of 38,652
-Flat setup, func / shift, SS               +31.6 / +851.2 ps      +12.6 / +846.8 ps
-Flat hold, FF                              +6.3 ps                +2.3 ps
-Die's port registers from their mean,      50.8 / 31.7 ps         57.9 / 35.5 ps
+Flat setup, func / shift, SS               +31.6 / +851.2 ps      +16.6 / +852.1 ps
+Flat hold, FF                              +6.3 ps                +0.8 ps
+Die's port registers from their mean,      50.8 / 31.7 ps         60.8 / 34.5 ps
 SS / FF (limit 62.5 ps)
+Clock slew at the registers, TT            43.1 ps                43.6 ps
+Clock skew of the top, SS (sign-off)       37.4 ps                89.6 ps
 Power of the top (sign-off)                101.1 mW               101.2 mW
-Static drop, top's share (sign-off)        1.101%                 1.157%
-Flat static drop at 1.25 times peak        1.214% VDD, 1.234% VSS 1.215% VDD, 1.234% VSS
+Static drop, top's share (sign-off)        1.101%                 1.099%
+Flat static drop at 1.25 times peak        1.214% VDD, 1.234% VSS 1.218% VDD, 1.236% VSS
 SLVT share, top / die                      0.47% / 0.17%          0.57% / 0.19%
 Scan registers, core chains                54,486                 54,646 (each core
                                                                   chain 10 longer)
@@ -1260,12 +1258,16 @@ Scan registers, core chains                54,486                 54,646 (each c
 
 The timing views of the partition, its abstract, GDS and netlist are those of
 release 1.0, so a chip that holds release 1.0 keeps its partition views. The
-top's own views change: its netlist, GDS, SPEF and the top's timing views,
-which ``make handoff`` writes from the ECO'd top. The clock arrival at the top's
-registers moved against release 1.0's final stage: the mean of the top's own
-registers is 600.4 ps at SS and 341.2 ps at FF, against 596.3 ps and 339.1 ps,
-and the partitions' clock pins arrive 0.2 to 0.8 ps later (final stages of
-top-final-15 and eco-layout-10). The port budgets are unchanged.
+top's own views change: its netlist, GDS, LEF abstract, SPEF and the top's
+timing views, which ``make handoff`` writes from the ECO'd top; its SDC files
+are release 1.0's. The clock arrival at the top's registers moved against
+release 1.0's final stage: the mean of the top's own registers is 603.3 ps at
+SS and 342.9 ps at FF, against 596.3 ps and 339.1 ps, and the partitions'
+clock pins arrive 0.9 to 1.3 ps later at SS and 0.4 to 0.7 ps later at FF
+(final stages of top-final-16 and eco-layout-12). The new registers take their
+clock from 36 buffers beside the released tree, each fed from a leaf's input,
+and arrive later than the released registers (run record release-1.1); the
+port budgets are unchanged.
 
 The flat static drop map of release 1.1 is ``doc/images/flat_ir_1.1.png``
 and its report ``doc/reports/flat_ir_1.1.rpt``.
@@ -1283,8 +1285,8 @@ What was not checked
   OA222 gate whose consensus term ``rst_core_n & stage2`` kept a structural
   arc from the raw reset to the core registers, which the crossings check took
   on an argument (run top-final-13). Release 1.1 builds the bypass as one
-  AND-OR cell, and both resets are reset crossings with no other entry (run
-  closing-15).
+  AND-OR cell, and both resets are reset crossings with no other entry (runs
+  closing-15 and closing-16).
 - The kit has only a typical timing view of the SRAMs. Their cells take a
   derate of 10% in place of 5% at every corner, and paths through them, with
   the partition's and the top's slow and fast timing views, are estimates.

@@ -1,23 +1,27 @@
-Release 1.1: closing run closing-15 and the release runs
-=========================================================
+Release 1.1: closing runs closing-15 and closing-16, and the release runs
+=========================================================================
 
 Release 1.1 is the top-level ECO of ``ckd_top`` described in the README,
-section Release 1.1. The closing run below is that of commit 5332ea6. It did
-not sign off release 1.1: the ECO'd top failed one check, clocks. The commits
-after it fix CI's background steps (2939696) and give the new registers
-clock-leaf twins (f0ecf04), which no whole sign-off has run on yet.
+section Release 1.1. Its layouts and figures are those of the closing run
+closing-16, at commit 4976b3e. The commits after it hold records and documents
+only: the ECO's sign-off figures in ``runs/signoff.csv`` (bcca3c7), the flat
+drop report and map and the routed picture (6196426), and these records. The
+first closing run, closing-15 at 5332ea6, failed one check of the ECO's
+sign-off (below).
 
-``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` ran on a fresh
-clone of commit 5332ea6, with ``build/`` a link to an empty folder. It rebuilt
-the partition and the released top from the locked sources (layouts
-part-final-15 and top-final-15), held every view of both to release 1.0's
-digests, applied the ECO to the rebuilt top (eco-layout-10), ran the sign-off
-command on ``ckd_part``, ``ckd_top`` and ``ckd_top_eco1`` with ``--record``
-(part-signoff-15, top-signoff-15, eco-signoff-15), and then the project's own
-checks on both tops. The release runs with ``--release`` went apart on the same
-layouts: part-release-15 ended in SIGNOFF PASS; the ECO's (eco-release-15) was
-stopped unfinished when the session's time ran out, and would in any case have
-failed clocks as eco-signoff-15 did.
+``make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` ran on a fresh
+clone of commit 4976b3e, with ``build/`` a link to an empty folder, from 21:36
+to 23:04 (1 h 28 min). It rebuilt the partition and the released top from the
+locked sources (layouts part-final-16 and top-final-16), held every view of
+both to release 1.0's digests, applied the ECO to the rebuilt top
+(eco-layout-12), ran the sign-off command on ``ckd_part``, ``ckd_top`` and
+``ckd_top_eco1`` with ``--record`` (part-signoff-16, top-signoff-16,
+eco-signoff-16; both tops side by side on 7 jobs each), and then the project's
+own checks on both tops. The release runs with ``--release`` went apart on the
+same layouts, in the same clone: part-release-16 (3 jobs) beside the tops'
+sign-off runs, and eco-release-16 (8 jobs) once the ECO's figures were
+committed. ``make handoff`` then built release 1.1's hand-off from the same
+build.
 
 Verdicts
 --------
@@ -26,49 +30,51 @@ Verdicts
 
    SIGNOFF PASS ckd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    view_digests: build against releases/1.0/views.csv: 14 same, 0 differs, 0 missing, 0 unreadable, 14 skipped: passed
-   eco: 6 released cells removed, 948 added, 0 resized, 0 moved, 1294 nets routed again
+   eco: 6 released cells removed, 1002 added, 0 resized, 0 moved, 1329 nets routed again
+   SIGNOFF PASS ckd_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS ckd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   FAIL  clocks       14 of 16 items passed, 12663 s
-           fail slew/func/TT: 228.55 ps (at most 60), g_map[7].u_mark_arbiter.lost_count[5]$_SDFFE_PP0P_/CLK; 226 of 4134 pins over
-           fail slew/shift/TT: 228.55 ps (at most 60), g_map[7].u_mark_arbiter.lost_count[5]$_SDFFE_PP0P_/CLK; 226 of 4134 pins over
-   SIGNOFF FAIL ckd_top_eco1 (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+   signoff: partition 0, layouts 0, top 0, ECO 0, scripts 0, ECO scripts 0 (0 passed)
    SIGNOFF PASS ckd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
-   signoff: partition 0, layouts 0, top 0, ECO 2, scripts 0, ECO scripts 0 (0 passed)
+   SIGNOFF PASS ckd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults   (--release)
 
-``make signoff`` ran from 15:52 to 19:53 and ended with exit 2, since the ECO's
-sign-off failed; its partition, layouts, release 1.0 top and project's checks
-passed. The top's and the ECO's sign-off runs went side by side on 6 jobs each, from
-16:18, with the partition's release run and CI beside them. The top's ended
-before 18:30; the ECO's took 3 h 31 min, since its bench, built while the
-others compiled theirs, took 2 h 48 min and its two timing audits ran one after
-the other.
+The ECO's sign-off took 59 minutes, the release 1.0 top's 69, both ending with
+their timing audits. The ECO's bench, coverage and mutant builds, which took
+most of closing-15's 3 h 31 min, now take minutes (commit 4976b3e, below).
 
-What failed, and why
---------------------
+What changed since closing-15
+-----------------------------
 
-The clocks check found 226 of the ECO'd top's 4,134 register clock pins over
-the 60 ps slew limit at TT, at worst 228.5 ps on
-``g_map[7].u_mark_arbiter.lost_count[5]``; release 1.0's worst was 43.1 ps. The
-stage hung each new register on the clock leaf of the nearest released
-register of its module, up to six a leaf, and the new registers of one mark
-arbiter lie spread along the north band, so the leaves that took them drive
-long extra wires. The same leaves' released registers arrive later, which also
-left the ECO'd top's worst hold path at +0.1 ps (SS), on a released scan link
-inside ``g_map[7].u_mark_arbiter``.
+closing-15 (commit 5332ea6) gave SIGNOFF PASS for the partition and the
+rebuilt release 1.0 top, and SIGNOFF FAIL for the ECO'd top on one check,
+clocks: 226 of its 4,134 register clock pins were over the 60 ps slew limit at
+TT, at worst 228.5 ps on ``g_map[7].u_mark_arbiter.lost_count[5]``. The stage
+had hung each new register on the clock leaf of the nearest released register
+of its module, up to six a leaf, and the new registers of one mark arbiter lie
+spread along the north band, so those leaves drove long extra wires. Its 29
+other checks passed, and its hold was +0.1 ps (SS), on a released scan link
+whose leaf had taken new registers.
 
-The stage of f0ecf04 gives each leaf that new registers take a twin, a buffer
-of the leaf's cell fed from the leaf's input and placed among the new cells,
-which drives the new registers alone. Its layout was checked only in part
-(the frozen, parasitics and slack checks of sign-off with ``--only``, its timing
-tables, and the project's flat checks): the sign-off's timing table at TT reads
-a clock slew of 62.3 ps at worst, still 2 pins over the limit, against 228.5 ps;
-flat setup +9.4 ps, hold +1.4 ps; shift setup +851.4 ps; the die's port
-registers within 60.4 ps (SS) of their mean; 1,058 cells added against the goal
-of 1,063. A trial with the twins on BUFx12f cells left flat hold at -0.2 ps and
-was dropped.
+- f0ecf04 (eco-layout-11): each leaf that new registers take gets a twin, a
+  buffer of the leaf's cell fed from the leaf's input, which drives the new
+  registers alone. Sign-off's own TT table then read 62.3 ps at worst, 2 pins
+  over, since the placer had spread the registers of nine twins over 40 to
+  94 um.
+- 1f25d37 (eco-layout-12): after placement each twin's registers are split
+  into groups within 20 um, each group with a twin of its own at its centre
+  (36 twins, was 30). The worst slew at a new register's clock is 18.8 ps at
+  TT, and the worst of all register clock pins 43.6 ps, on a released one.
+  The goal on cells added now counts the clock buffers: 1,103, where the stage
+  gives 1,070 (run record eco-layout-12).
+- 4976b3e: the ECO's bench patch runs each test in an initial process of its
+  own after the common set-up, in place of one case statement. The sign-off's
+  simulator had built the whole bench into one function of 133,660 lines,
+  which took its compiler 40 minutes, in CI and in each of the ECO sign-off's
+  bench, coverage and mutant builds; its largest function is now 26,848 lines
+  and the build takes about 2 minutes. Every run's summary and lost-mark lines
+  are the same as before.
 
-Attempts before this one
-------------------------
+Attempts before closing-15
+--------------------------
 
 - closing at 2264406: the ECO's bench failed every run on "no map write for
   mark" (the simulator returned 0 from the mark queue model's step for a mark
@@ -79,23 +85,25 @@ Attempts before this one
   both from the new registers' unescaped names (eco-layout-10, fixed at
   8bd3332). A run of the ECO's frozen, slack and goals checks alone then
   failed the goal on cells added, 1,036 against 970, which had left out the
-  final stage's repair; the goal is now 1,063 (5332ea6).
+  final stage's repair; the goal became 1,063 (5332ea6).
 
 The project's own checks on the ECO'd top
 -----------------------------------------
 
-``make eco-scripts`` on the layout of eco-layout-10 (the same checks as
-``make signoff`` runs after the sign-off runs; here run beside them, at
-18:45, on the same build):
+``make eco-scripts``, run by ``make signoff`` after the sign-off runs, on the
+layout of eco-layout-12:
 
-- Flat timing across both levels: func setup +12.6 ps (SS), hold +2.3 ps (FF);
-  shift setup +846.8 ps, hold +2.3 ps; across partitions +52.1 ps and +5.9 ps.
-- Port clocks: the die's ``clk_core`` port registers within 57.9 ps (SS) and
-  35.5 ps (FF) of their mean (limit 62.5 ps); ``pclk`` within 4.5 ps.
+- Flat timing across both levels: func setup +16.6 ps (SS), hold +0.8 ps (FF);
+  shift setup +852.1 ps, hold +0.8 ps; across partitions +61.6 ps and +6.2 ps.
+  The worst hold path is the released scan link from ``g_report[1].kind[1]``
+  to ``g_map[2].u_mark_arbiter.queue_index[0][3]``.
+- Port clocks: the die's ``clk_core`` port registers within 60.8 ps (SS) and
+  34.5 ps (FF) of their mean (limit 62.5 ps), at worst
+  ``g_map[2].u_mark_arbiter.queue_count[0]``; ``pclk`` within 4.5 ps.
 - Level figures: SLVT 0.11% (partition), 0.57% (top), 0.19% (die); partition
   utilization 51.65%; channels 4.320 um.
-- Flat static drop at 1.25 times the sign-off power: worst 1.215% VDD
-  (u_part3), 1.234% VSS (u_part5), the top 0.992%, all within 3%
+- Flat static drop at 1.25 times the sign-off power: worst 1.218% VDD
+  (u_part3), 1.236% VSS (u_part5), the top 0.878%, all within 3%
   (``doc/reports/flat_ir_1.1.rpt``, map ``doc/images/flat_ir_1.1.png``).
 - Scan: every chain traced against the plan drawn from the ECO's synthesized
   netlist (each core chain 10 registers longer), every chain shifts; four-state
@@ -105,8 +113,9 @@ The project's own checks on the ECO'd top
   ``test_mode`` free: EQUIVALENT (``make eco-equivalence``,
   ``make eco-bypass-proof``).
 
-The same checks on the rebuilt release 1.0 top passed as well
-(``make signoff-scripts`` targets, run beside the sign-off runs).
+The same checks on the rebuilt release 1.0 top passed with release 1.0's
+figures (flat func setup +31.6 ps, hold +6.3 ps; flat drop 1.214% VDD, 1.234%
+VSS).
 
 Crossings and exceptions
 ------------------------
@@ -148,12 +157,12 @@ ECO sign-off figures
 =====================================  ==================  ==================
 Figure                                 ckd_top (1.0)       ckd_top_eco1
 =====================================  ==================  ==================
-Setup slack, SS (sign-off)             +63.2 ps            +41.8 ps
-Hold slack, worst corner (sign-off)    +9.8 ps (FF)        +0.1 ps (SS)
-Clock slew at registers, TT            43.1 ps             228.5 ps (fails)
-Port skew (sign-off)                   15.1 ps             15.9 ps
-Clock skew, SS (sign-off)              37.4 ps             99.9 ps
-Static drop, top's share at peak       1.101%              1.157%
+Setup slack, SS (sign-off)             +63.2 ps            +50.1 ps
+Hold slack, worst corner (sign-off)    +9.8 ps (FF)        +0.9 ps (FF)
+Clock slew at registers, TT            43.1 ps             43.6 ps
+Port skew (sign-off)                   15.1 ps             16.4 ps
+Clock skew, SS (sign-off)              37.4 ps             89.6 ps
+Static drop, top's share at peak       1.101%              1.099%
 Power (sign-off)                       101.1 mW            101.2 mW
 Cells after synthesis (sign-off)       18,121              18,676
 Cells at both levels                   144,527             145,082
@@ -161,19 +170,65 @@ Crossings                              2,570               86
 Excepted / timed endpoints             10,294 / 38,012     5,646 / 38,652
 Coverage, lines / branches             99.7% / 99.6%       99.7% / 99.7%
 Mutants, all / control                 100% / 90%          100% / 90%
-Frozen: removed, added, moved,         (start)             6, 1,036, 0, 0,
-resized, nets rerouted                                     5,346
+Frozen: removed, added, moved,         (start)             6, 1,070, 0, 0,
+resized, nets rerouted                                     5,312
 Router and deck markers                0 / 0               0 / 0
 =====================================  ==================  ==================
 
-The release 1.0 column is top-signoff-15, the 1.0 top rebuilt from the locked
-sources, whose figures equal top-signoff-14's. The ECO's bench prints, for
-each run, the marks lost and the words read: ``+test=marks`` loses 27 marks on
-each channel with the queues full, and 1,617 behind APB map accesses, where
-``LOST_COUNT`` reads 255, saturated; ``+test=core_reset`` loses 19 to 163 on
-channels 0 to 3 before a core reset and reads 0 after it; ``+test=apb_reset``
-keeps channel 2's 119 across ``presetn``; ``+test=retry`` loses 2 on each
-channel while lookups hold the map port; every word equals the model's.
-``+test=test_mode`` pulses each reset with ``test_mode`` high and checks the
-registers, on the RTL and, in gate-level simulation, on both netlists.
+The release 1.0 column is top-signoff-16, the 1.0 top rebuilt from the locked
+sources, whose figures equal top-signoff-14's. The ECO's goals hold: cells
+removed 6 (at most 6), added 1,070 (1,103), moved 0 (0), resized 0 (0), nets
+rerouted 5,312 (7,200). The control mutants that survive are 91 and 107, the
+same two mutations as release 1.0's 91 and 106 (README, section Open).
+
+The clock skew over all registers rose from 37.4 ps to 89.6 ps. The new
+registers take their clock through twins that stand among them in the north
+band, fed from the leaves' inputs, whose wires to the twins are long: at SS,
+without derates, the new registers' clocks arrive at 496 to 586 ps against at
+most 546 ps for the released registers (a script of this run on the final
+database, not committed). No limit binds skew as such; the paths between new
+and released registers are timed in sign-off, and the closest is the hold of
++0.9 ps above, on a released link.
+
+The ECO's bench prints, for each run, the marks lost and the words read:
+``+test=marks`` loses 27 marks on each channel with the queues full, and 1,617
+behind APB map accesses, where ``LOST_COUNT`` reads 255, saturated;
+``+test=core_reset`` loses 19 to 163 on channels 0 to 3 before a core reset and
+reads 0 after it; ``+test=apb_reset`` keeps channel 2's 119 across ``presetn``;
+``+test=retry`` loses 2 on each channel while lookups hold the map port; every
+word equals the model's. ``+test=test_mode`` pulses each reset with
+``test_mode`` high and checks the registers, on the RTL and, in gate-level
+simulation, on both netlists.
+
+
+Release runs and hand-off
+-------------------------
+
+part-release-16 gave SIGNOFF PASS with 29 checks and nothing open, its record
+check within release 1.0's recorded figures. eco-release-16 ran from 22:55 to
+23:55 on 8 jobs, after the ECO's figures were committed to ``runs/signoff.csv``
+(bcca3c7), and gave SIGNOFF PASS with 31 checks and nothing open
+(``signoff/pending`` is empty); its record check found all 16 recorded figures
+within 2% of eco-signoff-16's. Its output is in
+``doc/reports/signoff_ckd_top_eco1.txt``.
+
+``make handoff`` on the same build wrote release 1.1's hand-off into
+``build/handoff/``: the partition's views, each digest equal to release 1.0's
+(13 views the same, among them the top's two SDC files), and the ECO'd top's
+GDS, netlist, LEF abstract, Liberty and SPEF at three corners, which differ
+from release 1.0's as expected (9 views). Every view check passed at both
+levels (LEF against GDS labels and netlist ports, Liberty against LEF, SPEF
+against netlist and the final stage's parasitics, the top's eight partition
+connections) and the flat IR report equals the build's analysis.
+``MANIFEST.csv`` lists 51 files with their digests, commit 6196426 and runs
+part-final-16 and eco-layout-12.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of 4976b3e: 19 passed, 0
+failed, in 17 minutes, at the lowest priority beside the closing run's
+partition sign-off and layouts (the ECO's function step 187 s, the top's
+660 s). On 2939696, before the bench's split, the same CI took 73 minutes, 70
+of them the ECO's bench build.
 

@@ -38,3 +38,9 @@ part-release-15,2026-12-21,5332ea6,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,r
 top-signoff-15,2026-12-21,5332ea6,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,release 1.0 top rebuilt from the locked sources (views equal to release 1.0's) with --record: SIGNOFF PASS (29 passed)
 eco-signoff-15,2026-12-21,5332ea6,ckd_top_eco1,signoff,41.8,0,0.1,0,0,4271.6,83.9,ECO sign-off with --record: SIGNOFF FAIL on clocks only (slew 228.5 ps at TT against 60 ps on 226 pins; new registers on released leaves); 29 passed; excepted endpoints 5646 of 38652 (1.0: 10294 of 38012)
 eco-layout-11,2026-12-21,f0ecf04,ckd_top_eco1,eco,9.4,0,1.4,0,0,,,ECO stage with clock-leaf twins for the new registers; checked in part only: sign-off TT timing table reads clock slew 62.3 ps at worst (2 pins over 60); flat func setup +9.4 ps hold +1.4 ps; 1058 cells added; no whole sign-off
+eco-layout-12,2026-12-21,4976b3e,ckd_top_eco1,eco,16.6,0,0.8,0,0,4276.9,83.9,ECO stage of 1f25d37 in closing-16: each twin's registers split into groups within 20 um with a twin each (36 twins); flat func setup +16.6 ps hold +0.8 ps shift +852.1 ps; 6 removed 1070 added 0 moved 0 resized 5312 nets rerouted (sign-off frozen)
+part-signoff-16,2026-12-21,4976b3e,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,closing run closing-16 for release 1.1 with --record: SIGNOFF PASS (28 passed); figures and views equal to release 1.0's
+part-release-16,2026-12-21,4976b3e,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,release run (--release) on part-final-16: SIGNOFF PASS (29 passed incl. record)
+top-signoff-16,2026-12-21,4976b3e,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,release 1.0 top rebuilt from the locked sources (views equal to release 1.0's) with --record: SIGNOFF PASS (29 passed)
+eco-signoff-16,2026-12-21,4976b3e,ckd_top_eco1,signoff,50.1,0,0.9,0,0,4276.9,83.9,ECO sign-off with --record: SIGNOFF PASS (30 passed); clock slew 43.6 ps at TT; excepted endpoints 5646 of 38652 (1.0: 10294 of 38012); crossings 86 with none other; 59 min
+eco-release-16,2026-12-21,4976b3e,ckd_top_eco1,signoff,50.1,0,0.9,0,0,4276.9,83.9,release run (--release) on eco-layout-12 after the ECO's figures were committed (bcca3c7): SIGNOFF PASS (31 passed incl. record 16 of 16); nothing open

@@ -89,9 +89,11 @@ notes (`doc/integration.rst`) list these with their reasons.
 
 ## Release 1.1
 
-Release 1.1 is an ECO on the released top. Its closing run, closing-15, ran at
-commit 5332ea6; it is not yet signed off (below). It changes the top only, for two findings from reading
-release 1.0:
+Release 1.1 is an ECO on the released top. It is signed off: its closing run,
+closing-16, is `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+commit 4976b3e (1 h 28 min on 8 threads, 7 sign-off jobs), and its release
+runs went on the same layouts (below). It changes the top only, for two
+findings from reading release 1.0:
 
 - **Lost device marks are counted.** A mark that finds its channel's mark
   queue full is lost, and its pair still returns to 0, so software could not
@@ -109,7 +111,8 @@ release 1.0:
 
 ![ckd_top_eco1 routed: the released top with the ECO's cells in the north band](doc/images/ckd_top_eco1_routed.png)
 
-The routed ECO'd top of closing-15, drawn as the release 1.0 picture above.
+The routed ECO'd top of closing-16 (eco-layout-12), drawn as the release 1.0
+picture above.
 
 How it is built: the 1.0 sources stay as they are, and `make` still rebuilds
 1.0 exactly (`make check-release-1.0` holds the rebuilt views to the digests of
@@ -120,64 +123,69 @@ shortcut proved by a solver), and a scripted stage applies it to the routed
 1.0 top (`flow/ckd_top_eco1/`). The new cells go on legal sites near the logic
 they serve, the 160 new registers join the 16 core chains (10 each, away from
 the ends), and only the changed nets and their neighbours are routed again.
+The new registers take their clock from 36 clock buffers, each a twin of a
+leaf of the released tree fed from that leaf's input and standing among at
+most six new registers within 20 um, so the released leaves keep their loads.
 The ECO has its own configuration, `signoff/ckd_top_eco1.toml`, with the
 top's limits, a `[frozen]` table that keeps ports, pins, pin order, outline and
 placement from the rebuilt 1.0 top, and goals on the change's size.
 
-| Figure | Release 1.0 (closing-14) | Release 1.1 (closing-15) |
+| Figure | Release 1.0 (closing-14) | Release 1.1 (closing-16) |
 |---|---|---|
-| Sign-off, top | SIGNOFF PASS, 29 checks (top-signoff-14) | **SIGNOFF FAIL**: 29 checks pass, clocks fails on clock slew at TT (eco-signoff-15); the `--release` run was not completed |
-| Sign-off, partition | SIGNOFF PASS, 28 checks, 29 with `--release` | the same, views identical to 1.0's (part-signoff-15, part-release-15) |
-| Cells of the top after synthesis | 18,121 (3,974 registers) | 18,684 (4,134 registers) |
-| Cells at both levels | 144,527 | 145,082 |
-| Top setup slack, SS (sign-off) | +63.2 ps | +41.8 ps |
-| Top hold slack, worst corner (sign-off) | +9.8 ps (FF) | +0.1 ps (SS) |
-| Flat setup, func / shift, SS | +31.6 ps / +851.2 ps | +12.6 ps / +846.8 ps |
-| Flat hold, FF | +6.3 ps | +2.3 ps |
-| Die's port registers from their mean, SS / FF (limit 62.5 ps) | 50.8 / 31.7 ps | 57.9 / 35.5 ps |
+| Sign-off, top | SIGNOFF PASS, 29 checks (top-signoff-14), 30 with `--release` (top-release-14) | **SIGNOFF PASS**, 30 checks (eco-signoff-16); with `--release` SIGNOFF PASS, 31 checks, nothing open and every recorded figure within the record (eco-release-16) |
+| Sign-off, partition | SIGNOFF PASS, 28 checks, 29 with `--release` | the same, views identical to 1.0's (part-signoff-16, part-release-16) |
+| Sign-off, release 1.0 top rebuilt from the locked sources | (the release) | SIGNOFF PASS, 29 checks, every view equal to 1.0's digests (top-signoff-16) |
+| Cells of the top's logic after synthesis (sign-off) | 18,121 (3,974 registers) | 18,676 (4,134 registers) |
+| Cells at both levels (sign-off) | 144,527 | 145,082 |
+| Top setup slack, SS (sign-off) | +63.2 ps | +50.1 ps |
+| Top hold slack, worst corner (sign-off) | +9.8 ps (FF) | +0.9 ps (FF) |
+| Flat setup, func / shift, SS | +31.6 ps / +851.2 ps | +16.6 ps / +852.1 ps |
+| Flat hold, FF | +6.3 ps | +0.8 ps |
+| Die's port registers from their mean, SS / FF (limit 62.5 ps) | 50.8 / 31.7 ps | 60.8 / 34.5 ps |
+| Clock slew at the registers, TT (sign-off, limit 60 ps) | 43.1 ps | 43.6 ps |
+| Clock skew of the top, SS (sign-off; no limit is set) | 37.4 ps | 89.6 ps: the new registers' clocks arrive later than the released ones (run record release-1.1) |
 | Excepted endpoints of the timed (sign-off) | 10,294 of 38,012 | 5,646 of 38,652 |
 | Crossings (sign-off) | 2,570, the raw core reset's arc to the core registers listed as other | 86, each under its entry, none other |
-| Static drop, top's share at peak (sign-off) | 1.101% (limit 2.0%) | 1.157% |
-| Flat static drop at 1.25 times peak, worst | 1.214% VDD (u_part3), 1.234% VSS (u_part5) | 1.215% VDD (u_part3), 1.234% VSS (u_part5), top 0.992% (`doc/reports/flat_ir_1.1.rpt`) |
+| Static drop, top's share at peak (sign-off, limit 2.0%) | 1.101% | 1.099% |
+| Flat static drop at 1.25 times peak, worst (limit 3%) | 1.214% VDD (u_part3), 1.234% VSS (u_part5) | 1.218% VDD (u_part3), 1.236% VSS (u_part5), top 0.878% (`doc/reports/flat_ir_1.1.rpt`) |
 | Power, top (sign-off) | 101.1 mW | 101.2 mW |
 | SLVT share, top / die | 0.47% / 0.17% | 0.57% / 0.19% |
-| Mutants, top, all / control | 100% / 90% (top-signoff-15, the 1.0 top rebuilt) | 100% / 90% |
+| Mutants, top, all / control | 100% / 90% | 100% / 90% (30 of 30, 18 of 20) |
 | Coverage, top, lines / branches | 99.7% / 99.6% | 99.7% / 99.7% |
 | Die area | 86,866.9 um2 | 86,866.9 um2 (outline frozen) |
-| Clock slew at the registers, TT (sign-off, limit 60 ps) | 43.1 ps | 228.5 ps, 226 of 4,134 clock pins over (the miss) |
-| ECO's frozen figures (sign-off) | (start) | 6 cells removed, 1,036 added, 0 moved, 0 resized, 5,346 nets rerouted |
+| ECO's frozen figures (sign-off; goals) | (start) | 6 cells removed (6), 1,070 added (1,103), 0 moved (0), 0 resized (0), 5,312 nets rerouted (7,200) |
 | Equivalence | final netlist to RTL | final netlist proved equal to the patched RTL; both kept synchronizers proved equal to their RTL with `test_mode` free |
 
-The 1.1 figures come from the closing run closing-15 at commit 5332ea6:
-sign-off figures from eco-signoff-15, flat figures from `make eco-scripts` on
-the same layout. The ECO's figures are not recorded in `runs/signoff.csv`,
-since its run failed.
+The 1.1 figures come from closing-16 at commit 4976b3e: sign-off figures from
+eco-signoff-16 (recorded in `runs/signoff.csv`), flat figures from the
+project's checks that `make signoff` runs on the same layout. The sign-off
+output is excerpted in `doc/reports/signoff_ckd_top_eco1.txt`; the run record
+is `runs/release-1.1.rst`.
 
-**Release 1.1 is not signed off.** In closing-15 the partition (part-signoff-15,
-part-release-15) and the rebuilt release 1.0 top (top-signoff-15) give SIGNOFF
-PASS, equal to release 1.0, but the ECO'd top gives SIGNOFF FAIL on one check:
-clocks, with 226 of its 4,134 register clock pins over the 60 ps slew limit at
-TT (228.5 ps at worst, on `g_map[7].u_mark_arbiter.lost_count[5]`). The new
-registers had been hung on released clock leaves, up to six a leaf, and their
-wires along the north band overloaded those leaves. Every other check passed,
-among them frozen, goals, equivalence, crossings, exceptions, bench, mutants,
-gate-level simulation, routing, DRC, LVS and IR. The stage at f0ecf04 gives
-each such leaf a twin of the leaf's cell, fed from the leaf's input, that
-drives the new registers alone. On that layout the sign-off's own timing table
-at TT reads 62.3 ps at worst, still 2 pins over the limit, with flat setup
-+9.4 ps and hold +1.4 ps, the die's port registers within 60.4 ps of their mean
-(limit 62.5 ps) and 1,058 cells added (goal 1,063); its whole sign-off, the
-`--release` runs and `make handoff` have not run. That is the next step. Lost marks as the bench
-counts them, each channel's `LOST_COUNT` and `LOST_MARK` against the model,
-are printed by each run of the ECO's bench (for example 27 lost on each channel
-when the queues fill, and 255, saturated, after 1,617 lost behind APB map
-accesses in `+test=marks`).
+`make handoff` on the closing run's build writes release 1.1's hand-off into
+`build/handoff/`: the partition's views, each digest equal to release 1.0's,
+and the ECO'd top's GDS, netlist, LEF abstract, Liberty and SPEF at three
+corners, which differ from release 1.0's as expected (its SDC files are 1.0's).
+Every view check passes at both levels, and `MANIFEST.csv` lists each file with
+its digest, commit and run (part-final-16, eco-layout-12). Release 1.1 is
+therefore the layouts and runs of commit 4976b3e; the later commits hold its
+records and documents.
+
+Lost marks as the bench counts them, each channel's `LOST_COUNT` and
+`LOST_MARK` against the model, are printed by each run of the ECO's bench (for
+example 27 lost on each channel when the queues fill, and 255, saturated, after
+1,617 lost behind APB map accesses in `+test=marks`).
 
 What stayed the same: the partition and its views (each digest equal to
 release 1.0's), the floorplan, pin map, bump map and grid, every port, and the
 placement of every released cell but the six bypass gates that the patch
-replaces. The run records are `runs/eco-layout-10.rst` (the ECO stage) and
-`runs/release-1.1.rst` (the closing run and the release runs).
+replaces. What the ECO changed besides its own cells: the nets around the new
+cells were routed again (5,312 nets), and the 36 clock twins add a load each
+to a net one level above the leaves, which moves the top's mean register
+arrival from 596.3 ps to 603.3 ps at SS; the partitions' clock pins arrive 0.4
+to 1.3 ps later. The run records are `runs/eco-layout-10.rst` and
+`runs/eco-layout-12.rst` (the ECO stage) and `runs/release-1.1.rst` (the
+closing runs and the release runs).
 
 ## Open
 
@@ -185,30 +193,27 @@ replaces. The run records are `runs/eco-layout-10.rst` (the ECO stage) and
   partition 104 are equivalent changes, partition 94 only reorders retry
   requests between subchannels, which the interface leaves free, and partition
   105 needs a count that the tables cannot reach (run record mutants-03). Top
-  mutant 99 is killed by the marks run.
+  mutant 99 is killed by the marks run. In release 1.1's mutant run the same
+  two top survivors stand, 91 and 107 (106 in 1.0's numbering).
 - Release 1.0 only: the core reset's bypass gate keeps a consensus arc from the
   raw reset to the core registers; the crossing check verifies the reset
   crossing into the synchronizer and takes that arc on its reason, which the
   equivalence check backs (run record top-final-13). Release 1.1 builds the
   bypass as one AND-OR cell and has no such arc.
-- Release 1.1 is not signed off: the ECO'd top of closing-15 fails sign-off's
-  clocks check on clock slew at TT (228.5 ps against 60 ps, 226 register clock
-  pins), and the stage at f0ecf04 that gives the new registers leaf twins reads
-  62.3 ps at worst (2 pins over) in sign-off's own timing table and has had no
-  whole sign-off run; the ECO's `--release` run and release 1.1's hand-off
-  (`make handoff`) have not run either (section Release 1.1).
-- In closing-15 the ECO'd top's worst hold path was a released scan link
-  inside `g_map[7].u_mark_arbiter` (`mrk_wdata[12]` to `queue_count[1]`), at
-  +0.1 ps at SS in sign-off, because new registers shared its capture clock's
-  leaf, which went from 36 to 42 loads. The leaf twins of f0ecf04 leave the
-  released leaves' loads as they were; flat hold there is +1.4 ps (run record
-  eco-layout-10).
-- The die's port registers lie within 60.4 ps of their mean at SS on the
-  stage of f0ecf04 (57.9 ps in closing-15, 50.8 ps in release 1.0), against
-  62.5 ps.
-- The ECO's first goal on cells added (970) left out the final stage's repair;
-  it was set anew to 1,063 from the change's size after the first sign-off
-  counted 1,036 (run record release-1.1).
+- Release 1.1's margins are thin where the ECO touched the clock: hold is
+  +0.9 ps in sign-off and +0.8 ps flat, on a released scan link from
+  `g_report[1].kind[1]` to `g_map[2].u_mark_arbiter.queue_index[0][3]`, and the
+  die's port registers reach 60.8 ps of the 62.5 ps limit at SS
+  (`g_map[2].u_mark_arbiter.queue_count[0]`), both from the clock twins' loads
+  one level above the released leaves (run record eco-layout-12). The same
+  twins, fed over long wires from the leaves' inputs, clock the new registers
+  up to 40 ps after the latest released register at SS, which raises the
+  sign-off clock skew from 37.4 ps to 89.6 ps; every path between new and
+  released registers is timed and met (run record release-1.1).
+- The ECO's goal on cells added was set three times: 970 left out the final
+  stage's repair, 1,063 the clock twins, which came after the first sign-off
+  failed the clock slew; it is 1,103 from the change's size (run records
+  release-1.1 and eco-layout-12).
 - The top's own clock tree spreads its registers (71 ps of skew at the tree
   stage); the flow holds the core scan outputs 120 ps tighter than sign-off to
   cover it (run record closing-14).
@@ -216,6 +221,10 @@ replaces. The run records are `runs/eco-layout-10.rst` (the ECO stage) and
   ATPG or capture-mode run was made.
 - The SRAMs have no layout and only a typical timing view in the kit, so their
   DRC and LVS are at their LEF pins and paths through them are estimates.
+- The sign-off command's DRC deck runs on a sample of windows of the top (176
+  of the ECO'd top's 880 in eco-signoff-16), as the command chooses; its
+  routing check (0 violations, shorts and opens over all 45,064 signal nets)
+  and its comparison of GDS and database read the whole die.
 
 ## Build and test
 
