@@ -229,6 +229,8 @@ CI
 ``.ci/run`` with an empty HOME on a clean clone of 4976b3e: 19 passed, 0
 failed, in 17 minutes, at the lowest priority beside the closing run's
 partition sign-off and layouts (the ECO's function step 187 s, the top's
-660 s). On 2939696, before the bench's split, the same CI took 73 minutes, 70
+660 s). On 03450a2, the records' commit, with the machine otherwise idle: 19
+passed, 0 failed, in 16 minutes (the top's function step 577 s, the ECO's
+189 s). On 2939696, before the bench's split, the same CI took 73 minutes, 70
 of them the ECO's bench build.
 
