@@ -57,12 +57,14 @@ sign-off figures of both levels.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The RTL has not changed since its
-freeze at 95836c3. The layouts and figures are those of the closing run at
-82462bd; the commits after it change the bench (a new section of the marks
-run, which kills a surviving control mutant), the manifest's wording, the
-documents and the run records, and CI passes at the tag (bench, coverage and
-mutants at both levels among its steps).
+Release 1.0 was tagged `v1.0`; a fresh checkout carries no tag, so it is
+named here by its commits. Its work ends at commit 6801716, the last before
+the work on release 1.1 began, whose sources the lock holds. The RTL has not
+changed since its freeze at 95836c3. The layouts and figures are those of the
+closing run at 82462bd; the commits after it change the bench (a new section
+of the marks run, which kills a surviving control mutant), the manifest's
+wording, the documents and the run records, and CI passed at the tag (bench,
+coverage and mutants at both levels among its steps).
 
 - `signoff run --release` on the closing run's layouts: `ckd_part` gives
   SIGNOFF PASS with nothing open (part-release-14), and `ckd_top` gives
