@@ -31,6 +31,7 @@
   "bench": {
     "top": "ckd_tb",
     "files": [
+      "rtl/ckd_reset_bypass.sv",
       "rtl/ckd_reset_sync.sv",
       "rtl/ckd_apb.sv",
       "rtl/ckd_cdc.sv",

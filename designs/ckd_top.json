@@ -14,6 +14,7 @@
     "rtl/ckd_erasure.sv",
     "rtl/ckd_return.sv",
     "rtl/ckd_part.sv",
+    "rtl/ckd_reset_bypass.sv",
     "rtl/ckd_reset_sync.sv",
     "rtl/ckd_apb.sv",
     "rtl/ckd_cdc.sv",

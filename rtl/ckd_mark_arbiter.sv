@@ -22,7 +22,10 @@ module ckd_mark_arbiter
   output logic [MAP_INDEX_WIDTH-1:0] mrk_index,
   output logic [MAP_DATA_WIDTH-1:0]  mrk_wdata,
   input  logic                       mrk_rvalid,
-  input  logic [MAP_DATA_WIDTH-1:0]  mrk_rdata
+  input  logic [MAP_DATA_WIDTH-1:0]  mrk_rdata,
+
+  output logic [7:0]                 lost_count,
+  output logic [11:0]                lost_mark
 );
 
   localparam int DEPTH = 4;
@@ -55,6 +58,7 @@ module ckd_mark_arbiter
   logic [31:0]                strobe_mask;
   logic [31:0]                merged;
   logic                       gated_clk;
+  logic                       lost;
 
   // output stage
   assign taken = mrk_valid & mrk_ready;
@@ -97,6 +101,23 @@ module ckd_mark_arbiter
     if (push) begin
       queue_index[write_pointer] <= mark_index;
       queue_device[write_pointer] <= mark_device;
+    end
+  end
+
+  // lost marks
+  assign lost = mark_valid & ~push;
+
+  // plain registers on the free clock, because the layout ECO places them in
+  // the routed top and a new gated clock there would need a tree of its own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_count <= 8'd0;
+      lost_mark <= 12'd0;
+    end else if (lost) begin
+      if (lost_count != 8'hFF) begin
+        lost_count <= lost_count + 8'd1;
+      end
+      lost_mark <= {mark_index, mark_device};
     end
   end
 

@@ -27,7 +27,10 @@ module ckd_registers
   input  logic [15:0]                        error_word,
   input  logic [31:0]                        log_word,
   output logic                               log_pop,
-  input  logic [15:0]                        log_overflow
+  input  logic [15:0]                        log_overflow,
+
+  input  logic [CHANNELS-1:0][7:0]           lost_count,
+  input  logic [CHANNELS-1:0][11:0]          lost_mark
 );
 
   logic [2:0]  map_channel;
@@ -43,6 +46,10 @@ module ckd_registers
   logic        is_error;
   logic        is_log;
   logic        is_overflow;
+  logic        is_lost_count;
+  logic        is_lost_mark;
+  logic [2:0]  lost_channel;
+  logic [31:0] lost_rdata;
   logic        write_step;
   logic        map_finish;
   logic [31:0] register_rdata;
@@ -59,6 +66,9 @@ module ckd_registers
   assign is_error = aligned & (access_addr[11:7] == 5'b00100);
   assign is_log = aligned & (access_addr[11:2] == 10'h0C0);
   assign is_overflow = aligned & (access_addr[11:2] == 10'h0C1);
+  assign is_lost_count = aligned & (access_addr[11:5] == 7'h02);
+  assign is_lost_mark = aligned & (access_addr[11:5] == 7'h03);
+  assign lost_channel = access_addr[4:2];
 
   // the read words of the counters and the log are registered in their units
   assign read_load = access_valid;
@@ -144,6 +154,19 @@ module ckd_registers
     end
     if (is_overflow) begin
       register_rdata[15:0] = log_overflow;
+    end
+    register_rdata = register_rdata | lost_rdata;
+  end
+
+  // lost marks, from release 1.1
+  always_comb begin
+    lost_rdata = 32'd0;
+    if (is_lost_count) begin
+      lost_rdata[7:0] = lost_count[lost_channel];
+    end
+    if (is_lost_mark) begin
+      lost_rdata[15:8] = lost_mark[lost_channel][11:4];
+      lost_rdata[3:0] = lost_mark[lost_channel][3:0];
     end
   end
 

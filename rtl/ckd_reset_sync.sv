@@ -16,6 +16,11 @@ module ckd_reset_sync (
   end
 
   // test mode hands the reset straight to the logic
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  ckd_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_in_n   (rst_in_n),
+    .rst_sync_n (stage2),
+    .rst_out_n  (rst_out_n)
+  );
 
 endmodule

@@ -1,4 +1,5 @@
 -f rtl/ckd_part.f
+rtl/ckd_reset_bypass.sv
 rtl/ckd_reset_sync.sv
 rtl/ckd_apb.sv
 rtl/ckd_cdc.sv

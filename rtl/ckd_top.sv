@@ -320,6 +320,8 @@ module ckd_top
   logic [31:0]                             log_word;
   logic                                    log_pop;
   logic [15:0]                             log_overflow;
+  logic [CHANNELS-1:0][7:0]                lost_count;
+  logic [CHANNELS-1:0][11:0]               lost_mark;
 
   // resets
   ckd_reset_sync u_core_reset_sync (
@@ -873,7 +875,9 @@ module ckd_top
     .error_word    (error_word),
     .log_word      (log_word),
     .log_pop       (log_pop),
-    .log_overflow  (log_overflow)
+    .log_overflow  (log_overflow),
+    .lost_count    (lost_count),
+    .lost_mark     (lost_mark)
   );
 
   ckd_rank_counters u_rank_counters (
@@ -936,7 +940,9 @@ module ckd_top
       .mrk_index   (mrk_index[ch]),
       .mrk_wdata   (mrk_wdata[ch]),
       .mrk_rvalid  (mrk_rvalid[ch]),
-      .mrk_rdata   (mrk_rdata[ch])
+      .mrk_rdata   (mrk_rdata[ch]),
+      .lost_count  (lost_count[ch]),
+      .lost_mark   (lost_mark[ch])
     );
   end
 

@@ -1,13 +1,15 @@
 # Top ckd_top: eight ckd_part partitions and the shared logic, bump-fed.
+# Release 2.0 is the DDR5-7200 speed grade: clk_core at 900 MHz at SS.
 kind = "block"
 kit = "asap7"
 
-# Planned 13,000 logic cells of its own; synthesis settings alone move the count by half.
-cells = 26000
+# Planned 13,000 logic cells of its own, corrected to 18,000 after the first synthesis; synthesis settings alone
+# move the count by half.
+cells = 36000
 
-# 3% per rail at 1.25 times peak is 2.4% at peak, shared 0.4% partition and 2.0% top.
+# 3% per rail at 1.25 times peak is 2.4% at peak, shared 0.5% partition and 1.9% top at 900 MHz.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.9
 
 # M8 and M9 carry power only.
 [routing]
@@ -17,7 +19,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.111
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

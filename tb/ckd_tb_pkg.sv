@@ -82,7 +82,14 @@ package ckd_tb_pkg;
     int early;
     int late;
     bit optional;
+    int mark;
   } map_write_t;
+
+  typedef struct {
+    int cycle;
+    mark_t mark;
+    int serial;
+  } mark_offer_t;
 
   typedef struct {
     int cycle;
@@ -273,9 +280,17 @@ package ckd_tb_pkg;
     logic [31:0] map_base [CHANNELS][MAP_ENTRIES];
     map_write_t map_writes [CHANNELS][MAP_ENTRIES][$];
 
-    // The mark queue holds four marks and its drain rate is not stated, so a mark
-    // that follows four others of its channel within 16 cycles may be lost.
-    int recent_marks [CHANNELS][$];
+    // a mark's map write stays optional until the queue takes it or loses it
+    ckd_mark_queue queues [CHANNELS];
+    mark_offer_t offers [CHANNELS][$];
+    int queued_serials [CHANNELS][$];
+    int mark_serial;
+    bit access_valid [CHANNELS];
+    int access_cycle [CHANNELS];
+    map_access_t access_kind [CHANNELS];
+    int access_lost [CHANNELS];
+    int leak_lost [CHANNELS];
+    int leak_step_interval;
 
     // a THRESHOLD write whose cycle in the core is not known
     ckd_event corrected_history [CHANNELS][$];
@@ -310,8 +325,20 @@ package ckd_tb_pkg;
       end
       foreach (corrected_history[channel])
         corrected_history[channel].delete();
-      foreach (recent_marks[channel])
-        recent_marks[channel].delete();
+      mark_serial = 0;
+      leak_step_interval = 0;
+      foreach (offers[channel]) begin
+        if (queues[channel] == null)
+          queues[channel] = new();
+        queues[channel].core_reset(bench_cycle);
+        offers[channel].delete();
+        queued_serials[channel].delete();
+        access_valid[channel] = 0;
+        access_cycle[channel] = -1;
+        access_kind[channel] = MAP_ACCESS_WRITE;
+        access_lost[channel] = 0;
+        leak_lost[channel] = 0;
+      end
     endfunction
 
     // one report on a counter; returns the pair that reached THRESHOLD, else -1
@@ -340,12 +367,14 @@ package ckd_tb_pkg;
       return -1;
     endfunction
 
-    function void map_write(int channel, int index, logic [31:0] value, int early, int late, bit optional = 0);
+    function void map_write(int channel, int index, logic [31:0] value, int early, int late, bit optional = 0,
+                            int mark = -1);
       map_write_t write;
       write.value = value;
       write.early = early;
       write.late = late;
       write.optional = optional;
+      write.mark = mark;
       map_writes[channel][index].push_back(write);
 
       // fold writes that every later lookup sees
@@ -416,15 +445,89 @@ package ckd_tb_pkg;
           pair_count[channel][report_event.sub][report_event.rank][index] = counts[index];
         end
         if (pair >= 0) begin
-          while (recent_marks[channel].size() > 0 && recent_marks[channel][0] < report_event.cycle_low - 16)
-            void'(recent_marks[channel].pop_front());
+          mark_offer_t offer;
           marks++;
-          map_write(channel, {report_event.sub, report_event.rank, report_event.row},
-                    {26'd0, 2'b01, report_event.device}, report_event.cycle_low,
-                    report_event.cycle_high + MARK_LATENCY, recent_marks[channel].size() >= 4);
-          recent_marks[channel].push_back(report_event.cycle_low);
+          offer.cycle = report_event.cycle_low + 2;
+          offer.mark.index = {report_event.sub, report_event.rank, report_event.row};
+          offer.mark.device = report_event.device;
+          offer.serial = mark_serial++;
+          offers[channel].push_back(offer);
+          map_write(channel, offer.mark.index, {26'd0, 2'b01, report_event.device}, report_event.cycle_low,
+                    report_event.cycle_high + MARK_LATENCY, 1, offer.serial);
         end
       end
+    endfunction
+
+    // APB access of MAP_DATA at the channel's arbiter
+    function void schedule_access(int channel, int cycle, map_access_t kind);
+      if (access_valid[channel] && access_cycle[channel] >= bench_cycle)
+        fail($sformatf("bench: two APB map accesses of channel %0d at the arbiter at once", channel));
+      access_valid[channel] = 1;
+      access_cycle[channel] = cycle;
+      access_kind[channel] = kind;
+    endfunction
+
+    // one cycle of a channel's mark queue
+    function void mark_cycle(int channel, int cycle, bit lookup, bit ready);
+      bit offer = 0;
+      bit access = 0;
+      mark_offer_t arriving;
+      bit lost;
+      ckd_mark_queue queue = queues[channel];
+      int taken_before;
+      int lost_before;
+      while (offers[channel].size() > 0 && offers[channel][0].cycle < cycle) begin
+        fail($sformatf("bench: mark of channel %0d offered at cycle %0d left behind", channel,
+                       offers[channel][0].cycle));
+        void'(offers[channel].pop_front());
+      end
+      if (offers[channel].size() > 0 && offers[channel][0].cycle == cycle) begin
+        arriving = offers[channel].pop_front();
+        offer = 1;
+        if (offers[channel].size() > 0 && offers[channel][0].cycle == cycle)
+          fail($sformatf("bench: two marks of channel %0d offered in cycle %0d", channel, cycle));
+      end
+      if (access_valid[channel] && access_cycle[channel] == cycle) begin
+        access = 1;
+        access_valid[channel] = 0;
+      end
+      taken_before = queue.taken_marks;
+      // a lost mark is read from the model's total, not from step's return value, which the simulator returned
+      // as 0 for marks that the model had lost
+      lost_before = queue.lost_total;
+      void'(queue.step(cycle, offer, arriving.mark, access, access_kind[channel], lookup, ready));
+      lost = queue.lost_total != lost_before;
+      if (offer) begin
+        if (lost) begin
+          resolve_mark(channel, arriving.mark.index, arriving.serial, -1);
+          if (access)
+            access_lost[channel]++;
+          if (leak_step_interval == 1)
+            leak_lost[channel]++;
+        end else begin
+          queued_serials[channel].push_back(arriving.serial);
+        end
+      end
+      if (queue.taken_marks != taken_before) begin
+        int serial = queued_serials[channel].pop_front();
+        resolve_mark(channel, queue.taken_mark.index, serial, cycle);
+      end
+    endfunction
+
+    // a lost mark leaves the map as it is; a taken one is written after its take
+    function void resolve_mark(int channel, int index, int serial, int taken);
+      foreach (map_writes[channel][index][write])
+        if (map_writes[channel][index][write].mark == serial) begin
+          if (taken < 0) begin
+            map_writes[channel][index].delete(write);
+          end else begin
+            map_writes[channel][index][write].optional = 0;
+            map_writes[channel][index][write].late = taken;
+            map_writes[channel][index][write].mark = -1;
+          end
+          return;
+        end
+      fail($sformatf("bench: no map write for mark %0d of channel %0d", serial, channel));
     endfunction
 
     // RANK_COUNT word of the model
@@ -513,6 +616,7 @@ package ckd_tb_pkg;
     int presented = 0;
     int failed = 0;
     int reissued = 0;
+    int reissue_taken = -10;
 
     // what the bench drove this cycle
     bit present_valid;
@@ -938,6 +1042,7 @@ package ckd_tb_pkg;
       bit events_at [2];
       bit reads_at [2];
       bit checking;
+      bit lookup = reissue_taken == cycle - 1;
 
       // reset phases
       if (phase == PHASE_GRACE && cycle >= grace_end) begin
@@ -1017,6 +1122,8 @@ package ckd_tb_pkg;
       // throughput window
       if (cycle >= window_low && cycle < window_high && out.ret_cor_valid === 1)
         window_verdicts++;
+
+      top.mark_cycle(id, cycle, lookup, phase == PHASE_RUN);
     endfunction
 
     function void check_unknown(channel_out_t out);
@@ -1366,6 +1473,7 @@ package ckd_tb_pkg;
         read.burst_at = first.reissue_burst_at;
         plan = first.plan_retry;
         reissued++;
+        reissue_taken = cycle;
         reads_retried++;
       end else begin
         read = present_read;
