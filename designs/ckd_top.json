@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "pclk",

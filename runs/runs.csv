@@ -44,3 +44,4 @@ part-release-16,2026-12-21,4976b3e,ckd_part,signoff,150.3,0,6.5,0,0,3760,51.65,r
 top-signoff-16,2026-12-21,4976b3e,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,release 1.0 top rebuilt from the locked sources (views equal to release 1.0's) with --record: SIGNOFF PASS (29 passed)
 eco-signoff-16,2026-12-21,4976b3e,ckd_top_eco1,signoff,50.1,0,0.9,0,0,4276.9,83.9,ECO sign-off with --record: SIGNOFF PASS (30 passed); clock slew 43.6 ps at TT; excepted endpoints 5646 of 38652 (1.0: 10294 of 38012); crossings 86 with none other; 59 min
 eco-release-16,2026-12-21,4976b3e,ckd_top_eco1,signoff,50.1,0,0.9,0,0,4276.9,83.9,release run (--release) on eco-layout-12 after the ECO's figures were committed (bcca3c7): SIGNOFF PASS (31 passed incl. record 16 of 16); nothing open
+bench-2.0-01,2026-12-22,ae26587,both,bench,,,,,,,,locked bench at 1.111 ns on release 1.1's function: all twelve runs BENCH PASS at both levels; 8000 codewords per kcycle; lost-mark words equal the model's
