@@ -1,4 +1,4 @@
-set core_period 1250
+set core_period 1111
 
 # core clock
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -34,15 +34,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # dfi read data
-# the top's 440 ps plus 40 ps for its port buffer and wire in the 4 um band below the partition
-set dfi_in 480
+# the top's 440 ps, 40 ps for its port buffer and wire in the 4 um band below the partition, and 25 ps for the
+# placement's clock arriving earlier or later than the die's mean
+set dfi_in 505
 set dfi_ports [get_ports {dfi_rddata_a* dfi_rddata_b* dfi_rddata_valid_a dfi_rddata_valid_b}]
 set_input_delay {*}$outside -max $dfi_in $dfi_ports
 set_input_delay {*}$outside -min 0 $dfi_ports
 
 # read issue and retry request
-# the top's 560 ps plus 60 ps for its port buffers and wire across the 20 um band above the partition
-set scheduler_delay 620
+# the top's 560 ps, 60 ps for its port buffers and wire across the 20 um band above the partition, and the
+# placement's 25 ps
+set scheduler_delay 645
 set scheduler_in [get_ports {rdi_valid rdi_sub rdi_tag* rdi_rank* rdi_bank* rdi_row* rdi_retry rty_ready}]
 set scheduler_out [get_ports {rdi_ready rdi_retry_ready rty_valid rty_sub rty_tag* rty_rank* rty_bank* rty_row*}]
 set_input_delay {*}$outside -max $scheduler_delay $scheduler_in
@@ -51,8 +53,9 @@ set_output_delay {*}$outside -max $scheduler_delay $scheduler_out
 set_output_delay {*}$outside -min 0 $scheduler_out
 
 # return and correction
-# the top's 690 ps plus 60 ps for its port buffers and wire across the 20 um band above the partition
-set return_out 750
+# the top's 690 ps, 60 ps for its port buffers and wire across the 20 um band above the partition, and the
+# placement's 25 ps
+set return_out 775
 set return_ports [get_ports ret_*]
 set_output_delay {*}$outside -max $return_out $return_ports
 set_output_delay {*}$outside -min 0 $return_ports

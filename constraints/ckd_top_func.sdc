@@ -1,4 +1,4 @@
-set core_period 1250
+set core_period 1111
 set apb_period 10000
 
 # core clock
@@ -93,7 +93,7 @@ set_false_path -hold -from [get_ports presetn]
 # apb crossing
 # the request reaches clk_core through a two-flop synchronizer while the address and data wait in pclk
 # registers, so one core period keeps the held words well ahead of the synchronized request
-set crossing_bound 1250
+set crossing_bound $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] $crossing_bound
 # pclk and clk_core are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

@@ -9,27 +9,27 @@ gds = "build/ckd_part/final/ckd_part.gds"
 # port budgets of the partition, derived from the top's in the specification, section Timing budgets
 [[timing.port]]
 name = "dfi_*"
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name = "rdi_*"
-input_ns = [0.0, 0.62]
-output_ns = [0.0, 0.62]
+input_ns = [0.0, 0.645]
+output_ns = [0.0, 0.645]
 
 [[timing.port]]
 name = "rty_*"
-input_ns = [0.0, 0.62]
-output_ns = [0.0, 0.62]
+input_ns = [0.0, 0.645]
+output_ns = [0.0, 0.645]
 
 [[timing.port]]
 name = "ret_*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.775]
 
 # the error report, map port, reset and scan face the top's own registers
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -1,1 +1,1 @@
-s/^set core_period 1250$/set core_period 900/
+s/^set core_period 1111$/set core_period 900/
