@@ -16,7 +16,7 @@ foreach file [list $flat_dir/flat.def $flat_dir/power.tsv $bump_file] {
 set flat_limit_pct 3.0
 
 # the memories draw their stated figure at one access per cycle, in place of the power file's
-set memory_watts {fakeram7_64x28 1.0e-3 fakeram7_256x32 2.0e-3}
+set memory_watts {fakeram7_64x28 1.125e-3 fakeram7_256x32 2.25e-3}
 
 # libraries and the flat layout
 read_lef $tech_lef

@@ -107,12 +107,12 @@ set peak_factor 1.25
 set drop_limit_pct 2.5
 
 # peak power estimate
-# each partition draws 20 mW with its two tables at 1.0 mW and its map at 2.0 mW; the south band holds
-# 5,136 DFI port buffers at about 1 uW each with random data, and the north band 5,300 port buffers
-# and the top's logic, whose counters take every burst's correction
-set partition_watts 0.020
-set south_band_watts 0.005
-set north_band_watts 0.011
+# at 900 MHz each partition draws 22.5 mW with its two tables at 1.125 mW and its map at 2.25 mW; the south
+# band holds 5,136 DFI port buffers at about 1.1 uW each with random data, and the north band 5,300 port
+# buffers and the top's logic, whose counters take every burst's correction
+set partition_watts 0.0225
+set south_band_watts 0.0056
+set north_band_watts 0.0124
 set load_pitch 2.16
 
 # routing
