@@ -2,7 +2,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_SOURCES := -f rtl/ckd_top.f -f sim/models.f model/ckd_ref_pkg.sv tb/ckd_tb_pkg.sv tb/ckd_tb.sv
 SIM_DEPENDS := $(shell cat rtl/ckd_top.f rtl/ckd_part.f sim/models.f 2>/dev/null | grep '\.sv$$') \
                model/ckd_ref_pkg.sv tb/ckd_tb_pkg.sv tb/ckd_tb.sv
-SIM_PERIOD := +period_ns=1.25
+SIM_PERIOD := +period_ns=1.111
 
 # one word a run, its plusargs joined by commas
 SIM_RUNS := test=workload test=retry test=core_reset test=apb_reset test=framing test=marks \
