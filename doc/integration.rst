@@ -7,14 +7,19 @@ and the shared logic in a band along its north edge. It sits between the PHY at
 its south edge and the scheduler and fabric at its north edge, and it is fed by
 bumps over its whole area.
 
-Release 1.1 changes only the top; its figures are in section Release 1.1.
-The other figures in these notes come from the closing run at commit 82462bd, as
-named in each table: the partition's layout part-final-14, its whole sign-off
-run part-signoff-14 and its release run part-release-14, the top's layout
-top-final-14, its whole sign-off run top-signoff-14, and the project's own
-flat analyses of these layouts. Every sign-off run of both levels ends in
-SIGNOFF PASS, so the block is signed off. What the runs leave open is listed in
-the last section.
+These notes describe release 2.0, which runs ``clk_core`` at 900 MHz (1.111 ns)
+to carry DDR5-7200 and holds release 1.1's function in its sources. It keeps
+release 1.0's outline, partition pitch, pin map, bump map and grid structure,
+so the placement, pin and grid tables below hold for it. The figures of
+layouts, clocks, timing, IR and scan chains in these notes are release 1.0's
+unless named otherwise, from its closing run at commit 82462bd: the partition's
+layout part-final-14, its whole sign-off run part-signoff-14 and its release
+run part-release-14, the top's layout top-final-14, its whole sign-off run
+top-signoff-14, and the project's own flat analyses of these layouts. These
+sign-off runs end in SIGNOFF PASS at both levels. Release 1.1 changed only the
+top, and its figures are in section Release 1.1. The figures of release 2.0 are
+given in the README, section Targets and results. What the runs of releases 1.0
+and 1.1 leave open is listed in the last section.
 
 Deliverables
 ------------
@@ -521,6 +526,10 @@ the fast corner costs a hold buffer on each of its 640 DFI inputs, so the fast
 corner is trimmed to stop short of that level. The trim is done once on
 estimated wires after the tree and once more on the extracted routed top.
 
+Release 2.0 keeps this structure and builds the top's own tree again for
+release 1.1's registers. Its trims are set on its own layout, so the places,
+trim counts and arrivals in this section are release 1.0's.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 14 46 16
@@ -593,7 +602,7 @@ of its constraints, and ran at SS and FF only.
      - 167.7, 160.7 to 185.6
      - 167.9, 161.7 to 178.3
 
-All figures of this table are from run part-final-14.
+All figures of this table are release 1.0's, from run part-final-14.
 
 The same view gives the delay from the ``clk_core`` pin to each output, which
 includes the insertion delay. The table gives the shortest early and the
@@ -716,7 +725,11 @@ the flat analysis of the whole die (both run top-final-14).
      - 313.8, 317.2
 
 Every pin arrives ahead of its target, by 16.5 to 39.8 ps at SS and by 4.0 to
-15.7 ps at FF.
+15.7 ps at FF. The port registers of ``u_part5`` and ``u_part6`` arrive about
+13 ps after the die's mean at SS, which the partition's own sign-off cannot
+see. Release 2.0's partition budgets each give up 25 ps for such an offset, and
+its trims must hold the mean of every placement within 25 ps of the die's mean
+at SS and at FF (specification, section Timing budgets).
 
 Insertion delay of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -764,15 +777,16 @@ registers, 596.3 ps at SS and 339.1 ps at FF at the same stage.
      - 86
      - 70.1, 69.0 to 71.5
 
-The flat timing of the whole die across both levels gives a setup slack of
-+31.6 ps in the mode ``func`` and +851.2 ps in the mode ``shift`` at SS, and a
-hold slack of +6.3 ps at FF in both modes (run top-final-14). The die's port
-registers of ``clk_core`` lie up to 50.8 ps (SS) and 31.7 ps (FF) from their
-mean. They are held to the bar of the sign-off clocks check, the larger of 5%
-of the period and 30 ps, which is 62.5 ps for ``clk_core``, so they pass. The
-latest of them are the top's 16 registers that launch ``scan_out[15:0]``,
-which arrive at a mean of 596.2 ps at SS, about 41 ps after the die's mean
-(section Port budgets).
+In release 1.0 the flat timing of the whole die across both levels gives a
+setup slack of +31.6 ps in the mode ``func`` and +851.2 ps in the mode
+``shift`` at SS, and a hold slack of +6.3 ps at FF in both modes (run
+top-final-14). The die's port registers of ``clk_core`` lie up to 50.8 ps (SS)
+and 31.7 ps (FF) from their mean. The latest of them are the top's 16
+registers that launch ``scan_out[15:0]``, which arrive at a mean of 596.2 ps at
+SS, about 41 ps after the die's mean (section Port budgets). They are held to
+the bar of the sign-off clocks check, the larger of 5% of the period and
+30 ps, which was 62.5 ps for ``clk_core`` at 800 MHz, so they pass. At 900 MHz
+the bar is 55.6 ps, and release 2.0's flow aims at 40 ps at SS and at FF.
 
 Port budgets
 ------------
@@ -838,21 +852,23 @@ section Timing budgets. The budgets are those of the top's locked limits and of
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - Tester
      - ``clk_core``
-     - 625, 0 (``func``) and 5,000, 0 (``shift``)
-     - 625, 0 (``func``) and 5,000, 0 (``shift``)
+     - 555, 0 (``func``) and 5,000, 0 (``shift``)
+     - 555, 0 (``func``) and 5,000, 0 (``shift``)
    * - ``scan_in[16]``, ``scan_out[16]``
      - Tester
      - ``pclk``
      - 5,000, 0
      - 5,000, 0
 
-The top's layout flow times the top against the mean arrival at its own
-registers, which its tree can bring up to about 120 ps after the mean of the
-whole die, whose registers are mostly the partitions'. The scan outputs of
-chains 0 to 15 are launched by the top's own registers, so the flow holds
-``scan_out[15:0]`` to 745 ps in ``func``, 120 ps tighter than their budget
-(``constraints/ckd_top_flow.sdc``). The flat timing of the die and sign-off
-hold them to the budget itself.
+The top's layout flow and sign-off time the top against the mean arrival at
+its own registers, while the flat timing of the die counts from the mean of the
+whole die, whose registers are mostly the partitions'. In release 1.0 the two
+means were 596.3 ps and 557.3 ps at SS. The scan outputs of chains 0 to 15 are
+launched by the top's own registers, so the flow holds ``scan_out[15:0]``
+tighter than their budget by the measured offset between the two means plus
+20 ps, and each run records the offset. Release 1.0's flow used a fixed 120 ps
+(745 ps at 1.25 ns). Sign-off and the flat timing hold them to the budget
+itself.
 
 Each input was timed with a BUFx2 driving it and each output into 10 fF for
 the neighbour's pin and wire. A weaker driver or a heavier load must be timed
@@ -860,7 +876,7 @@ again against the block's views.
 
 ``rst_core_n`` and ``presetn`` are asynchronous and active low, and they have
 no budget. Each is launched at an edge of its own clock with no delay outside,
-its path inside the block is bounded to one period of that clock (1,250 ps for
+its path inside the block is bounded to one period of that clock (1,111 ps for
 ``rst_core_n`` in ``func``, 10,000 ps in ``shift`` and for ``presetn``), and
 it has no hold check. Each is synchronized inside, and the logic behind it
 resets synchronously, so its clock must run while it is low. Each must stay
@@ -919,6 +935,13 @@ Interface. Each row names its section there.
        the reset before the clear ends, and the scheduler discards the retry
        requests that it took before the reset.
 
+A scheduler must not make ``rdi_valid`` wait for a ready of the same cycle.
+The ready would take the 560 ps of its output budget to reach the scheduler,
+and valid would need another 560 ps of input budget to return. With the 35 ps
+setup uncertainty that is 1,155 ps in one cycle, more than the 1,111 ps
+period. The interface therefore lets ``rdi_valid`` stand without a ready
+(Interface, section Read-issue port).
+
 The design has these stated limits, from the specification, section Stated
 limits.
 
@@ -938,7 +961,7 @@ Each partition has its own grid with its M6 straps as supply pins. The top
 feeds them from M7 straps over the whole die, spreads the bumps' current on M8
 and M9, and has a grid of its own in the two bands. The pitch below is that of
 each pair of VDD and VSS straps. The grid is that of runs part-final-14 and
-top-final-14.
+top-final-14, and release 2.0 keeps its structure.
 
 .. list-table::
    :header-rows: 1
@@ -1018,11 +1041,14 @@ on 76 straps and ``VSS`` on 77, and the top's LVS check passes with them (run
 top-signoff-14).
 
 The requirements limit the static drop to 3% of each rail at 1.25 times peak
-power, analysed flat at every placement. That is 2.4% at peak, which the locked
-limits share as 0.4% for the partition, from its M6 pins, and 2.0% for the top,
-from the bumps to the partition pins. Each level's sign-off measures its own
-share at its own peak power, and a script of the project analyses the whole die
-flat at 1.25 times the sign-off power.
+power, analysed flat at every placement. That is 2.4% at peak, which release
+2.0's locked limits share as 0.5% for the partition, from its M6 pins, and
+1.9% for the top, from the bumps to the partition pins. Releases 1.0 and 1.1
+shared it as 0.4% and 2.0%, and the specification, section Power, gives the
+reason for the change. Each level's sign-off measures its own share at its own
+peak power, and a script of the project analyses the whole die flat at 1.25
+times the sign-off power. The table gives release 1.0's results against its
+own limits.
 
 .. list-table::
    :header-rows: 1
@@ -1049,12 +1075,13 @@ flat at 1.25 times the sign-off power.
      - VDD 1.339%, VSS 1.164%
      - top-ir-grid-03
 
-The flat analysis takes the SRAMs at the power of the specification, section
-Power, 1.0 mW for each fakeram7_64x28 (16 on the die) and 2.0 mW for each
-fakeram7_256x32 (8 on the die) at one access a cycle, before the factor of
-1.25. With them the die draws 97.81 mW after the factor (runs part-final-14
-and top-final-14). The partition's own sign-off power on the peak workload is
-11.90 mW at the typical corner (run part-signoff-14).
+Release 1.0's flat analysis took the SRAMs at 1.0 mW for each fakeram7_64x28
+(16 on the die) and 2.0 mW for each fakeram7_256x32 (8 on the die) at one
+access a cycle, before the factor of 1.25. With them the die drew 97.81 mW
+after the factor (runs part-final-14 and top-final-14). Release 2.0 takes them
+at 1.125 mW and 2.25 mW, scaled to 900 MHz (specification, section Power). The
+partition's own sign-off power on the peak workload was 11.90 mW at the typical
+corner in release 1.0 (run part-signoff-14).
 
 .. list-table::
    :header-rows: 1
@@ -1121,9 +1148,10 @@ and top-final-14). The partition's own sign-off power on the peak workload is
      - 5.85
      - 0.835
 
-This table is the flat analysis of runs part-final-14 and top-final-14 at 1.25
-times the sign-off power, from ``doc/reports/flat_ir.rpt``. The worst point of
-every placement is at its north edge, over an in-flight table.
+This table is release 1.0's flat analysis of runs part-final-14 and
+top-final-14 at 1.25 times the sign-off power, from
+``doc/reports/flat_ir.rpt``. The worst point of every placement is at its north
+edge, over an in-flight table.
 
 Test
 ----
@@ -1165,33 +1193,38 @@ east. Chain 16 holds the ``pclk`` registers. No chain mixes clocks.
      - 92
      - as shifted in
 
-The lengths are those of the final netlists of runs part-final-14 and
-top-final-14, 54,486 registers in all, every one on a chain. The scan check
-holds each chain to a plan drawn from the synthesized netlists, not from the
-netlist under test, and a shift simulation of each final netlist returns the
-expected pattern from every chain (runs part-final-14 and top-final-14).
+The lengths in the table are release 1.0's, from the final netlists of runs
+part-final-14 and top-final-14, 54,486 registers in all, every one on a chain.
+Release 1.1 added ten registers to each core chain, and release 2.0's chains
+follow its own synthesized netlists. The scan check holds each chain to a plan
+drawn from the synthesized netlists, not from the netlist under test, and a
+shift simulation of each final netlist returns the expected pattern from every
+chain (runs part-final-14 and top-final-14).
 
-``scan_en`` selects the scan input of every flop and opens every clock gate,
-so the whole chain shifts. ``test_mode`` passes ``rst_core_n`` and
-``presetn`` around their two-flop synchronizers, so the tester controls the
-resets directly. Synthesis keeps each synchronizer a module of its own
+``scan_en`` selects the scan input of every flop and opens every clock gate, so
+the whole chain shifts. ``test_mode`` passes ``rst_core_n`` and ``presetn``
+around their two-flop synchronizers, so the tester controls the resets
+directly. Synthesis keeps each synchronizer a module of its own
 (``u_core_reset_sync`` and ``u_apb_reset_sync``), so that its bypass stays
-behind its two flops, and the top's own logic comes to 18,121 cells after
-synthesis (run top-final-14). ``test_mode`` also holds the SRAMs' chip enable
-and write enable low, as ``scan_en`` does, so shift never writes a memory. In
-test, chains 0 to 15 shift on ``clk_core`` and chain 16 on ``pclk``, both at
-100 MHz, with both resets held still. The mode ``shift`` of the constraints
-has ``scan_en`` and ``test_mode`` high. In use both are held low. Leaving test
-mode needs both resets with both clocks running, because the synchronizers
-that the bypass hands back to still hold scan data.
+behind its two flops, and the top's own logic came to 18,121 cells after
+synthesis in release 1.0 (run top-final-14). ``test_mode`` also holds the
+SRAMs' chip enable and write enable low, as ``scan_en`` does, so shift never
+writes a memory. In test, chains 0 to 15 shift on ``clk_core`` and chain 16 on
+``pclk``, both at 100 MHz, with both resets held still. The mode ``shift`` of
+the constraints has ``scan_en`` and ``test_mode`` high. In use both are held
+low. Leaving test mode needs both resets with both clocks running, because the
+synchronizers that the bypass hands back to still hold scan data.
 
 Release 1.1
 -----------
 
-Release 1.1 is an ECO on the released top. The partitions, their views, the
-floorplan, the pin map, the bump map, the grid and every unchanged cell of the
-top keep their release 1.0 layout; ``releases/1.0/views.csv`` holds the digests
-that the partition's views are compared with (runs closing-15 and closing-16).
+Release 1.1 was built at commit 4976b3e as an ECO on the released top. The
+partitions, their views, the floorplan, the pin map, the bump map, the grid
+and every unchanged cell of the top kept their release 1.0 layout, and
+``releases/1.0/views.csv`` holds the digests that the partition's views were
+compared with (runs closing-15 and closing-16). Release 2.0 carries the same
+registers and reset bypass in its sources and lays out both levels again, so
+the ECO's clock twins are not part of it.
 
 New registers
 ~~~~~~~~~~~~~
@@ -1275,8 +1308,10 @@ and its report ``doc/reports/flat_ir_1.1.rpt``.
 What was not checked
 --------------------
 
-- The top's sign-off run top-signoff-14 passes every check (29), among them
-  routing with no marker, crossings 8 of 8, LVS, and the clocks, sdc,
+The items below come from the sign-off of releases 1.0 and 1.1.
+
+- Release 1.0's top sign-off run top-signoff-14 passes every check (29), among
+  them routing with no marker, crossings 8 of 8, LVS, and the clocks, sdc,
   constrained and exceptions checks that read the top's timing audit, which
   took 98 minutes a mode (run record closing-14). Its setup slack is +63.2 ps
   at SS and its hold slack +9.8 ps at FF; the figures are recorded in
@@ -1291,8 +1326,9 @@ What was not checked
   derate of 10% in place of 5% at every corner, and paths through them, with
   the partition's and the top's slow and fast timing views, are estimates.
 - The SRAMs have no layout in the kit, only an abstract, so DRC and LVS see
-  them at their LEF pins. Their power in the IR analysis is the assumed
-  1.0 mW and 2.0 mW (section Power).
+  them at their LEF pins. Their power in the IR analysis is assumed, 1.0 mW
+  and 2.0 mW in releases 1.0 and 1.1 and 1.125 mW and 2.25 mW in release 2.0
+  (section Power).
 - The partition's DRC deck ran on 36 of its 95 windows, and 18,098 markers in
   11 rules that the kit's stock blocks also break were not judged (runs
   part-signoff-14 and part-release-14). The kit has no LVS deck, so LVS traces

@@ -4,7 +4,9 @@ Interface
 This chapter defines what is seen at the ports of ``ckd_top`` and ``ckd_part``
 and in the register file, cycle by cycle where it matters. It is written so that
 a testbench can be built from it alone. Arithmetic of the code is given in the
-specification chapter, section "Code and decoding".
+specification chapter, section "Code and decoding". Release 2.0 runs
+``clk_core`` at 900 MHz in place of 800 MHz, and every cycle that this chapter
+specifies at the ports and in the register file is as in release 1.1.
 
 Conventions
 -----------
@@ -31,7 +33,7 @@ Clocks, reset and test
 ============== ===== ===== ==============================================================
 Port           Dir   Width Description
 ============== ===== ===== ==============================================================
-clk_core       in    1     Core clock, 800 MHz
+clk_core       in    1     Core clock, 900 MHz (1.111 ns)
 rst_core_n     in    1     Synchronized core reset, active low; registered again at the pin
 scan_en        in    1     Scan shift enable
 test_mode      in    1     Test mode; bypasses reset synchronizers, holds SRAMs disabled
@@ -147,7 +149,7 @@ under the channel names above, and the following.
 =============== ===== ===== ==============================================================
 Port            Dir   Width Description
 =============== ===== ===== ==============================================================
-clk_core        in    1     Core clock, 800 MHz
+clk_core        in    1     Core clock, 900 MHz (1.111 ns)
 rst_core_n      in    1     Core reset, asynchronous, active low
 pclk            in    1     APB clock, 100 MHz, asynchronous to ``clk_core``
 presetn         in    1     APB reset, asynchronous, active low
@@ -253,6 +255,9 @@ Output                                      Cycle, alone      Cycle, at most
                                                               holds no other request
 =========================================== ================= =====================
 
+At 900 MHz the bounds of 3 and 6 cycles are 3.33 ns and 6.67 ns. Releases 1.0
+and 1.1 had the same cycles at 800 MHz, 3.75 ns and 7.5 ns.
+
 When both subchannels have an event at cycle 0 in the same cycle (a burst, a
 framing error or dropped data), subchannel A is served at the first cycle in
 the table and B one cycle later, on every output.
@@ -265,7 +270,7 @@ Read-issue port
 
 A read is taken at a rising edge where ``rdi_valid`` is high and the ready of
 its kind is high: ``rdi_ready`` when ``rdi_retry`` is 0, ``rdi_retry_ready``
-when it is 1. ``rdi_valid`` and the payload need not wait for a ready and may
+when it is 1. ``rdi_valid`` and its payload need not wait for a ready. They may
 change while no read is taken, so the scheduler can replace a new read that was
 not taken with a re-issued one. The scheduler issues the read to the DRAM only
 after the transfer.
@@ -275,8 +280,10 @@ to cycle ``t``.
 
 The scheduler keeps these rules.
 
-- At most one read of each subchannel is taken every two cycles, which is
-  DDR5's burst spacing at 6400 MT/s. Reads of the other subchannel may be taken
+- At most one read of each subchannel is taken every two cycles. This is
+  DDR5-7200's burst spacing at DFI's 1:4 ratio. A cycle carries eight beats and
+  a BL16 burst takes two valid cycles, so back-to-back bursts of one subchannel
+  come every two cycles (2.22 ns). Reads of the other subchannel may be taken
   in between.
 - The first valid cycle of a read's burst comes at least 12 cycles after the
   read is taken. This shortest round trip covers the read-ahead of the
@@ -533,7 +540,7 @@ Arbiter takes the access, cycle ``A`` ends       5th
 ================================================ ================================
 
 This holds when the core domain is out of reset and its clear, the crossing is
-idle, and the clocks run at their periods of 1.25 ns and 10 ns. An access may
+idle, and the clocks run at their periods of 1.111 ns and 10 ns. An access may
 follow another access that crossed to the core domain with no idle ``pclk``
 cycle between them, so that ``E`` is the second ``pclk`` edge after the edge at
 which the previous ``apb_pready`` rose. The acknowledge of the previous access
