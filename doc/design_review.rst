@@ -5,9 +5,10 @@ This table keeps the faults that were shown in the plan before design work
 (R1 to R14), in a second pass over it (cases 1 to 4), in the review of the
 layouts before release (cases 5 to 8), in the reading of release 1.0 that led
 to release 1.1 (cases 9 and 10), and in the review of the plan of release 1.1
-(E1 to E8). Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. The runs of release 1.1
-are named in its release record.
+(E1 to E8). The review of the plan of release 2.0 (S1 to S9) has a section of
+its own. Each row gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. The runs of release 1.1 are
+named in its release record.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +307,108 @@ are named in its release record.
      - The new registers are spread over the core chains by the plan's shares
        (10 each), inside the top's own segment and away from its ends.
      - ``make eco-scan-top-check`` (chain plan drawn from the ECO's netlist)
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0 runs ``clk_core`` at 900 MHz (1.111 ns) on both levels,
+with release 1.1's function in the sources and its bench locked. Its review
+found the cases below, and each changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Flat, the return path has 1,111 - 35 - 690 = 386 ps from the die's mean
+       clock arrival. The plan gave the partition 750 ps outside (326 ps from
+       its own mean) and the north band 60 ps, the whole 386 ps. In release
+       1.0 the port registers of ``u_part5`` were 13 ps later than the die's
+       mean at SS, so a partition that meets its return budget exactly passes
+       its own sign-off and misses flat by 13 to 25 ps.
+     - serious
+     - Each partition budget gives up a placement allowance of 25 ps (DFI
+       505 ps, read issue and retry 645 ps, return 775 ps), and the top's
+       trims hold the mean of every placement within 25 ps of the die's at SS
+       and FF.
+     - Flat timing at 1.111 ns with each placement's port-register offset in
+       the run record (``make flat-timing``, ``make port-clocks``)
+   * - S2
+     - The plan rebuilt the top's clock as one tree, which release 1.0 had
+       tried and left. Its first single tree (top-cts-08) brought the
+       partition pins in at 122.2 to 212.7 ps at FF against 156.8 ps, put the
+       latest register of ``u_part7`` 56.1 ps after the die's mean, over the
+       55.6 ps bar at 900 MHz, and filled the south band with 4,618 hold
+       buffers.
+     - serious
+     - Release 1.0's partition spine and both trims stay. Only the top's own
+       tree is built again, for release 1.1's registers and without twins,
+       and the clock stage is passed only when the flat port-clock script
+       reads 40 ps or less at SS and FF.
+     - The port-clock script (``make port-clocks``) on the clock stage and on
+       the final top
+   * - S3
+     - The flow and the top's sign-off count from the mean of the top's own
+       registers (596.3 ps at SS in release 1.0), the flat script from the
+       die's mean (557.3 ps). Without the 120 ps margin on the scan outputs,
+       ``scan_out[3]`` would read +1.1 ps in the flow and -37.9 ps flat at
+       900 MHz. Release 1.0 without it had already missed flat by 16.2 ps at
+       ``scan_out[1]``.
+     - serious
+     - The flow's constraint on the core scan outputs stays tighter than
+       sign-off's by the measured offset between the two means plus 20 ps,
+       and each run records the offset.
+     - Flat timing in both modes (``make flat-timing``), with the offset
+       recorded in each run
+   * - S4
+     - The lock now holds the 900 MHz limits and release 1.1's bench. At
+       commit 4976b3e the limits read 1.25 ns and the bench is release 1.0's,
+       so a sign-off of that commit fails its lock check, and the sign-off
+       record at that commit lacks the ECO's figures.
+     - serious
+     - ``make release-1.1`` rebuilds release 1.1's views from that commit
+       outside the project's folder and compares them with the committed
+       ``releases/1.1/views.csv``. It runs no sign-off.
+     - ``make release-1.1``, run record release-1.1-rebuild
+   * - S5
+     - The plan put flat timing about 76 ps short at 900 MHz. Release 1.1's
+       top had +50.1 ps and flat timing +16.6 ps, and the period loses 139 ps,
+       so the top starts about 89 ps short and flat timing about 122 ps.
+     - minor
+     - The plan's starting figures were corrected.
+     - The run records of release 2.0
+   * - S6
+     - An older section of the plan made ``rdi_valid`` wait for a ready. At
+       900 MHz that needs 560 + 560 + 35 = 1,155 ps in one cycle of 1,111 ps.
+     - minor
+     - The interface's rule stands, and ``rdi_valid`` need not wait for a
+       ready. The integration notes say why the scheduler must not make it
+       wait.
+     - Integration notes, section Port budgets
+   * - S7
+     - The top's cell ceiling was 26,000 in the plan and 36,000 in the
+       limits.
+     - minor
+     - It is 36,000 in both, twice the corrected 18,000.
+     - The top's locked limits (cells 36,000)
+   * - S8
+     - The 40 ps clock aim said every corner, but the flat scripts run at SS
+       and FF only.
+     - minor
+     - The aim is 40 ps at SS and at FF.
+     - Specification, section Clocks, resets, modes and test
+   * - S9
+     - The locked bench had run only with its clocks at 8:1. At 1.111 ns they
+       are 9:1 and their phases sweep the period, so a ``pclk`` edge can meet
+       a ``clk_core`` edge in the bench's model of when an APB access reaches
+       the core.
+     - minor
+     - The bench is run at 1.111 ns on release 1.1's function before any
+       change for speed.
+     - The locked bench's twelve runs at 1.111 ns on release 1.1's function
+       in the sign-off's simulator, all passing (run record bench-2.0-01)
