@@ -39,8 +39,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
-set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
-set rows [expr {int(ceil($sites * $site_width * $aspect / $row_height))}]
+set sites $outline_sites
+set rows $outline_rows
+puts [format "floorplan: the netlist asks for %.1f um2 of core at %.0f%%, the frozen core holds %.1f um2" \
+  $core_area [expr {$utilization * 100}] [expr {$sites * $site_width * $rows * $row_height}]]
 
 # a row of margin at the short edges keeps the outer rails inside the die
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space [list $row_height $row_height 0 0]

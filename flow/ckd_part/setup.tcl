@@ -42,7 +42,12 @@ set utilization 0.52
 # taps, placement repair, the clock tree, hold buffers and port buffers add about 15% to the
 # netlist with its scan flops, so the routed layout comes to 52%
 set growth 1.15
-set aspect 4.0
+
+# the outline was frozen with the RTL of release 1.0 at 45.792 x 183.870 um, which its first synthesis gave at
+# 52%; it stays for every later netlist, since the top's pitch and pin map are built on it
+set outline_sites 848
+set outline_rows 679
+
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
