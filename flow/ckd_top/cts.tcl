@@ -101,7 +101,7 @@ for {set count 0} {1} {incr count} {
   if {$count == $clock_trim_limit} {
     flow_fail "the partitions' clock pins are still late behind $count delay buffers at the tree's root"
   }
-  set buffer [get_full_name [insert_buffer -buffer_cell $clock_trim_buffer -load_pins $tree_load \
+  set buffer [get_full_name [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $tree_load \
     -buffer_name clkbuf_delay_tree -net_name clknet_delay_tree]]
   lappend trim_buffers $buffer
   estimate_parasitics -placement

@@ -130,9 +130,13 @@ set place_density 0.65
 
 # clock tree, in ps
 # the tree balances the top's registers against the partitions' clock pins less the insertion delay that
-# their timing views state
+# their timing views state; the partitions' clocks carry 57 ps of wire in their spine and their own trees, so
+# they are 1.62 times slower at SS than at FF, against 1.75 for a tree of LVT buffers alone, which put the
+# top's registers 55 to 80 ps after the partitions' at SS once they were level at FF; SLVT buffers (1.62)
+# let the top's own tree follow the partitions at both corners
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_max_slew 60
 
