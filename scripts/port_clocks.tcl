@@ -9,6 +9,10 @@ if {$mode ne "func"} {
 set skew_fraction 0.05
 set skew_floor 30.0
 
+# the clock tree's own aim for the die's clk_core port registers, tighter than the bar, so that the top's trims
+# keep every placement within the 25 ps that each partition budget leaves for it
+set flat_core_aim 40.0
+
 # pins that carry no budget against a clock: the clocks, the test controls held still in use, and at the top
 # the asynchronous resets, which meet only their synchronizers
 set quiet_pins [dict get {part {clk_core scan_en test_mode} flat {clk_core pclk scan_en test_mode rst_core_n presetn}} $level]
@@ -190,6 +194,20 @@ dict for {clock pins} $by_clock {
   }
   result [expr {$worst <= $limit}] [format "%s %s %s port registers: %d, arrival %.1f to %.1f ps, spread %.1f ps, at most %.1f ps from their mean %.1f ps (limit %.1f)" \
     $level $corner $clock $count $low $high $width $worst $mean $limit]
+  if {$level eq "flat" && $clock eq "clk_core"} {
+    result [expr {$worst <= $flat_core_aim}] [format "%s %s %s port registers at most %.1f ps from their mean (the tree's aim %.1f)" \
+      $level $corner $clock $worst $flat_core_aim]
+
+    # the top's flow and sign-off count port budgets from the mean of the top's own registers, this check from
+    # the die's, and the flow's scan output constraint is set from the gap
+    set own [lmap pin [dict get $sinks_of $clock] {
+      if {[lsearch -exact $partitions [lindex [split $pin /] 0]] >= 0} continue
+      set pin
+    }]
+    set own_mean [lindex [spread $own] 4]
+    puts [format "port_clocks: %s %s %s the top's own %d registers at a mean of %.1f ps, the die's port registers at %.1f ps, offset %.1f ps" \
+      $level $corner $clock [llength $own] $own_mean $mean [expr {$own_mean - $mean}]]
+  }
   puts "  earliest $earliest, latest $latest"
 }
 finish port_clocks
