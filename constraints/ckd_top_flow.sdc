@@ -10,7 +10,9 @@ set_input_delay {*}$core_outside -min 0 $test_ports
 # both inputs are constant in every sign-off mode, so their own paths need hold only, and setup repair leaves them
 set_false_path -setup -from $test_ports
 
-# the flow times the top against the mean clock arrival of its own registers, which lies up to 120 ps after that
-# of the whole die, whose registers are mostly the partitions'; the scan outputs of chains 0 to 15 are launched by
-# the top's registers, so the flow holds them 120 ps tighter and the flat die keeps their half period
-set_output_delay {*}$core_outside -max [expr {$core_period / 2 + 120}] $core_scan_out
+# the flow times the top against the mean clock arrival of its own registers, the flat die against that of the
+# die's port registers, most of them the partitions'; the scan outputs of chains 0 to 15 are launched by the
+# top's registers, so the flow holds them tighter by the measured offset between the two means at SS, where it
+# is positive, plus 20 ps; the port-clock check prints the offset (-9.9 ps in run top-final-18)
+set scan_out_offset -9.9
+set_output_delay {*}$core_outside -max [expr {$core_period / 2 + max($scan_out_offset, 0) + 20}] $core_scan_out
