@@ -20,33 +20,12 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=tools/pnr_hooks.tcl
 PYTHON_EXE ?= python3
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_views.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: handoff handoff-part-views handoff-collect handoff-case handoff-1.0 handoff-1.1 handoff-1.1-collect
+.PHONY: handoff handoff-part-views handoff-collect handoff-case
 
-# make handoff builds the current release, 1.1
-handoff: handoff-1.1
-
-# release 1.0: every hand-off view of both levels, with whatever it needs built first, one after another, in
-# $(BUILD)/handoff-1.0
-.NOTPARALLEL: handoff-1.0
-handoff-1.0: gds-part handoff-part-views gds-top flat-ir
-	$(MAKE) --no-print-directory handoff-collect HANDOFF_DIR=$(BUILD)/handoff-1.0
-
-# release 1.1, in $(BUILD)/handoff: the unchanged partition, the ECO'd top with its own sign-off report and flat IR,
-# and the views compared with release 1.0's digests, where only the top may differ
-HANDOFF_ECO_DIR ?= $(BUILD)/handoff
-HANDOFF_ECO_IR_REPORT ?= doc/reports/flat_ir_1.1.rpt
-HANDOFF_ECO_IR_MAP ?= doc/images/flat_ir_1.1.png
-HANDOFF_ECO_VARS = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_TOP_FINAL=$(ECO_BUILD)/final HANDOFF_TOP_LEVEL=$(ECO) \
-  HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF)/report.json HANDOFF_FLAT_IR=$(ECO_FLAT_IR) \
-  HANDOFF_IR_REPORT=$(HANDOFF_ECO_IR_REPORT) HANDOFF_IR_MAP=$(HANDOFF_ECO_IR_MAP) HANDOFF_RELEASE=1.0 HANDOFF_EXPECT_DIFFER=ckd_top
-
-.NOTPARALLEL: handoff-1.1
-handoff-1.1: gds-part handoff-part-views eco-gds
-	$(MAKE) --no-print-directory eco-flat-ir-check
-	$(MAKE) --no-print-directory handoff-collect $(HANDOFF_ECO_VARS)
-
-handoff-1.1-collect:
-	$(MAKE) --no-print-directory handoff-collect $(HANDOFF_ECO_VARS)
+# the current release's hand-off of both levels, with whatever it needs built first, one after another
+.NOTPARALLEL: handoff
+handoff: gds-part handoff-part-views gds-top flat-ir
+	$(MAKE) --no-print-directory handoff-collect
 
 # the partition's views are made again only when missing or older than its final database, because views-part
 # always writes them anew and the top's layout, which reads them, would then be rebuilt from its floorplan

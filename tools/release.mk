@@ -2,19 +2,23 @@ PYTHON_EXE ?= python3
 VIEW_DIGESTS = $(PYTHON_EXE) scripts/view_digests.py
 RELEASE_BUILD ?= $(BUILD)
 RELEASE_OUT ?= $(BUILD)/release_views.csv
-# the ECO flow sets RELEASE_EXPECT_DIFFER=ckd_top; RELEASE_HANDOFF=no checks a build that has no hand-off folder
+# the release whose digests in releases/ check-release holds RELEASE_BUILD to, for instance RELEASE=1.0
+RELEASE ?=
+# RELEASE_EXPECT_DIFFER=LEVEL reports a level's differences without failing on them; RELEASE_HANDOFF=no checks a
+# build that has no hand-off folder
 RELEASE_EXPECT_DIFFER ?=
 RELEASE_HANDOFF ?= yes
 RELEASE_CASE = tests/cases/release_views_changed
 RELEASE_CASE_DIR ?= $(BUILD)/release_case
 
-.PHONY: release-manifest check-release-1.0 check-release-case
+.PHONY: release-manifest check-release check-release-case
 
 release-manifest:
 	$(VIEW_DIGESTS) --build $(RELEASE_BUILD) --out $(RELEASE_OUT)
 
-check-release-1.0:
-	$(VIEW_DIGESTS) --build $(BUILD) --check releases/1.0/views.csv \
+check-release:
+	@test -f releases/$(RELEASE)/views.csv || { echo "check-release: no digests of release '$(RELEASE)' under releases/"; exit 2; }
+	$(VIEW_DIGESTS) --build $(RELEASE_BUILD) --check releases/$(RELEASE)/views.csv \
 	  $(addprefix --expect-differ ,$(RELEASE_EXPECT_DIFFER)) $(if $(filter no,$(RELEASE_HANDOFF)),--skip-handoff)
 
 # digests of an unchanged copy of the partition's build, then the check on the changed copy must fail with exit 1
