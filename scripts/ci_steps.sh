@@ -1,14 +1,10 @@
 # the steps of continuous integration, in order; sourced by scripts/ci.sh
 
-# function: lock, design description, bench, coverage and mutants of both levels and of the ECO's patched copy,
-# the three side by side
-step eco_source make eco-source
+# function: lock, design description, bench, coverage and mutants of both levels, side by side
 start_job function_top signoff_only ckd_top lock,design,bench,coverage,mutants "$build/signoff/ckd_top.function"
 start_job function_part signoff_only ckd_part lock,design,bench,coverage,mutants "$build/signoff/ckd_part.function"
-start_job function_eco signoff_only ckd_top_eco1 lock,design,bench,coverage,mutants "$build/signoff/ckd_top_eco1.function"
 step function_top finish_job function_top
 step function_part finish_job function_part
-step function_eco finish_job function_eco
 step fourstate make fourstate
 step bench_mutations make bench-mutations
 

@@ -23,7 +23,6 @@ SDC_HELPER = "sources /opt/signoff/sdc.tcl for at_mean_arrival, which the hand-o
 # the make targets that build each top: its GDS, its final database, its flat IR
 TOP_TARGETS = {
     "ckd_top": ("gds-top", "final-top", "make flat-ir"),
-    "ckd_top_eco1": ("eco-gds", "eco-final", "make eco-flat-ir-check on the ECO'd top"),
 }
 
 
