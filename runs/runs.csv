@@ -45,3 +45,7 @@ top-signoff-16,2026-12-21,4976b3e,ckd_top,signoff,63.2,0,9.8,0,0,4130,83.7,relea
 eco-signoff-16,2026-12-21,4976b3e,ckd_top_eco1,signoff,50.1,0,0.9,0,0,4276.9,83.9,ECO sign-off with --record: SIGNOFF PASS (30 passed); clock slew 43.6 ps at TT; excepted endpoints 5646 of 38652 (1.0: 10294 of 38012); crossings 86 with none other; 59 min
 eco-release-16,2026-12-21,4976b3e,ckd_top_eco1,signoff,50.1,0,0.9,0,0,4276.9,83.9,release run (--release) on eco-layout-12 after the ECO's figures were committed (bcca3c7): SIGNOFF PASS (31 passed incl. record 16 of 16); nothing open
 bench-2.0-01,2026-12-22,ae26587,both,bench,,,,,,,,locked bench at 1.111 ns on release 1.1's function: all twelve runs BENCH PASS at both levels; 8000 codewords per kcycle; lost-mark words equal the model's
+part-final-17,2026-12-22,895d858,ckd_part,final,45.6,0,6.9,0,0,4401,52,first layout at 1.111 ns with the 25 ps placement allowance in each budget; worst path the correction outputs; outline grew one row and site to 45.846 x 184.140 um (8442 um2 over the 8420 um2 goal)
+top-cts-17,2026-12-22,895d858,ckd_top,route,-24.4,-160,2.6,0,8,,,top's LVT tree: top registers 55 to 80 ps after the partitions at SS once level at FF; repair on extracted wires stops at -24.4 ps; 8 V6 markers on VSS from the grown partition outline; reroute stopped
+part-final-18,2026-12-22,73fe5b1,ckd_part,final,42.1,0,10.3,0,0,4380,52,outline frozen at release 1.0's 45.792 x 183.870 um
+top-final-18,2026-12-22,89e82df,ckd_top,final,14.7,0,10.2,0,0,71535,84,top's tree in SLVT: partitions within 7 ps of the top's mean at SS; flat func setup +32.7 hold +10.2 shift +853.7 ps; port registers 18.8 (SS) and 30.0 (FF) ps of mean; offset -9.9 ps at SS
