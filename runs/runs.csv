@@ -49,3 +49,4 @@ part-final-17,2026-12-22,895d858,ckd_part,final,45.6,0,6.9,0,0,4401,52,first lay
 top-cts-17,2026-12-22,895d858,ckd_top,route,-24.4,-160,2.6,0,8,,,top's LVT tree: top registers 55 to 80 ps after the partitions at SS once level at FF; repair on extracted wires stops at -24.4 ps; 8 V6 markers on VSS from the grown partition outline; reroute stopped
 part-final-18,2026-12-22,73fe5b1,ckd_part,final,42.1,0,10.3,0,0,4380,52,outline frozen at release 1.0's 45.792 x 183.870 um
 top-final-18,2026-12-22,89e82df,ckd_top,final,14.7,0,10.2,0,0,71535,84,top's tree in SLVT: partitions within 7 ps of the top's mean at SS; flat func setup +32.7 hold +10.2 shift +853.7 ps; port registers 18.8 (SS) and 30.0 (FF) ps of mean; offset -9.9 ps at SS
+release-1.1-rebuild,2026-12-22,13b2fe7,both,views,,,,,,,,make release-1.1: 4976b3e exported outside the checkout and built by its own targets on 8 threads with no sign-off; 28 of 28 views same as releases/1.1/views.csv (0 differ; 0 missing); 26 equal in bytes and both GDS differ only in date stamps; 5 min 20 s
