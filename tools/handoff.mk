@@ -157,6 +157,8 @@ handoff-case:
 	cp -rs $(abspath $(HANDOFF_PART)) $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff/ckd_part
 	rm $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff/ckd_part/ckd_part.gds
 	$(PYTHON_EXE) $(RELEASE_CASE)/move_shape.py $(HANDOFF_PART)/ckd_part.gds $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff/ckd_part/ckd_part.gds
+	$(VIEW_DIGESTS) --build $(BUILD) --level ckd_part --out $(HANDOFF_CASE_DIR)/handoff_release_compare/views.csv \
+	  >$(HANDOFF_CASE_DIR)/handoff_release_compare/manifest.log 2>&1 || { cat $(HANDOFF_CASE_DIR)/handoff_release_compare/manifest.log; exit 1; }
 	$(call handoff_expect,handoff_release_compare,$(VIEW_DIGESTS) --build $(HANDOFF_CASE_DIR)/handoff_release_compare/handoff --handoff \
-	  --level ckd_part --check releases/1.0/views.csv)
+	  --level ckd_part --check $(HANDOFF_CASE_DIR)/handoff_release_compare/views.csv)
 	@echo "handoff-case: every check failed on its case as expected"

@@ -3,7 +3,7 @@
 set -eu
 
 missing=()
-for command in make verilator python3 openroad z3; do
+for command in make verilator python3 openroad; do
   command -v "$command" >/dev/null || missing+=("$command")
 done
 for command in signoff gatesyn laypnr poppy eqcheck; do
@@ -19,7 +19,6 @@ for command in "${missing[@]}"; do
     make) packages+=(make) ;;
     verilator) packages+=(verilator) ;;
     python3) packages+=(python3) ;;
-    z3) packages+=(z3) ;;
     openroad)
       echo "install: openroad is not on PATH"
       exit 1
