@@ -241,15 +241,17 @@ named in its release record.
        reset crossings, with no entry of scheme other.
      - Sign-off crossings and exceptions of ckd_top_eco1, ``make
        eco-bypass-proof`` and its case, ``+test=test_mode`` on the RTL and the
-       netlists (release record 1.1)
+       netlists (release record 1.1); since release 2.0, ``make bypass-proof``
+       and its case on the top
    * - E1
      - The ECO edited the frozen design in place and committed the 1.0 top
        netlist as its base, so make could no longer rebuild the database the
        ECO starts from.
      - serious
      - The 1.0 RTL, bench, constraints and layout scripts stay locked. The
-       changes are patches in ``eco/ckd_top_eco1``, which ``make eco-source``
-       applies to a copy. The ECO is a stage on the rebuilt 1.0 database, with
+       changes were patches in ``eco/ckd_top_eco1``, which ``make eco-source``
+       applied to a copy; they stay in commit 4976b3e and release 2.0 holds
+       them in its sources. The ECO is a stage on the rebuilt 1.0 database, with
        its own configuration ``ckd_top_eco1`` and a ``[frozen]`` table.
      - Sign-off of ckd_top_eco1 with its frozen figures (release record 1.1)
    * - E2
@@ -279,7 +281,8 @@ named in its release record.
        with ``test_mode`` free, and the test-mode run pulses each reset with
        ``test_mode`` high and checks the registers.
      - ``make eco-bypass-proof`` (fails on ``tests/cases/bypass_swapped``),
-       ``+test=test_mode`` on the RTL and, in sign-off, on both netlists
+       ``+test=test_mode`` on the RTL and, in sign-off, on both netlists; since
+       release 2.0, ``make bypass-proof`` and its case on the top
    * - E5
      - A count alone does not say which device went unmarked when two pairs of
        one channel reach ``THRESHOLD`` while the queue is full.
@@ -299,14 +302,17 @@ named in its release record.
      - minor
      - The bypass is an inverter on ``test_mode`` and an AO22, both in the
        wrapper and kept through synthesis.
-     - ``make eco-bypass-proof``, sign-off structure and crossings
+     - ``make eco-bypass-proof`` (``make bypass-proof`` since release 2.0),
+       sign-off structure and crossings
    * - E8
      - The chain plan gives each chain an equal share, and ``scan_out`` holds
        the flat worst path.
      - minor
      - The new registers are spread over the core chains by the plan's shares
        (10 each), inside the top's own segment and away from its ends.
-     - ``make eco-scan-top-check`` (chain plan drawn from the ECO's netlist)
+     - ``make eco-scan-top-check`` (chain plan drawn from the ECO's netlist);
+       since release 2.0 the chains are planned from the top's own synthesis
+       and held by ``make scan-top``
 
 Release 2.0 plan
 ----------------
