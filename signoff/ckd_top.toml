@@ -66,11 +66,6 @@ from = ["rst_core_n"]
 to = ["u_core_reset_sync.stage1"]
 reason = "asynchronous core reset into its two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-reason = "the synchronizer's test-mode bypass (test_mode ? rst_core_n : stage2) is built as one three-term gate whose consensus term rst_core_n & stage2 keeps an arc from the raw reset to the core registers; with test_mode = 0 the gate's output equals stage2 whatever the raw reset, which the equivalence of the netlist with the RTL proves, so the raw reset reaches the core only through the synchronizer"
-
 # the hardened partition, placed eight times; its views come from its own layout
 [[macro]]
 name = "ckd_part"
