@@ -7,7 +7,8 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_chains import OUTPUT_PINS, NetlistError, Parser, is_constant, is_inverter, is_scan_flop  # noqa: E402
+from scan_chains import (OUTPUT_PINS, NetlistError, Parser, is_buffer, is_constant, is_inverter,  # noqa: E402
+                         is_register, is_scan_flop)
 
 PORTS = ("clk", "rst_in_n", "test_mode", "rst_out_n")
 
@@ -41,6 +42,10 @@ class Cut:
                         self.loads[bit].append((cell, pin))
         self.top_outputs = {bit for name, kind in module.directions.items() if kind == "output"
                             for bit in module.bits(name)}
+        self.assigned = {left for left, _ in module.assigns}
+        self.order = module.instances
+        self.repair = {}
+        self.scan_link = {}
 
     def one(self, cell, pin):
         bits = cell.pins.get(pin, [])
@@ -54,6 +59,31 @@ class Cut:
 
     def read_outside(self, net):
         return net in self.top_outputs or any(cell.name not in self.inside for cell, _ in self.loads[net])
+
+    def source(self, net):
+        cells = []
+        while True:
+            if net in self.assigned:
+                raise NetlistError(f"{self.prefix}: {net} is driven by an assign")
+            driver = self.drivers.get(net)
+            if driver is None or not (is_buffer(driver[0].cell) or is_inverter(driver[0].cell)):
+                return net, cells
+            if any(cell.name == driver[0].name for cell in cells):
+                raise NetlistError(f"{self.prefix}: {net} lies on a loop of buffers and inverters")
+            cells.append(driver[0])
+            net = self.one(driver[0], "A")
+
+    def scan_only(self, loads, seen):
+        for cell, pin in loads:
+            if is_scan_flop(cell.cell) and pin == "SI":
+                continue
+            if not (is_buffer(cell.cell) or is_inverter(cell.cell)) or pin != "A" or cell.name in seen:
+                return False
+            seen[cell.name] = cell
+            net = self.one(cell, "Y")
+            if net in self.top_outputs or not self.scan_only(self.loads[net], seen):
+                return False
+        return True
 
     def ports(self):
         flops = [cell for cell in self.cells if is_scan_flop(cell.cell)]
@@ -70,14 +100,28 @@ class Cut:
         if len(bypass) != 1:
             raise NetlistError(f"{self.prefix}: the reset reaches {len(bypass)} cells beside the first flop")
         bypass = bypass[0]
-        bypass_inputs = {bit for pin, bits in bypass.pins.items() if pin not in OUTPUT_PINS for bit in bits}
-        inverters = [cell for cell in self.cells if is_inverter(cell.cell) and self.one(cell, "Y") in bypass_inputs
-                     and not self.driven_inside(self.one(cell, "A"))]
-        if len(inverters) != 1:
-            raise NetlistError(f"{self.prefix}: {len(inverters)} inverters from outside drive {bypass.name}")
-        test_mode = self.one(inverters[0], "A")
-        if test_mode not in bypass_inputs:
-            raise NetlistError(f"{self.prefix}: {bypass.name} does not read {test_mode}")
+
+        # test_mode's source, behind any buffers and inverters that repair put in front of the bypass
+        flop_outputs = {bit for flop in flops for pin, bits in flop.pins.items() if pin in OUTPUT_PINS for bit in bits}
+        sources = set()
+        for pin in bypass.pins:
+            if pin in OUTPUT_PINS or self.one(bypass, pin) == reset:
+                continue
+            source, cells = self.source(self.one(bypass, pin))
+            if source in flop_outputs:
+                continue
+            if source == reset:
+                raise NetlistError(f"{self.prefix}: the reset reaches {bypass.name} at {pin} through other cells")
+            if is_constant(source):
+                raise NetlistError(f"{self.prefix}: {bypass.name} takes {pin} from a constant")
+            driver = self.drivers.get(source)
+            if driver is not None and is_register(driver[0].cell):
+                raise NetlistError(f"{self.prefix}: {bypass.name} takes {pin} from the register {driver[0].name}")
+            sources.add(source)
+            self.repair.update((cell.name, cell) for cell in cells)
+        if len(sources) != 1:
+            raise NetlistError(f"{self.prefix}: {bypass.name} reads {len(sources)} test_mode sources")
+        test_mode = sources.pop()
 
         # the first net after the bypass that leaves the instance; buffers and inverters may stand between
         net = self.one(bypass, "Y")
@@ -100,7 +144,7 @@ class Cut:
             if net in inputs:
                 continue
             driver = self.drivers.get(net)
-            if driver is None or driver[0].name not in self.inside:
+            if driver is None or (driver[0].name not in self.inside and driver[0].name not in self.repair):
                 raise NetlistError(f"{self.prefix}: {net} comes from outside the instance and is no port")
             cell = driver[0]
             if cell.name in kept:
@@ -110,27 +154,40 @@ class Cut:
                 if pin in OUTPUT_PINS or (is_scan_flop(cell.cell) and pin in ("SE", "SI")):
                     continue
                 waiting.extend(bit for bit in bits if not is_constant(bit))
+
+        # test_mode's nets fan out across the die; any other net may leave only toward scan inputs
+        test_mode_nets = {self.one(cell, "Y") for cell in self.repair.values()}
         for cell in kept.values():
             for pin, bits in cell.pins.items():
-                if pin in OUTPUT_PINS and bits[0] != output and self.read_outside(bits[0]):
-                    outside = [load for load in self.loads[bits[0]] if load[0].name not in self.inside]
-                    if not all(is_scan_flop(load.cell) and load_pin == "SI" for load, load_pin in outside):
-                        raise NetlistError(f"{self.prefix}: {bits[0]} of {cell.name} leaves the instance")
-        return [cell for cell in self.cells if cell.name in kept]
+                if pin not in OUTPUT_PINS or bits[0] == output or bits[0] in test_mode_nets:
+                    continue
+                outside = [load for load in self.loads[bits[0]] if load[0].name not in kept]
+                if bits[0] in self.top_outputs or not self.scan_only(outside, self.scan_link):
+                    raise NetlistError(f"{self.prefix}: {bits[0]} of {cell.name} leaves the instance")
+        return [cell for cell in self.order if cell.name in kept]
+
+    def local(self, cell):
+        name = bare(cell.name)
+        return name[len(self.prefix):] if cell.name in self.inside else name
 
     def write(self, path, module_name, ports, cells):
         nets = set()
+        names = [self.local(cell) for cell in cells]
+        if len(set(names)) != len(names):
+            raise NetlistError(f"{self.prefix}: two cells of the cut-out share a name")
 
         def net_name(bit):
             if is_constant(bit):
                 return bit
             if bit in ports:
                 return ports[bit]
+            if bare(bit) in PORTS:
+                raise NetlistError(f"{self.prefix}: the net {bit} is named as a port")
             nets.add(bit)
             return identifier(bit)
 
         lines = []
-        for cell in cells:
+        for cell, name in zip(cells, names):
             pins = []
             for pin, bits in cell.pins.items():
                 # scan held off: SE low and SI a constant, as with scan_en held at 0
@@ -138,7 +195,7 @@ class Cut:
                     pins.append(f".{pin}(1'b0)")
                 else:
                     pins.append(f".{pin}({net_name(bits[0])})")
-            lines.append(f"  {cell.cell} {identifier(bare(cell.name)[len(self.prefix):])} ({', '.join(pins)});")
+            lines.append(f"  {cell.cell} {identifier(name)} ({', '.join(pins)});")
         with open(path, "w") as handle:
             handle.write(f"module {module_name} ({', '.join(PORTS)});\n")
             handle.write("  input clk;\n  input rst_in_n;\n  input test_mode;\n  output rst_out_n;\n")
@@ -167,8 +224,17 @@ def main():
         return 1
     for net, port in ports.items():
         print(f"{args.instance}: {port} = {bare(net)}")
-    print(f"{args.instance}: {len(cells)} cells kept: {' '.join(bare(cell.name)[len(cut.prefix):] for cell in cells)}")
-    left = [bare(cell.name) for cell in cut.cells if cell not in cells]
+    print(f"{args.instance}: {len(cells)} cells kept: "
+          + " ".join(f"{cut.local(cell)} ({cell.cell})" for cell in cells))
+    outside = [cell for cell in cells if cell.name not in cut.inside]
+    if outside:
+        print(f"{args.instance}: {len(outside)} kept from outside the name: "
+              + " ".join(bare(cell.name) for cell in outside))
+    if cut.scan_link:
+        print(f"{args.instance}: {len(cut.scan_link)} buffers and inverters toward scan inputs, left out: "
+              + " ".join(f"{bare(cell.name)} ({cell.cell})" for cell in cut.scan_link.values()))
+    kept = {cell.name for cell in cells}
+    left = [bare(cell.name) for cell in cut.cells if cell.name not in kept]
     if left:
         print(f"{args.instance}: {len(left)} cells of the name outside the cone, left out: {' '.join(left)}")
     return 0
