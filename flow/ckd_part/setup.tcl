@@ -33,7 +33,8 @@ lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 # the kit has typical views only for its memories
 set macro_libs [list $platform_dir/lib/NLDM/fakeram7_64x28.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib]
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# repair sizes and buffers with LVT and RVT cells alone
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # floorplan
 set site asap7sc7p5t

@@ -16,6 +16,7 @@ skip_crosstalk_repair
 set_wire_rc -clock -layer $clock_wire_layer
 
 # clock trees of clk_core and pclk
+unset_dont_use [get_lib_cells [concat $clock_buffers [list $clock_delay_buffer]]]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # port budgets follow the tree from here on
@@ -33,9 +34,8 @@ report_partition_latency cts
 # hold buffers on the DFI inputs, and partitions hung on its trunk slowed the whole tree by 140 ps once routed;
 # the pins move instead to a spine of their own from the clock port, a root buffer, a branch buffer over each half of the die
 # and a leaf buffer at each pin, and trim buffers then bring the middle of each partition's insertion delay level
-# with the top's mean less that delay; a partition late at the fast corner costs a hold buffer on each of its
-# 640 DFI inputs, so the fast corner stops short of that level; the spine's root buffer below the port keeps
-# its wires off the port's net, which feeds the tree too
+# with the top's mean less that delay, within the settings' margin at each corner; the spine's root buffer
+# below the port keeps its wires off the port's net, which feeds the tree too
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc spine_buffer {name master x y input group} {
@@ -108,6 +108,7 @@ for {set count 0} {1} {incr count} {
   set tree_load [get_pins $buffer/A]
 }
 puts "cts: the top's tree waits behind $count delay buffers"
+set_dont_use $dont_use
 
 set targets {}
 foreach corner {slow fast} {

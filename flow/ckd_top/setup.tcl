@@ -37,7 +37,9 @@ foreach vt {RVT LVT SLVT} {
 }
 set fast_macro_libs [list $part_views/ckd_part_fast.lib]
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# repair sizes and buffers with LVT and RVT cells, so that SLVT stays on the clock tree, whose own buffers are
+# freed for it alone
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # floorplan
 set partition_count 8
@@ -147,7 +149,10 @@ set clock_spine_branch BUFx16f_ASAP7_75t_L
 set clock_spine_leaf BUFx8_ASAP7_75t_L
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 set clock_trim_tolerance {slow 13 fast 8}
-set clock_trim_early {slow 0 fast 10}
+# a partition early at FF gains hold on its DFI inputs and loses as much on its return outputs; 10 ps early,
+# as release 1.0 kept it, put two hold buffers (90 ps) on return outputs whose whole path has 386 ps at 900 MHz,
+# so the trims now aim level at both corners
+set clock_trim_early {slow 0 fast 0}
 set clock_trim_limit 10
 
 # repair, in ps
