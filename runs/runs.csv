@@ -50,3 +50,6 @@ top-cts-17,2026-12-22,895d858,ckd_top,route,-24.4,-160,2.6,0,8,,,top's LVT tree:
 part-final-18,2026-12-22,73fe5b1,ckd_part,final,42.1,0,10.3,0,0,4380,52,outline frozen at release 1.0's 45.792 x 183.870 um
 top-final-18,2026-12-22,89e82df,ckd_top,final,14.7,0,10.2,0,0,71535,84,top's tree in SLVT: partitions within 7 ps of the top's mean at SS; flat func setup +32.7 hold +10.2 shift +853.7 ps; port registers 18.8 (SS) and 30.0 (FF) ps of mean; offset -9.9 ps at SS
 release-1.1-rebuild,2026-12-22,13b2fe7,both,views,,,,,,,,make release-1.1: 4976b3e exported outside the checkout and built by its own targets on 8 threads with no sign-off; 28 of 28 views same as releases/1.1/views.csv (0 differ; 0 missing); 26 equal in bytes and both GDS differ only in date stamps; 5 min 20 s
+top-final-19,2026-12-22,0564662,ckd_top,final,16.9,0,10.5,0,0,,84,scan outputs held 20 ps tighter in the flow; flat func setup +29.2 hold +10.3 ps; port registers 16.8 / 33.9 ps; repair put 3431 port buffers on SLVT (top 13.08% die 3.40%); partial sign-off run passed every check it reached (stopped for the next layout)
+part-final-20,2026-12-22,ffb9e0c,ckd_part,final,39.2,0,10.1,0,0,,52.91,repair without SLVT: 19 SLVT cells left from synthesis (0.09%)
+top-final-20,2026-12-22,ffb9e0c,ckd_top,final,22.9,0,10.2,0,0,71591,84,repair without SLVT and trims level at FF; flat func setup +36.8 hold +10.1 ps; port registers 19.0 / 32.8 ps; offset +1.0 ps at SS; SLVT top 0.45% die 0.15%
