@@ -6,13 +6,15 @@ PART_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PART_NETLIST=$(PART_NETLIST) PART_SDC=$(
 LAYPNR = laypnr -threads $(THREADS) -exit
 FLOORPLAN_CASE = tests/cases/check_floorplan
 
-.PHONY: floorplan-part place-part picture-part check-floorplan-part check-floorplan-final check-floorplan-case
+.PHONY: floorplan-part place-part picture-part picture-part-final check-floorplan-part check-floorplan-final check-floorplan-case
 
 floorplan-part: $(PART_LAYOUT)/floorplan/ckd_part.odb
 
 place-part: $(PART_LAYOUT)/place/ckd_part.odb
 
 picture-part: $(PART_LAYOUT)/place/ckd_part.png
+
+picture-part-final: $(PART_LAYOUT)/final/ckd_part.png
 
 $(PART_LAYOUT)/floorplan/ckd_part.odb: $(PART_NETLIST) $(PART_SDC) $(PART_FLOW) flow/ckd_part/floorplan.tcl flow/ckd_part/pdn.tcl
 	rm -f $@ && mkdir -p $(@D)
@@ -27,6 +29,11 @@ $(PART_LAYOUT)/place/ckd_part.odb: $(PART_LAYOUT)/floorplan/ckd_part.odb $(PART_
 $(PART_LAYOUT)/place/ckd_part.png: $(PART_LAYOUT)/place/ckd_part.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_SETTINGS=flow/ckd_part/setup.tcl \
 	  PICTURE_DEF=$(PART_LAYOUT)/place/ckd_part.def PICTURE_PNG=$@ \
+	  openroad -exit -no_init flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+$(PART_LAYOUT)/final/ckd_part.png: $(PART_LAYOUT)/final/ckd_part.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_SETTINGS=flow/ckd_part/setup.tcl \
+	  PICTURE_DEF=$(PART_LAYOUT)/final/ckd_part.def PICTURE_PNG=$@ \
 	  openroad -exit -no_init flow/common/picture.tcl >$(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
 check-floorplan-part: $(PART_LAYOUT)/place/ckd_part.odb
