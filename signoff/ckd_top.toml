@@ -77,8 +77,8 @@ lib = { slow = "build/ckd_part/views/ckd_part_slow.lib", typical = "build/ckd_pa
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "scan_*"
