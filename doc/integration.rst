@@ -10,16 +10,23 @@ bumps over its whole area.
 These notes describe release 2.0, which runs ``clk_core`` at 900 MHz (1.111 ns)
 to carry DDR5-7200 and holds release 1.1's function in its sources. It keeps
 release 1.0's outline, partition pitch, pin map, bump map and grid structure,
-so the placement, pin and grid tables below hold for it. The figures of
-layouts, clocks, timing, IR and scan chains in these notes are release 1.0's
-unless named otherwise, from its closing run at commit 82462bd: the partition's
-layout part-final-14, its whole sign-off run part-signoff-14 and its release
-run part-release-14, the top's layout top-final-14, its whole sign-off run
-top-signoff-14, and the project's own flat analyses of these layouts. These
-sign-off runs end in SIGNOFF PASS at both levels. Release 1.1 changed only the
-top, and its figures are in section Release 1.1. The figures of release 2.0 are
-given in the README, section Targets and results. What the runs of releases 1.0
-and 1.1 leave open is listed in the last section.
+so the placement, pin and grid tables below hold for it, although some of them
+name release 1.0's runs.
+
+Release 2.0's figures come from its closing run closing-23 at commit 58a28a5,
+whose layouts are part-final-23 and top-final-23. The partition's sign-off run
+part-signoff-23 ends in SIGNOFF PASS. The layouts are identical bit for bit to
+those of closing-22, whose project checks gave the flat figures of timing,
+port clocks, SLVT share and scan, and to those of top-final-20. These notes
+name such figures by the layout, top-final-23. The top's own sign-off figures
+of release 2.0 (setup, hold, power, its share of the static drop, clock skew,
+coverage and mutants) are in the README, section Targets and results.
+
+Figures of release 1.0 come from its closing run at commit 82462bd, with the
+layouts part-final-14 and top-final-14 and the sign-off runs part-signoff-14
+and top-signoff-14, which end in SIGNOFF PASS at both levels. Release 1.1
+changed only the top, and its figures are in section Release 1.1. What the
+sign-off of releases 1.0 and 1.1 leaves open is listed in the last section.
 
 Deliverables
 ------------
@@ -79,10 +86,10 @@ Placement
 The eight partitions stand side by side in orientation R0 at a pitch of 50.112
 um, which the PHY's channels must match along the south edge. Subchannel A is
 in the west half of every placement, and DFI runs in device order from west to
-east. The channels of 4.320 um between the partitions hold no cells. A band
-along the south edge holds the DFI port buffers, and a band along the north
-edge holds the shared logic and the other port buffers, each band one empty row
-away from the partitions. The derivation of these sizes is in the
+east. The channels of 4.320 um between the partitions hold no cells (all
+seven in run top-final-23). A band along the south edge holds the DFI port
+buffers, and a band along the north edge holds the shared logic and the other
+port buffers, each band one empty row away from the partitions. The derivation of these sizes is in the
 specification, section Floorplan.
 
 .. list-table::
@@ -521,14 +528,18 @@ the middle of its partition's north edge. The spine is built after the top's
 tree, which is balanced against the partitions' clock pins less the insertion
 delay that their timing view states. Trim buffers then bring the middle of
 each partition's insertion delay level with the mean arrival at the top's own
-registers, at the slow and the fast corner. A partition that arrives late at
-the fast corner costs a hold buffer on each of its 640 DFI inputs, so the fast
-corner is trimmed to stop short of that level. The trim is done once on
+registers, at the slow and the fast corner. The trim is done once on
 estimated wires after the tree and once more on the extracted routed top.
 
 Release 2.0 keeps this structure and builds the top's own tree again for
-release 1.1's registers. Its trims are set on its own layout, so the places,
-trim counts and arrivals in this section are release 1.0's.
+release 1.1's registers, from 145 SLVT buffers with no delay buffer ahead of it
+(run top-final-23). The spine, its trims and the partitions stay LVT. Its trims
+aim level at both corners, and the DFI inputs keep their hold through their
+port buffer and the band's wire. Release 1.0 trimmed the fast corner to stop
+short of that level, because a partition that arrives late at the fast corner
+costs a hold buffer on each of its 640 DFI inputs. The cells and places in the
+table below are release 1.0's, and so are the trim counts, since release 2.0
+sets its trims on its own layout.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +573,7 @@ trim counts and arrivals in this section are release 1.0's.
    * - Delay ahead of the top's tree
      - BUFx4
      - Between the port and the root of the top's own tree, off the spine
-     - 2
+     - 2 (none in release 2.0)
 
 One trim buffer adds about 24.4 ps at the slow corner and 14.1 ps at the fast
 corner (run top-final-14). The path from the port to a partition's clock pin is
@@ -602,12 +613,18 @@ of its constraints, and ran at SS and FF only.
      - 167.7, 160.7 to 185.6
      - 167.9, 161.7 to 178.3
 
-All figures of this table are release 1.0's, from run part-final-14.
+All figures of this table are release 1.0's, from run part-final-14. In
+release 2.0 the flow takes an insertion delay of 252.3 ps at SS and 152.3 ps
+at FF from the partition's timing view, and the partition's own port registers
+lie within 14.7 ps (SS) and 6.4 ps (FF) of their mean (run top-final-23). The
+partition's sign-off figures of its clock are given in section Partition
+sign-off.
 
 The same view gives the delay from the ``clk_core`` pin to each output, which
 includes the insertion delay. The table gives the shortest early and the
 longest late arc of each group at a clock slew of 20 ps, with no load beyond
-the pin's own wire (run part-final-14).
+the pin's own wire. Its figures are release 1.0's (run part-final-14), and
+release 2.0's are read from its own timing view.
 
 .. list-table::
    :header-rows: 1
@@ -659,134 +676,96 @@ Arrival at each placement
 
 The target of each clock pin is the mean arrival at the top's own registers
 less the middle of the partition's insertion delay. At the final stage of run
-top-final-14 the top's registers arrive at a mean of 596.3 ps at SS and
-339.1 ps at FF, so the targets are 322.9 ps and 175.9 ps. The pin arrivals are
-the flow's on extracted wires at that stage. The port-register columns give
-the mean arrival at the partition's 650 south and 822 north port registers in
-the flat analysis of the whole die (both run top-final-14).
+top-final-23, on extracted wires, the top's registers arrive at a mean of
+511.6 ps at SS and 314.5 ps at FF. The partitions' clock pins arrive at 247.8
+to 257.5 ps at SS and 139.1 to 148.8 ps at FF, against an insertion delay of
+252.3 ps and 152.3 ps in the partition's timing view. The table gives the mean
+arrival at each placement's port registers against the mean of the die's
+11,776 port registers of ``clk_core`` in the flat analysis of the whole die
+(run top-final-23).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 14 22 22
+   :widths: 30 35 35
 
    * - Placement
-     - Trim buffers
-     - Pin, SS (ps)
-     - Pin, FF (ps)
-     - Port registers, SS, south and north (ps)
-     - Port registers, FF, south and north (ps)
+     - Port registers from the die's mean, SS (ps)
+     - Port registers from the die's mean, FF (ps)
    * - ``u_part0``
-     - 3
-     - 288.5
-     - 165.1
-     - 549.3, 556.0
-     - 318.7, 322.2
+     - +5.4
+     - +5.2
    * - ``u_part1``
-     - 3
-     - 284.8
-     - 161.7
-     - 545.6, 552.3
-     - 315.3, 318.7
+     - +1.1
+     - +1.5
    * - ``u_part2``
-     - 3
-     - 283.1
-     - 160.3
-     - 543.8, 550.5
-     - 314.0, 317.4
+     - +1.6
+     - +1.6
    * - ``u_part3``
-     - 3
-     - 287.2
-     - 164.1
-     - 548.0, 554.7
-     - 317.7, 321.2
+     - +3.7
+     - +3.9
    * - ``u_part4``
-     - 3
-     - 284.9
-     - 161.1
-     - 545.7, 552.4
-     - 314.8, 318.2
+     - -1.5
+     - -1.5
    * - ``u_part5``
-     - 4
-     - 306.4
-     - 171.9
-     - 567.2, 573.8
-     - 325.7, 329.1
+     - -4.3
+     - -4.5
    * - ``u_part6``
-     - 4
-     - 305.4
-     - 171.2
-     - 566.2, 572.9
-     - 324.8, 328.3
+     - -4.1
+     - -4.5
    * - ``u_part7``
-     - 3
-     - 284.1
-     - 160.2
-     - 544.9, 551.6
-     - 313.8, 317.2
+     - -2.0
+     - -2.0
 
-Every pin arrives ahead of its target, by 16.5 to 39.8 ps at SS and by 4.0 to
-15.7 ps at FF. The port registers of ``u_part5`` and ``u_part6`` arrive about
-13 ps after the die's mean at SS, which the partition's own sign-off cannot
-see. Release 2.0's partition budgets each give up 25 ps for such an offset, and
-its trims must hold the mean of every placement within 25 ps of the die's mean
-at SS and at FF (specification, section Timing budgets).
+The partition's own sign-off cannot see these offsets. Release 2.0's partition
+budgets each give up 25 ps for them, and its trims must hold the mean of every
+placement within 25 ps of the die's mean at SS and at FF (specification,
+section Timing budgets). Every placement lies within 5.4 ps of it at both
+corners. In release 1.0 the port registers of ``u_part5`` and ``u_part6``
+arrived about 13 ps after the die's mean at SS (run top-final-14).
 
 Insertion delay of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip balances its own clock tree against the top's timing view, which
 ``make handoff`` writes at the slow, typical and fast corners. No run record
-holds the figures of that view yet, so the table gives the flat analysis of
-the whole die at the final stage of run top-final-14, with the partitions' own
-extracted wires, and no typical figure. In the top's own timing, with the
-partitions as timing models, the port budgets refer to the mean over the top's
-registers, 596.3 ps at SS and 339.1 ps at FF at the same stage.
+holds the figures of that view, so the table gives the flat analysis of the
+die's port registers of ``clk_core`` at the final stage of run top-final-23,
+with the partitions' own extracted wires, and no typical figure. In the top's
+own timing, with the partitions as timing models, the port budgets refer to
+the mean over the top's own 4,042 registers of ``clk_core``, 511.6 ps at SS
+and 314.5 ps at FF at the same stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 12 22 22 22
+   :widths: 14 18 22 24 22
 
-   * - Clock
-     - Corner
-     - Sinks
-     - Every sink, mean and range (ps)
-     - Port registers, count
-     - Port registers, mean and range (ps)
-   * - ``clk_core``
-     - SS
-     - 54,418
-     - 557.3, 533.7 to 609.3
-     - 11,792
-     - 555.1, 540.5 to 605.9
-   * - ``clk_core``
-     - FF
-     - 54,418
-     - 321.2, 308.5 to 354.3
-     - 11,792
-     - 320.0, 309.5 to 351.7
-   * - ``pclk``
-     - SS
-     - 92
-     - 138.5, 136.9 to 142.7
-     - 86
-     - 138.2, 136.9 to 142.7
-   * - ``pclk``
-     - FF
-     - 92
-     - 70.0, 69.0 to 71.5
-     - 86
-     - 70.1, 69.0 to 71.5
+   * - Corner
+     - Port registers
+     - Mean (ps)
+     - Range (ps)
+     - Farthest from the mean (ps)
+   * - SS
+     - 11,776
+     - 510.7
+     - 491.6 to 525.1
+     - 19.0
+   * - FF
+     - 11,776
+     - 300.4
+     - 289.5 to 333.1
+     - 32.8
 
-In release 1.0 the flat timing of the whole die across both levels gives a
-setup slack of +31.6 ps in the mode ``func`` and +851.2 ps in the mode
-``shift`` at SS, and a hold slack of +6.3 ps at FF in both modes (run
-top-final-14). The die's port registers of ``clk_core`` lie up to 50.8 ps (SS)
-and 31.7 ps (FF) from their mean. The latest of them are the top's 16
-registers that launch ``scan_out[15:0]``, which arrive at a mean of 596.2 ps at
-SS, about 41 ps after the die's mean (section Port budgets). They are held to
-the bar of the sign-off clocks check, the larger of 5% of the period and
-30 ps, which was 62.5 ps for ``clk_core`` at 800 MHz, so they pass. At 900 MHz
-the bar is 55.6 ps, and release 2.0's flow aims at 40 ps at SS and at FF.
+The flat timing of the whole die across both levels gives a setup slack of
++36.8 ps in the mode ``func`` and +863.0 ps in the mode ``shift`` at SS, and
+a hold slack of +10.1 ps at FF in both modes (run top-final-23). On the paths
+across the partition boundary the slacks in ``func`` are +36.8 ps for setup
+and +15.2 ps for hold. The die's port registers lie within 19.0 ps (SS) and
+32.8 ps (FF) of their mean, against the flow's aim of 40 ps and the bar of
+55.6 ps, the larger of 5% of the period and 30 ps. In release 1.0 the flat
+setup slack was +31.6 ps in ``func`` and the hold slack +6.3 ps, and the port
+registers lay up to 50.8 ps from their mean at SS against the bar of 62.5 ps
+at 800 MHz, the latest of them the top's 16 registers that launch
+``scan_out[15:0]`` (run top-final-14).
 
 Port budgets
 ------------
@@ -862,13 +841,18 @@ section Timing budgets. The budgets are those of the top's locked limits and of
 
 The top's layout flow and sign-off time the top against the mean arrival at
 its own registers, while the flat timing of the die counts from the mean of the
-whole die, whose registers are mostly the partitions'. In release 1.0 the two
-means were 596.3 ps and 557.3 ps at SS. The scan outputs of chains 0 to 15 are
-launched by the top's own registers, so the flow holds ``scan_out[15:0]``
-tighter than their budget by the measured offset between the two means plus
-20 ps, and each run records the offset. Release 1.0's flow used a fixed 120 ps
-(745 ps at 1.25 ns). Sign-off and the flat timing hold them to the budget
-itself.
+die's port registers, most of them the partitions'. In release 2.0 the top's
+mean lies 1.0 ps after the die's at SS and 14.1 ps after it at FF (run
+top-final-23). In release 1.0 the top's mean was 596.3 ps at SS against the
+die's 557.3 ps. The scan outputs of chains 0 to 15 are launched by the top's
+own registers, so the flow holds ``scan_out[15:0]`` tighter than their budget
+by the offset at SS, where it is positive, plus 20 ps, and each run records the
+offset. The flow's constraint still carries the offset of -9.9 ps measured in
+run top-final-18, so its margin is 20 ps. The offset of +1.0 ps in
+top-final-23 is covered by the flat timing, which holds the scan outputs to
+their budget from the die's mean and passes. Release 1.0's flow used a fixed
+120 ps (745 ps at 1.25 ns). Sign-off and the flat timing hold them to the
+budget itself.
 
 Each input was timed with a BUFx2 driving it and each output into 10 fF for
 the neighbour's pin and wire. A weaker driver or a heavier load must be timed
@@ -1046,9 +1030,9 @@ power, analysed flat at every placement. That is 2.4% at peak, which release
 1.9% for the top, from the bumps to the partition pins. Releases 1.0 and 1.1
 shared it as 0.4% and 2.0%, and the specification, section Power, gives the
 reason for the change. Each level's sign-off measures its own share at its own
-peak power, and a script of the project analyses the whole die flat at 1.25
-times the sign-off power. The table gives release 1.0's results against its
-own limits.
+peak power, and a script of the project (``make flat-ir``) analyses the whole
+die flat at 1.25 times the sign-off power. The table gives release 2.0's
+results against its own limits.
 
 .. list-table::
    :header-rows: 1
@@ -1059,99 +1043,84 @@ own limits.
      - Result
      - Run
    * - Partition, sign-off, at peak
-     - 0.4%
-     - 0.363% (2.54 mV) on each rail
-     - part-signoff-14
+     - 0.5%
+     - 0.454% (3.18 mV)
+     - part-signoff-23
    * - Top, sign-off, at peak
-     - 2.0%
-     - 1.101%
-     - top-signoff-14
+     - 1.9%
+     - Release 2.0's figure is in the README, section Targets and results.
+     -
    * - Whole die, flat, 1.25 times sign-off power
      - 3% per rail
-     - VDD 1.214% (``u_part3``), VSS 1.234% (``u_part5``)
-     - part-final-14, top-final-14
+     - VDD 1.355% (9.48 mV, ``u_part3``), VSS 1.368% (9.58 mV, ``u_part5``)
+     - part-final-23, top-final-23
    * - Top grid alone, 1.25 times the estimated peak
      - 2.5%
      - VDD 1.339%, VSS 1.164%
      - top-ir-grid-03
 
-Release 1.0's flat analysis took the SRAMs at 1.0 mW for each fakeram7_64x28
-(16 on the die) and 2.0 mW for each fakeram7_256x32 (8 on the die) at one
-access a cycle, before the factor of 1.25. With them the die drew 97.81 mW
-after the factor (runs part-final-14 and top-final-14). Release 2.0 takes them
-at 1.125 mW and 2.25 mW, scaled to 900 MHz (specification, section Power). The
-partition's own sign-off power on the peak workload was 11.90 mW at the typical
-corner in release 1.0 (run part-signoff-14).
+The figures of releases 1.0 and 1.1 for the top and the whole die are given in
+section Release 1.1.
+
+The flat analysis reads the sign-off power of both levels. Release 2.0's takes
+the top's from the top sign-off of closing-21, which reached its power check on
+the same layout, because the top sign-off of closing-22 was stopped before its
+power check (run record closing-22). It takes the SRAMs at 1.125 mW for each
+fakeram7_64x28 (16 on the die) and 2.25 mW for each fakeram7_256x32 (8 on the
+die) at one access a cycle, before the factor of 1.25. These are release 1.0's
+1.0 mW and 2.0 mW scaled to 900 MHz (specification, section Power). The
+partition's own sign-off power is given in section Partition sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 16 16 16 18
+   :widths: 22 26 26 26
 
    * - Region
      - Bump column from west edge (um)
-     - VDD (mV)
      - VDD (%)
-     - VSS (mV)
      - VSS (%)
    * - ``u_part0``
      - 23.288
-     - 5.43
-     - 0.776
-     - 6.26
-     - 0.894
+     - 0.983
+     - 1.071
    * - ``u_part1``
      - 23.176
-     - 6.64
-     - 0.949
-     - 8.43
-     - 1.204
+     - 1.056
+     - 1.341
    * - ``u_part2``
      - 23.064
-     - 7.87
-     - 1.124
-     - 8.21
-     - 1.173
+     - 1.248
+     - 1.304
    * - ``u_part3``
      - 22.952
-     - 8.50
-     - 1.214
-     - 6.35
-     - 0.907
+     - 1.355
+     - 1.090
    * - ``u_part4``
      - 22.840
-     - 6.49
-     - 0.927
-     - 7.93
-     - 1.133
+     - 1.025
+     - 1.252
    * - ``u_part5``
      - 22.728
-     - 6.22
-     - 0.889
-     - 8.63
-     - 1.234
+     - 1.006
+     - 1.368
    * - ``u_part6``
      - 22.616
-     - 7.97
-     - 1.139
-     - 6.43
-     - 0.919
+     - 1.267
+     - 1.048
    * - ``u_part7``
      - 22.504
-     - 7.31
-     - 1.045
-     - 7.91
-     - 1.129
+     - 1.157
+     - 1.257
    * - Top bands
      -
-     - 6.16
-     - 0.880
-     - 5.85
-     - 0.835
+     - 0.974
+     - 0.982
 
-This table is release 1.0's flat analysis of runs part-final-14 and
-top-final-14 at 1.25 times the sign-off power, from
-``doc/reports/flat_ir.rpt``. The worst point of every placement is at its north
-edge, over an in-flight table.
+This table is release 2.0's flat analysis of the layouts of part-final-23 and
+top-final-23 at 1.25 times the sign-off power. Every placement and the top are
+within 3% on both rails. The worst point of VDD lies over table B of
+``u_part3`` and that of VSS over table A of ``u_part5``, both at the
+partition's north edge.
 
 Test
 ----
@@ -1160,11 +1129,10 @@ Every register is a scan flop, and the chains are stitched by location. The
 kit's scan flop SDFHx1 has only an inverted output, so the data inverts at
 each flop and a chain of odd length returns the complement of what was shifted
 in. Each partition has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-balanced within one flop, with 394 flops in chains 0, 2, 5, 8, 10 and 13 and
-395 in the others, 6,314 in all. At the top, chain ``j`` of 0 to 15 runs
-through chain ``j`` of ``u_part0`` to ``u_part7`` in order and then through
-a column of the top's own ``clk_core`` registers, columns taken from west to
-east. Chain 16 holds the ``pclk`` registers. No chain mixes clocks.
+balanced within one flop, six of them with 394 flops and ten with 395, 6,314
+in all. At the top, chain ``j`` of 0 to 15 runs through chain ``j`` of
+``u_part0`` to ``u_part7`` in order and then through a column of the top's own
+``clk_core`` registers, columns taken from west to east. Chain 16 holds the ``pclk`` registers. No chain mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -1175,17 +1143,17 @@ east. Chain 16 holds the ``pclk`` registers. No chain mixes clocks.
      - Path
      - Length
      - Output
-   * - 0, 2, 5, 8, 10, 13
+   * - Six of 0 to 15
      - ``clk_core``
-     - ``u_part0`` to ``u_part7`` chain ``j`` (394 each), then 242 of the
+     - ``u_part0`` to ``u_part7`` chain ``j`` (394 each), then 252 of the
        top's registers
-     - 3,394
+     - 3,404
      - as shifted in
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+   * - The other ten of 0 to 15
      - ``clk_core``
-     - ``u_part0`` to ``u_part7`` chain ``j`` (395 each), then 243 of the
+     - ``u_part0`` to ``u_part7`` chain ``j`` (395 each), then 253 of the
        top's registers
-     - 3,403
+     - 3,413
      - inverted
    * - 16
      - ``pclk``
@@ -1193,27 +1161,66 @@ east. Chain 16 holds the ``pclk`` registers. No chain mixes clocks.
      - 92
      - as shifted in
 
-The lengths in the table are release 1.0's, from the final netlists of runs
-part-final-14 and top-final-14, 54,486 registers in all, every one on a chain.
-Release 1.1 added ten registers to each core chain, and release 2.0's chains
-follow its own synthesized netlists. The scan check holds each chain to a plan
-drawn from the synthesized netlists, not from the netlist under test, and a
-shift simulation of each final netlist returns the expected pattern from every
-chain (runs part-final-14 and top-final-14).
+The lengths in the table are release 2.0's, from the final netlists of runs
+part-final-23 and top-final-23, 54,646 registers in all, every one on a chain.
+Release 1.0's core chains were ten flops shorter (3,394 and 3,403), and
+release 1.1 added its ten registers to each. The scan check holds each chain
+to a plan drawn from the synthesized netlists, not from the netlist under
+test, and a shift simulation of each final netlist returns the expected
+pattern from every chain (runs part-final-23 and top-final-23).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate, so
 the whole chain shifts. ``test_mode`` passes ``rst_core_n`` and ``presetn``
 around their two-flop synchronizers, so the tester controls the resets
 directly. Synthesis keeps each synchronizer a module of its own
 (``u_core_reset_sync`` and ``u_apb_reset_sync``), so that its bypass stays
-behind its two flops, and the top's own logic came to 18,121 cells after
-synthesis in release 1.0 (run top-final-14). ``test_mode`` also holds the
-SRAMs' chip enable and write enable low, as ``scan_en`` does, so shift never
-writes a memory. In test, chains 0 to 15 shift on ``clk_core`` and chain 16 on
+behind its two flops (specification, section Size after synthesis).
+``test_mode`` also holds the SRAMs' chip enable and write enable low, as
+``scan_en`` does, so shift never writes a memory. In test, chains 0 to 15 shift on ``clk_core`` and chain 16 on
 ``pclk``, both at 100 MHz, with both resets held still. The mode ``shift`` of
 the constraints has ``scan_en`` and ``test_mode`` high. In use both are held
 low. Leaving test mode needs both resets with both clocks running, because the
 synchronizers that the bypass hands back to still hold scan data.
+
+Partition sign-off
+------------------
+
+The partition's sign-off run of release 2.0, part-signoff-23 on the layout
+part-final-23, ends in SIGNOFF PASS with 28 checks. Timing is at 1.111 ns and
+power on the peak workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Result
+   * - Setup slack, SS, ``func``
+     - +55.2 ps
+   * - Hold slack, FF, TT and SS
+     - +8.0 ps, +18.5 ps and +30.4 ps
+   * - Power
+     - 12.66 mW (internal 10.11 mW, switching 2.16 mW, leakage 0.39 mW)
+   * - Power of the macros by their Liberty, and of the clock
+     - 7.66 mW and 0.96 mW
+   * - Clock latency, SS and FF
+     - 289 ps and 170 ps
+   * - Clock skew
+     - 31.4 ps
+   * - Clock slew at the registers, TT
+     - 40.5 ps
+   * - Port skew
+     - 13.8 ps
+   * - Line and branch coverage
+     - 100% and 100%
+   * - Mutants killed
+     - 30 of 30
+   * - Control mutants killed
+     - 17 of 20 (85%)
+
+The partition's static drop is given in section Power and its utilization in
+the specification, section Floorplan. The three control mutants that survive
+are those argued in section What was not checked.
 
 Release 1.1
 -----------
@@ -1359,4 +1366,5 @@ The items below come from the sign-off of releases 1.0 and 1.1.
   the ports. Mutant 94 changes only the order of retry requests between
   subchannels, which the Interface leaves free, and mutant 105 needs 128
   requests taken and not yet re-issued, which cannot occur. Mutant 99 of the
-  top (mark arbiter queue) is killed by the marks run.
+  top (mark arbiter queue) is killed by the marks run. Release 2.0's
+  partition leaves the same three of its mutants alive (run part-signoff-23).
