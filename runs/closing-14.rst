@@ -31,7 +31,7 @@ Verdicts
    SIGNOFF PASS ckd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults            (--release)
    signoff: partition 0, top 0, scripts 0 (0 passed)
 
-The excerpts are in ``doc/reports/signoff_ckd_part.txt`` and ``doc/reports/signoff_ckd_top.txt``; the
+The excerpts are in ``doc/reports/signoff_ckd_part_1.0.txt`` and ``doc/reports/signoff_ckd_top_1.0.txt``; the
 figures are recorded in ``runs/signoff.csv``.
 
 Figures
@@ -62,7 +62,7 @@ The project's own checks on the same layouts:
 - Port clocks: partition port registers within 15.5 ps (SS) and 10.4 ps (FF) of their mean; the die's
   within 50.8 ps (SS) and 31.7 ps (FF), against 62.5 ps.
 - Flat static drop at 1.25 times the sign-off power: worst 1.214% VDD (u_part3), 1.234% VSS (u_part5), all
-  eight placements and the top within 3% (``doc/reports/flat_ir.rpt``).
+  eight placements and the top within 3% (``doc/reports/flat_ir_1.0.rpt``).
 - Scan: 16 partition chains of 394 or 395 flops and 17 top chains (3,394 or 3,403, and 92 on pclk), each
   as planned from the synthesized netlists, all shifting; four-state runs of both final netlists pass.
 - SLVT 0.11% (partition), 0.47% (top), 0.17% (die); channels 4.320 um; partition utilization 51.65%.

@@ -53,3 +53,13 @@ release-1.1-rebuild,2026-12-22,13b2fe7,both,views,,,,,,,,make release-1.1: 4976b
 top-final-19,2026-12-22,0564662,ckd_top,final,16.9,0,10.5,0,0,,84,scan outputs held 20 ps tighter in the flow; flat func setup +29.2 hold +10.3 ps; port registers 16.8 / 33.9 ps; repair put 3431 port buffers on SLVT (top 13.08% die 3.40%); partial sign-off run passed every check it reached (stopped for the next layout)
 part-final-20,2026-12-22,ffb9e0c,ckd_part,final,39.2,0,10.1,0,0,,52.91,repair without SLVT: 19 SLVT cells left from synthesis (0.09%)
 top-final-20,2026-12-22,ffb9e0c,ckd_top,final,22.9,0,10.2,0,0,71591,84,repair without SLVT and trims level at FF; flat func setup +36.8 hold +10.1 ps; port registers 19.0 / 32.8 ps; offset +1.0 ps at SS; SLVT top 0.45% die 0.15%
+part-signoff-21,2026-12-22,ffb9e0c,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,closing-21 whole sign-off with --record: SIGNOFF PASS (28 passed); 12.66 mW; drop 0.454%
+closing-21,2026-12-22,ffb9e0c,both,signoff,,,,,,,,first closing run of release 2.0; the top's configuration still held the scan ports' 0.625 ns budget of 800 MHz (the early sign-off in CI failed on it); the top's sign-off was left to run as an early look and stopped after its power check
+part-signoff-22,2026-12-22,dad3d04,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,closing-22 whole sign-off with --record: SIGNOFF PASS (28 passed); figures equal to closing-21's
+part-release-22,2026-12-22,dad3d04,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,release run (--release) on part-final-22 (views equal to part-final-23's by digest): SIGNOFF PASS (29 passed incl. record 15 of 15)
+closing-22,2026-12-22,dad3d04,both,signoff,,,,,,,,second closing run; its top sign-off was stopped at 05:58 by a command meant for closing-21's and has no verdict; project checks all passed but the flat drop (no top power)
+part-final-23,2026-12-22,58a28a5,ckd_part,final,55.2,0,8.0,0,0,3866.4,52.91,closing-23 layout (identical to part-final-20 and -22)
+top-final-23,2026-12-22,58a28a5,ckd_top,final,36.8,0,10.1,0,0,4117.4,83.7,closing-23 layout; flat func setup +36.8 hold +10.1 shift +863.0 ps; port registers 19.0 / 32.8 ps of mean; offset +1.0 ps at SS; flat IR 1.355% VDD 1.368% VSS; SLVT die 0.15%
+part-signoff-23,2026-12-22,58a28a5,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,closing-23 whole sign-off with --record: SIGNOFF PASS (28 passed); hold +8.0 FF +18.5 TT +30.4 SS; 12.66 mW; drop 0.454%; mutants 100/85%
+top-signoff-23,2026-12-22,58a28a5,ckd_top,signoff,60.8,0,8.4,0,0,4117.4,83.7,closing-23 whole sign-off with --record: SIGNOFF PASS (29 passed); hold +8.4 FF +21.0 TT +33.3 SS; 107.3 mW; drop 1.230%; crossings 86; excepted 5646 of 38652; mutants 100/90%; 63 min
+closing-23,2026-12-22,58a28a5,both,signoff,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record on a fresh clone: partition 0 layouts 0 top 0 scripts 0; 1 h 28 min
