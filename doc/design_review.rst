@@ -343,7 +343,8 @@ found the cases below, and each changed the plan.
        trims hold the mean of every placement within 25 ps of the die's at SS
        and FF.
      - Flat timing at 1.111 ns with each placement's port-register offset in
-       the run record (``make flat-timing``, ``make port-clocks``)
+       the run record (``make flat-timing``, ``make port-clocks``; run records
+       top-final-18 and closing-23, every placement within 5.7 ps)
    * - S2
      - The plan rebuilt the top's clock as one tree, which release 1.0 had
        tried and left. Its first single tree (top-cts-08) brought the
@@ -356,8 +357,12 @@ found the cases below, and each changed the plan.
        tree is built again, for release 1.1's registers and without twins,
        and the clock stage is passed only when the flat port-clock script
        reads 40 ps or less at SS and FF.
-     - The port-clock script (``make port-clocks``) on the clock stage and on
-       the final top
+     - The port-clock script (``make port-clocks``), which holds the die's
+       port registers to the tree's aim of 40 ps, on the extracted top of each
+       layout run (19.0 ps at SS and 32.8 ps at FF in closing-23). The clock
+       stage itself is judged by the flow's partition-pin report, since the
+       flat script needs the final netlists and parasitics of both levels.
+       Run records top-cts-17, top-final-18, top-final-20, closing-23
    * - S3
      - The flow and the top's sign-off count from the mean of the top's own
        registers (596.3 ps at SS in release 1.0), the flat script from the
@@ -370,7 +375,8 @@ found the cases below, and each changed the plan.
        sign-off's by the measured offset between the two means plus 20 ps,
        and each run records the offset.
      - Flat timing in both modes (``make flat-timing``), with the offset
-       recorded in each run
+       printed by ``make port-clocks`` in each run (-9.9 ps in top-final-18,
+       +1.0 ps in closing-23)
    * - S4
      - The lock now holds the 900 MHz limits and release 1.1's bench. At
        commit 4976b3e the limits read 1.25 ns and the bench is release 1.0's,

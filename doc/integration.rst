@@ -14,13 +14,13 @@ so the placement, pin and grid tables below hold for it, although some of them
 name release 1.0's runs.
 
 Release 2.0's figures come from its closing run closing-23 at commit 58a28a5,
-whose layouts are part-final-23 and top-final-23. The partition's sign-off run
-part-signoff-23 ends in SIGNOFF PASS. The layouts are identical bit for bit to
-those of closing-22, whose project checks gave the flat figures of timing,
-port clocks, SLVT share and scan, and to those of top-final-20. These notes
-name such figures by the layout, top-final-23. The top's own sign-off figures
-of release 2.0 (setup, hold, power, its share of the static drop, clock skew,
-coverage and mutants) are in the README, section Targets and results.
+whose layouts are part-final-23 and top-final-23. The sign-off runs
+part-signoff-23 and top-signoff-23 end in SIGNOFF PASS, and the project's
+checks that the same run made on the final layouts pass. The layouts are
+identical bit for bit to those of closing-22 and of top-final-20. These notes
+name the flat figures by the layout, top-final-23. The top's own sign-off
+figures (setup +60.8 ps, hold +8.4 ps, 107.3 mW, a drop of 1.230% at peak)
+are given with the rest in the README, section Targets and results.
 
 Figures of release 1.0 come from its closing run at commit 82462bd, with the
 layouts part-final-14 and top-final-14 and the sign-off runs part-signoff-14
@@ -1048,8 +1048,8 @@ results against its own limits.
      - part-signoff-23
    * - Top, sign-off, at peak
      - 1.9%
-     - Release 2.0's figure is in the README, section Targets and results.
-     -
+     - 1.230% (8.61 mV)
+     - top-signoff-23
    * - Whole die, flat, 1.25 times sign-off power
      - 3% per rail
      - VDD 1.355% (9.48 mV, ``u_part3``), VSS 1.368% (9.58 mV, ``u_part5``)
