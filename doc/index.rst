@@ -2,7 +2,8 @@ Ochre-CKD
 =========
 
 Ochre-CKD is the chipkill read-correct-and-retry path of an eight-channel DDR5
-controller, built in ASAP7 for 800 MHz.
+controller, built in ASAP7 for 900 MHz (DDR5-7200) in release 2.0, after releases
+1.0 and 1.1 at 800 MHz.
 
 - The `specification <specification.rst>`_ describes the code, the pipeline,
   the units and memories, retry and ordering, clocks and test, the floorplan,
