@@ -62,4 +62,11 @@ part-final-23,2026-12-22,58a28a5,ckd_part,final,55.2,0,8.0,0,0,3866.4,52.91,clos
 top-final-23,2026-12-22,58a28a5,ckd_top,final,36.8,0,10.1,0,0,4117.4,83.7,closing-23 layout; flat func setup +36.8 hold +10.1 shift +863.0 ps; port registers 19.0 / 32.8 ps of mean; offset +1.0 ps at SS; flat IR 1.355% VDD 1.368% VSS; SLVT die 0.15%
 part-signoff-23,2026-12-22,58a28a5,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,closing-23 whole sign-off with --record: SIGNOFF PASS (28 passed); hold +8.0 FF +18.5 TT +30.4 SS; 12.66 mW; drop 0.454%; mutants 100/85%
 top-signoff-23,2026-12-22,58a28a5,ckd_top,signoff,60.8,0,8.4,0,0,4117.4,83.7,closing-23 whole sign-off with --record: SIGNOFF PASS (29 passed); hold +8.4 FF +21.0 TT +33.3 SS; 107.3 mW; drop 1.230%; crossings 86; excepted 5646 of 38652; mutants 100/90%; 63 min
-closing-23,2026-12-22,58a28a5,both,signoff,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record on a fresh clone: partition 0 layouts 0 top 0 scripts 0; 1 h 28 min
+closing-23,2026-12-22,58a28a5,both,signoff,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record on a fresh clone: partition 0 layouts 0 top 0 scripts 0; 1 h 32 min
+part-final-24,2026-12-22,3ddc2cb,ckd_part,final,55.2,0,8.0,0,0,3866.4,52.91,closing-24 layout (figures equal to part-final-23's)
+top-final-24,2026-12-22,3ddc2cb,ckd_top,final,36.8,0,10.1,0,0,4117.4,83.7,closing-24 layout; every project check line equal to top-final-23's
+part-signoff-24,2026-12-22,3ddc2cb,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,closing-24 whole sign-off with --record: SIGNOFF PASS (28 passed); recorded figures equal to closing-23's
+top-signoff-24,2026-12-22,3ddc2cb,ckd_top,signoff,60.8,0,8.4,0,0,4117.4,83.7,closing-24 whole sign-off with --record: SIGNOFF PASS (29 passed); recorded figures equal to closing-23's; 2 h 11 min
+part-release-24,2026-12-22,3ddc2cb,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,release run (--release) on part-final-24: SIGNOFF PASS (29 passed incl. record)
+closing-24,2026-12-22,3ddc2cb,both,signoff,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record on a fresh clone: partition 0 layouts 0 top 0 scripts 0; 3 h 8 min; repeats closing-23
+top-release-23,2026-12-22,58a28a5,ckd_top,signoff,,,,,,,,release run (--release) on top-final-23: no verdict; bench ir and coverage had passed when the machine was shut down at about 08:00

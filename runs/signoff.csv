@@ -1,31 +1,31 @@
 name,figure,value
 ckd_part,bench_codewords_per_kcycle,8000
-ckd_part,cell_area_um2,3760.37
+ckd_part,cell_area_um2,3866.38
 ckd_part,core_area_um2,8395.05
 ckd_part,die_area_um2,8419.78
 ckd_part,excepted_endpoints,0
 ckd_part,exceptions,4
-ckd_part,hold_slack_ns,0.006506
-ckd_part,period_ns,1.25
-ckd_part,power_mw,11.9014
-ckd_part,setup_slack_ns,0.15034
-ckd_part,synth_cells,15818
+ckd_part,hold_slack_ns,0.007991
+ckd_part,period_ns,1.111
+ckd_part,power_mw,12.6592
+ckd_part,setup_slack_ns,0.05521
+ckd_part,synth_cells,15858
 ckd_part,timed_endpoints,27022
-ckd_part,wire_length_um,226675
+ckd_part,wire_length_um,227733
 ckd_top,bench_codewords_per_kcycle,8000
-ckd_top,cell_area_um2,4130.06
+ckd_top,cell_area_um2,4117.42
 ckd_top,core_area_um2,85446.3
 ckd_top,die_area_um2,86866.9
-ckd_top,excepted_endpoints,10294
+ckd_top,excepted_endpoints,5646
 ckd_top,exceptions,20
-ckd_top,hold_slack_ns,0.009777
-ckd_top,max_delays_ns,11.25
-ckd_top,period_ns,1.25
-ckd_top,power_mw,101.109
-ckd_top,setup_slack_ns,0.063216
-ckd_top,synth_cells,18121
-ckd_top,timed_endpoints,38012
-ckd_top,wire_length_um,484993
+ckd_top,hold_slack_ns,0.008393
+ckd_top,max_delays_ns,11.111
+ckd_top,period_ns,1.111
+ckd_top,power_mw,107.259
+ckd_top,setup_slack_ns,0.060773
+ckd_top,synth_cells,18581
+ckd_top,timed_endpoints,38652
+ckd_top,wire_length_um,510001
 ckd_top_eco1,bench_codewords_per_kcycle,8000
 ckd_top_eco1,cell_area_um2,4276.91
 ckd_top_eco1,core_area_um2,85446.3
