@@ -1,33 +1,153 @@
 # Ochre-CKD
 
 Ochre-CKD is the chipkill read-correct-and-retry path of an eight-channel DDR5
-controller, in ASAP7 at 800 MHz. Each channel's partition `ckd_part` captures
-DFI read data, returns every 64-byte line to the fabric at once, decodes its
-eight RS(10,8) codewords over GF(2^8), and follows the line with a verdict and,
-where one x4 device has failed, that device's corrected bytes. An uncorrectable
-line is read again with the device marked in the erasure map erased, and a
-second failure returns poison. The top `ckd_top` holds the eight partitions,
-the APB4 register file with its clock crossing, the per-rank error counters
-that mark failing devices, and the error report. It is fed by bumps over its
+controller, in ASAP7. Release 2.0, the current one, runs `clk_core` at
+900 MHz (the DDR5-7200 speed grade); releases 1.0 and 1.1 ran it at 800 MHz.
+Each channel's partition `ckd_part` captures DFI read data, returns every
+64-byte line to the fabric at once, decodes its eight RS(10,8) codewords over
+GF(2^8), and follows the line with a verdict and, where one x4 device has
+failed, that device's corrected bytes. An uncorrectable line is read again with
+the device marked in the erasure map erased, and a second failure returns
+poison. The top `ckd_top` holds the eight partitions, the APB4 register file
+with its clock crossing, the per-rank error counters that mark failing devices
+with their lost-mark counts, and the error report. It is fed by bumps over its
 whole area.
 
-![ckd_top routed: eight partitions, the south DFI band and the north band](doc/images/ckd_top_routed.png)
+![ckd_top routed at 900 MHz: eight partitions, the south DFI band and the north band](doc/images/ckd_top_routed.png)
 
-The routed top of the closing run (top-final-14), drawn at 0.5 um a pixel
-without its supply straps. The documents are in `doc/`: the specification, the
+The routed top of release 2.0 (top-final-23), drawn at 0.5 um a pixel without
+its supply straps; `doc/images/ckd_part_routed.png` shows the routed partition
+(part-final-23). The documents are in `doc/`: the specification, the
 interface, the integration notes and the design review table.
 
 ## Targets and results
 
-This section holds release 1.0's figures; release 1.1 changes the top only, and
-its figures are in section Release 1.1. Both levels are signed off. `make signoff` from a clean checkout at commit
-82462bd (run closing-14, 2 h 10 min on 8 threads) rebuilt both levels from the
-RTL to GDS and gave **SIGNOFF PASS** at `ckd_part` (28 checks) and at `ckd_top`
-(29 checks), and the project's own checks passed: flat timing in both modes at
-both corners, flat IR at all eight placements, scan shift, four-state netlist
-runs, level figures and port clocks. Both levels' figures are recorded in
-`runs/signoff.csv`, and the sign-off output is excerpted in
-`doc/reports/signoff_ckd_part.txt` and `doc/reports/signoff_ckd_top.txt`.
+Release 2.0 is signed off at 900 MHz. `make signoff SIGNOFF_FLAGS=--record`
+on a fresh clone of commit 58a28a5 (run closing-23, 1 h 32 min on 8 threads
+and 7 sign-off jobs) rebuilt both levels from the RTL to GDS and gave
+**SIGNOFF PASS** at `ckd_part` (28 checks) and at `ckd_top` (29 checks), and
+every project check passed: flat timing in both modes at both corners, port
+clocks, flat IR at all eight placements, scan shift, four-state netlist runs,
+level figures, the top's equivalence and both reset bypass proofs.
+Run closing-24, the same command on a fresh clone of commit 3ddc2cb (3 h 8 min),
+repeated every recorded figure and every project check line exactly. Its
+partition release run `signoff run --release` gives SIGNOFF PASS with nothing
+open and its figures within the record (part-release-24, 29 checks). The top's
+release run (top-release-24) had passed its first checks and not yet ended when
+this README was written; closing-23's top release run had no verdict, since the
+machine was shut down during it (section Open).
+The recorded figures are in `runs/signoff.csv`, and the sign-off output is
+excerpted in `doc/reports/signoff_ckd_part.txt` and
+`doc/reports/signoff_ckd_top.txt`.
+
+| Target | Specification | Release 2.0, 900 MHz | Run | Release 1.1, 800 MHz |
+|---|---|---|---|---|
+| Clock, partition | 900 MHz at SS with scan, 5% OCV, uncertainty | setup +55.2 ps, hold +8.0 ps FF, +18.5 TT, +30.4 SS (sign-off) | part-signoff-23 | +150.3 ps, +6.5 ps (1.0's partition) |
+| Clock, top | 900 MHz at SS with 5% OCV, uncertainty | setup +60.8 ps, hold +8.4 ps FF, +21.0 TT, +33.3 SS (sign-off) | top-signoff-23 | +50.1 ps, +0.9 ps |
+| Clock, flat across both levels | 900 MHz at SS, both modes | setup +36.8 ps func, +863.0 ps shift; hold +10.1 ps (flat) | top-final-23 | +16.6 / +852.1 ps; +0.8 ps |
+| Sustained rate | 8,000 codewords per 1,000 cycles per channel | 8,000 (sign-off goal, workload run) | top-signoff-23 | 8,000 |
+| Speculative data | within 3 cycles (3.33 ns) of the last beat | 2, or 3 for B behind A (bench assertion, in every bench run) | top-signoff-23 | the same in cycles |
+| Verdict, correction, retry | within 6 cycles (6.67 ns) | 5, or 6 for B behind A (bench assertion) | top-signoff-23 | the same in cycles |
+| Coverage, lines / branches | 90% | partition 100% / 100%, top 99.73% / 99.65% (sign-off) | part-signoff-23, top-signoff-23 | 100% / 100%, 99.73% / 99.65% |
+| Mutants, all / control | 85% / 70% | partition 100% / 85%, top 100% / 90% (sign-off) | part-signoff-23, top-signoff-23 | 100% / 85%, 100% / 90% |
+| Partition utilization | 52% | 52.91% routed | part-signoff-23 | 51.65% |
+| Die area (outline frozen) | at most 8,420 um2 and 87,000 um2 | 8,419.8 um2 and 86,866.9 um2 (sign-off goals) | part-signoff-23, top-signoff-23 | the same |
+| Channels between partitions | at most 10 um | 4.320 um, all seven (flat) | top-final-23 | the same |
+| Static IR, partition's share | 0.5% at peak | 0.454%, 3.18 mV (sign-off) | part-signoff-23 | 0.363% (limit 0.4%) |
+| Static IR, top's share | 1.9% at peak | 1.230%, 8.61 mV (sign-off) | top-signoff-23 | 1.099% (limit 2.0%) |
+| Static IR, flat, every placement | 3% per rail at 1.25 times peak | worst 1.355% VDD (u_part3), 1.368% VSS (u_part5), top 0.974% / 0.982% (flat, `doc/reports/flat_ir.rpt`) | top-final-23 | 1.218% VDD, 1.236% VSS |
+| Power on the peak workload | (SRAMs 1.125 and 2.25 mW at 900 MHz) | partition 12.66 mW, top 107.26 mW (sign-off) | part-signoff-23, top-signoff-23 | 11.90 mW, 101.2 mW |
+| SLVT share | at most 28% of cells | partition 0.09%, top 0.45%, die 0.15% (flat) | top-final-23 | 0.11%, 0.57%, 0.19% |
+| Port-register skew | 5% of the period or 30 ps, the larger (55.6 ps at 900 MHz) | sign-off port skew 13.8 ps and 19.3 ps; flat, the die's port registers within 19.0 ps (SS) and 32.8 ps (FF) of their mean, under the tree's aim of 40 ps | closing-23 | 60.8 / 34.5 ps (limit 62.5 ps) |
+| Clock at the top's registers (sign-off) | slew at most 60 ps | slew 44.2 ps at TT, skew 40.7 ps at SS | top-signoff-23 | 43.6 ps, 89.6 ps |
+| Scan | 16 chains a partition, 17 at the top | every synthesized register on its planned chain, every chain shifts | top-final-23 | the same |
+| Routing, DRC, LVS | no marker | 0 router and deck markers, LVS passes, at both levels (sign-off) | closing-23 | the same |
+| Cells | 16,000 per partition, 18,000 top logic; the top at most 36,000 | 15,858 and 18,581; 145,307 at both levels (sign-off) | part-signoff-23, top-signoff-23 | 15,818 and 18,676; 145,082 |
+| Excepted endpoints of the top (sign-off) | | 5,646 of 38,652 | top-signoff-23 | the same |
+
+Figures marked "sign-off" are the sign-off command's; "flat" figures are the
+project's own scripts on both levels' final netlists and parasitics. The run
+names are those of `runs/runs.csv`. Release 1.1's column is closing-16's
+(section Release 1.1), whose partition is release 1.0's.
+
+## Release 2.0
+
+Release 2.0 is a full re-implementation of both levels at 900 MHz, with
+release 1.1's function (lost-mark counts and the one-cell reset bypasses)
+folded into the sources. Its layouts and runs come from commit 58a28a5
+(closing-23); the commits after it hold records, pictures, documents and the
+view digests `releases/2.0/views.csv`. No RTL change was needed: the ports and
+APB registers keep every cycle of release 1.1, and the locked bench's twelve
+runs pass at 1.111 ns as they did at 1.25 ns (run record bench-2.0-01).
+
+What changed, and what each change gained:
+
+- **Period and budgets.** `clk_core` is 1,111 ps at both levels. Each
+  partition budget gives up 25 ps for its placement's clock offset from the
+  die's mean (DFI 505 ps, read issue and retry 645 ps, return 775 ps, inner
+  ports 555 ps), commit 895d858. The partition then met timing at every stage
+  of its first layout (+45.6 ps at the flow's final stage, part-final-17); its
+  worst paths were the return outputs and `rdi_retry`, and the agreement loop
+  and capture bus were not among the worst 20.
+- **Outline frozen.** The first netlist at 1.111 ns was 6 um2 larger, and the
+  floorplan, which sized the core from the netlist, took a row and a site more
+  (8,442 um2 against the 8,420 um2 goal). The outline is now held at 848 sites
+  by 679 rows, as in release 1.0 (commit 73fe5b1, part-final-17), which keeps
+  the pitch, pin map, bump map and grid.
+- **The top's own clock tree in SLVT buffers.** With LVT buffers, level with
+  the partitions at FF, the top's registers came 55 to 80 ps after the
+  partitions' at SS, since the partitions' clocks carry more wire and slow
+  less with the corner; the ports into the partitions missed by 24.4 ps
+  (top-cts-17). SLVT buffers slow like the partitions' clocks: flat setup
+  +32.7 ps and hold +10.2 ps (top-final-18), commit 89e82df. The spine to the
+  partitions and its trims on the extracted top are release 1.0's; the top's
+  tree is built again for release 1.1's registers, with no twins.
+- **Port clocks against the tree's aim.** The port-clock check holds the die's
+  port registers to 40 ps from their mean at SS and FF and prints the offset
+  of the top's register mean from the die's (commit ae13108); closing-23 reads
+  19.0 ps and 32.8 ps, and an offset of +1.0 ps at SS.
+- **Scan outputs' flow margin.** The flow holds the core scan outputs tighter
+  than sign-off by the measured offset, where positive, plus 20 ps, in place of
+  release 1.0's 120 ps (commit 0564662, offset -9.9 ps in top-final-18).
+- **Repair without SLVT, and the trims level at both corners.** With SLVT free
+  the repair put 3,431 of the top's port buffers and 314 partition cells on
+  SLVT (top 13.1%, die 3.4%). Barred, the return outputs missed by 19.7 ps
+  behind two hold buffers each, which the trims' 10 ps lead at FF had caused;
+  with the trims level, flat setup is +36.8 ps, hold +10.1 ps, and SLVT stands
+  only on the top's clock tree (die 0.15%), commit ffb9e0c (top-final-20).
+- **The top's scan budgets at 900 MHz.** The top's sign-off configuration gave
+  the scan ports 0.625 ns of 800 MHz and failed the early sign-off's port check
+  (closing-21); it is now 0.555 ns (commit dad3d04).
+- **Release 1.1 stays buildable.** The ECO's configuration, patches, scripts
+  and targets left main and stay in commit 4976b3e. `make release-1.1`
+  rebuilds release 1.1's views from that commit outside the checkout and
+  holds them to `releases/1.1/views.csv`; it runs no sign-off, since release
+  1.1's limits and bench are no longer the locked ones. Its run gave all 28
+  views equal (release-1.1-rebuild).
+
+Runs that decided something, failed ones included, have records in `runs/`:
+bench-2.0-01, part-final-17, top-cts-17, top-final-18, top-final-20,
+closing-21 (stopped on the top's scan budgets of 800 MHz), closing-22 (its top
+sign-off was stopped by a process kill of the session's own, not by a fault),
+closing-23 (the release run) and closing-24 (closing-23 repeated, with the release runs).
+
+`make handoff` on closing-23's build wrote release 2.0's hand-off into
+`build/handoff/`, every view check passed at both levels, and its 28 views'
+digests are in `releases/2.0/views.csv`.
+
+What was not run, as for releases 1.0 and 1.1: a capture-mode timing or ATPG
+run, signal integrity or noise, dynamic drop and electromigration, and checks
+inside the SRAMs.
+
+## Release 1.0
+
+Release 1.0 ran `clk_core` at 800 MHz. `make signoff` from a clean checkout at commit
+82462bd (run closing-14, 2 h 10 min on 8 threads) gave SIGNOFF PASS at both
+levels (28 and 29 checks) and every project check passed. Its sign-off output
+is excerpted in `doc/reports/signoff_ckd_part_1.0.txt` and
+`doc/reports/signoff_ckd_top_1.0.txt`, its flat drop in
+`doc/reports/flat_ir_1.0.rpt`, and its routed top is
+`doc/images/ckd_top_routed_1.0.png`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,8 +174,6 @@ Figures marked "sign-off" are the sign-off command's; "flat" figures are the
 project's own scripts on both levels' final netlists and parasitics. The run
 names are those of `runs/runs.csv`; `runs/signoff.csv` holds the recorded
 sign-off figures of both levels.
-
-## Release 1.0
 
 Release 1.0 was tagged `v1.0`; a fresh checkout carries no tag, so it is
 named here by its commits. Its work ends at commit 6801716, the last before
@@ -114,7 +232,7 @@ findings from reading release 1.0:
 ![ckd_top_eco1 routed: the released top with the ECO's cells in the north band](doc/images/ckd_top_eco1_routed.png)
 
 The routed ECO'd top of closing-16 (eco-layout-12), drawn as the release 1.0
-picture above.
+picture (`doc/images/ckd_top_routed_1.0.png`).
 
 How it is built: the 1.0 sources stay as they are, and `make` still rebuilds
 1.0 exactly (`make check-release-1.0` holds the rebuilt views to the digests of
@@ -191,6 +309,22 @@ closing runs and the release runs).
 
 ## Open
 
+- Release 2.0's top release run: top-release-24, `signoff run
+  signoff/ckd_top.toml --release` on closing-24's layouts, had passed its
+  first checks and had not ended when this README was written; closing-23's
+  (top-release-23) ended without a verdict when the machine was shut down,
+  after its bench, ir and coverage checks had passed. Both levels' whole
+  sign-off runs and the partition's release run pass.
+- The top's register mean is +1.0 ps after the die's port-register mean at SS
+  in closing-23, so the flow's scan output rule would ask for 21 ps where 20 ps
+  is set (from top-final-18's -9.9 ps); sign-off and flat timing hold the scan
+  outputs from the die's mean, and both pass.
+- Hold is +8.0 ps at the partition and +8.4 ps at the top at FF in sign-off,
+  above the +5 ps aim but with little room; flat hold is +10.1 ps.
+- No run record reads the top's mark arbiters' and report unit's paths as a
+  class at 900 MHz; they lie within the top's sign-off setup slack of
+  +60.8 ps, and the worst top paths in the layout runs were the ports into the
+  partitions (top-cts-17) and the return outputs (top-final-20).
 - The surviving control mutants are argued, not killed: top 91 and 106 and
   partition 104 are equivalent changes, partition 94 only reorders retry
   requests between subchannels, which the interface leaves free, and partition
@@ -216,15 +350,17 @@ closing runs and the release runs).
   stage's repair, 1,063 the clock twins, which came after the first sign-off
   failed the clock slew; it is 1,103 from the change's size (run records
   release-1.1 and eco-layout-12).
-- The top's own clock tree spreads its registers (71 ps of skew at the tree
-  stage); the flow holds the core scan outputs 120 ps tighter than sign-off to
-  cover it (run record closing-14).
+- Release 1.0 only: the top's own clock tree spread its registers (71 ps of
+  skew at the tree stage), and the flow held the core scan outputs 120 ps
+  tighter than sign-off to cover it (run record closing-14); release 2.0 uses
+  the measured offset plus 20 ps.
 - The scan_en write block of the SRAMs is not observable at the ports, and no
   ATPG or capture-mode run was made.
 - The SRAMs have no layout and only a typical timing view in the kit, so their
   DRC and LVS are at their LEF pins and paths through them are estimates.
 - The sign-off command's DRC deck runs on a sample of windows of the top (176
-  of the ECO'd top's 880 in eco-signoff-16), as the command chooses; its
+  of the ECO'd top's 880 in eco-signoff-16; the sample of release 2.0's runs
+  is in their reports), as the command chooses; its
   routing check (0 violations, shorts and opens over all 45,064 signal nets)
   and its comparison of GDS and database read the whole die.
 
@@ -240,15 +376,15 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 | `make sim` | Every bench run in the simulator |
 | `make synth-part`, `make synth-top` | Synthesis of each level |
 | `make gds-part`, `make gds-top` | Each level from synthesis to GDS |
-| `make signoff` | Both levels to GDS, the released top held to release 1.0's digests, the ECO on it, the sign-off command on `ckd_part`, `ckd_top` and `ckd_top_eco1`, then the project's own checks below on both tops (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-layout`, `make eco-final`, `make eco-gds` | Release 1.1's ECO step by step: the patched copy of the sources, its synthesis, the derived layout patch, the ECO stage on the routed 1.0 top, its final views and GDS |
-| `make eco-scripts`, `make eco-NAME-check` | The project's own checks on the ECO'd top, then its equivalence to the patched RTL and the proofs of both reset synchronizers with `test_mode` free (`make eco-bypass-proof-case` must fail) |
-| `make flat-timing`, `make port-clocks`, `make level-figures`, `make flat-ir` | Flat timing across both levels, port-register clocks, SLVT share, utilization and channels, and the flat static drop |
+| `make signoff` | Both levels to GDS, the sign-off command on `ckd_part` and `ckd_top`, then the project's own checks below on the final layouts and netlists (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make flat-timing`, `make port-clocks`, `make level-figures`, `make flat-ir` | Flat timing across both levels, port-register clocks (with the tree's aim of 40 ps and the offset of the top's mean from the die's), SLVT share, utilization and channels, and the flat static drop |
 | `make scan-part`, `make scan-top`, `make fourstate-netlist-part`, `make fourstate-netlist-top` | Scan chains of the final netlists held against the chain plan drawn from the synthesized netlists, their shift simulation, and four-state runs of the final netlists |
-| `make handoff` | The current release's hand-off, 1.1, in `build/handoff/` (also `make handoff-1.1`): the partition's views as in release 1.0 with the ECO'd top's, its sign-off report and flat IR, checked against each other, listed in `MANIFEST.csv` and held against release 1.0's digests, where only the top may differ (`make handoff-1.1-collect` on an existing build) |
-| `make handoff-1.0` | Release 1.0's hand-off of both levels in `build/handoff-1.0/` |
+| `make equivalence-top`, `make bypass-proof` | The top's final netlist proved equal to the RTL, and each kept reset synchronizer proved equal to its RTL with `test_mode` free (`make bypass-proof-case` must fail); both run in `make signoff` |
+| `make handoff` | The current release's hand-off of both levels in `build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at three corners and the SDC of both modes, with the flat IR report and map, checked against each other and listed in `MANIFEST.csv` (`make handoff-collect` on an existing build) |
 | `make release-manifest RELEASE_BUILD=...` | The date-free digests of a build's views, GDS by its geometry, written to `RELEASE_OUT` |
-| `make check-release-1.0` | The views of `build/` held against release 1.0's digests in `releases/1.0/views.csv`; `RELEASE_EXPECT_DIFFER=ckd_top` reports the top without failing on it, and `RELEASE_HANDOFF=no` leaves out the hand-off views |
+| `make check-release RELEASE=N` | The views of a build (`RELEASE_BUILD`, by default `build/`) held against release N's digests in `releases/N/views.csv`; `RELEASE_EXPECT_DIFFER=LEVEL` reports a level without failing on it, and `RELEASE_HANDOFF=no` leaves out the hand-off views |
+| `make release-1.1` | Release 1.1 rebuilt from commit 4976b3e outside the checkout and its views held against `releases/1.1/views.csv`, with no sign-off |
+| `make release-1.1-manifest` | `releases/1.1/views.csv` written anew from a build of 4976b3e (`RELEASE_11_SOURCE`) |
 | `make check-release-case` | The case on which the release check must fail |
 | `make model` | The two protocol models (outside CI) |
 
