@@ -4,9 +4,9 @@ TOP_FINAL ?= $(BUILD)/ckd_top/final
 PART_LEF ?= $(BUILD)/ckd_part/views/ckd_part.lef
 REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PART_FINAL=$(PART_FINAL) TOP_FINAL=$(TOP_FINAL)
 REPORT_LAYPNR = laypnr -threads $(THREADS) -exit
-REPORT_LINES = '^session:\|^parasitics:\|^pass:\|^MISS:\|^crossing:\|^insertion:\|^  earliest\|^CHECK\|^flat_timing:\|^port_clocks:\|^level_figures:'
+REPORT_LINES = '^session:\|^parasitics:\|^pass:\|^MISS:\|^class:\|^crossing:\|^insertion:\|^  earliest\|^CHECK\|^flat_timing:\|^port_clocks:\|^level_figures:\|^path_classes:'
 
-.PHONY: flat-timing port-clocks level-figures flat-timing-case port-clocks-case level-figures-case
+.PHONY: flat-timing port-clocks level-figures path-classes flat-timing-case port-clocks-case level-figures-case path-classes-case
 
 # one timing session: level, mode, corner, constraints, script, folder and other settings; the session's log is
 # $(6)/LEVEL_MODE_CORNER.log
@@ -30,6 +30,15 @@ flat-timing:
 	  $(call timing_session,flat,$${mode},$${corner},constraints/ckd_top_$${mode}.sdc,scripts/flat_timing.tcl,$(REPORTS)/flat_timing); \
 	  $(call session_result,$(REPORTS)/flat_timing/flat_$${mode}_$${corner}.log); \
 	done; done; exit $$status
+
+# the worst setup path at the slow corner and hold path at the fast one into and out of each of the top's own
+# units, in the functional mode
+path-classes:
+	mkdir -p $(REPORTS)/path_classes
+	status=0; for corner in slow fast; do \
+	  $(call timing_session,flat,func,$${corner},constraints/ckd_top_func.sdc,scripts/path_classes.tcl,$(REPORTS)/path_classes); \
+	  $(call session_result,$(REPORTS)/path_classes/flat_func_$${corner}.log); \
+	done; exit $$status
 
 # clock arrival at the port registers, for the partition alone and for the whole die
 port-clocks:
@@ -75,6 +84,14 @@ flat-timing-case:
 	awk -f $(CASES)/flat_timing_missing_nets/drop_nets.awk $(PART_FINAL)/ckd_part.spef >$(CASE_REPORTS)/flat_timing_missing_nets/ckd_part.spef
 	$(call timing_session,flat,func,slow,constraints/ckd_top_func.sdc,scripts/flat_timing.tcl,$(CASE_REPORTS)/flat_timing_missing_nets,PART_FINAL=$(CASE_REPORTS)/flat_timing_missing_nets); \
 	  $(call expect_failure,$(CASE_REPORTS)/flat_timing_missing_nets/flat_func_slow.log,2,$(CASES)/flat_timing_missing_nets/expected.txt)
+
+path-classes-case:
+	mkdir -p $(CASE_REPORTS)/path_classes_short_period
+	sed -f $(CASES)/flat_timing_short_period/period.sed constraints/ckd_top_func.sdc \
+	  >$(CASE_REPORTS)/path_classes_short_period/ckd_top_func.sdc
+	! cmp -s constraints/ckd_top_func.sdc $(CASE_REPORTS)/path_classes_short_period/ckd_top_func.sdc
+	$(call timing_session,flat,func,slow,$(CASE_REPORTS)/path_classes_short_period/ckd_top_func.sdc,scripts/path_classes.tcl,$(CASE_REPORTS)/path_classes_short_period); \
+	  $(call expect_failure,$(CASE_REPORTS)/path_classes_short_period/flat_func_slow.log,1,$(CASES)/path_classes_short_period/expected.txt)
 
 port-clocks-case:
 	mkdir -p $(CASE_REPORTS)/port_clocks_late_register
