@@ -23,7 +23,7 @@ ci:
 SIGNOFF_JOBS ?= 6
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS = flat-timing port-clocks level-figures flat-ir scan-part scan-top fourstate-netlist-part fourstate-netlist-top \
+SIGNOFF_SCRIPTS = flat-timing port-clocks path-classes level-figures flat-ir scan-part scan-top fourstate-netlist-part fourstate-netlist-top \
   equivalence-top bypass-proof
 
 .PHONY: signoff signoff-part signoff-top signoff-layouts signoff-top-run signoff-scripts

@@ -377,7 +377,7 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 | `make synth-part`, `make synth-top` | Synthesis of each level |
 | `make gds-part`, `make gds-top` | Each level from synthesis to GDS |
 | `make signoff` | Both levels to GDS, the sign-off command on `ckd_part` and `ckd_top`, then the project's own checks below on the final layouts and netlists (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make flat-timing`, `make port-clocks`, `make level-figures`, `make flat-ir` | Flat timing across both levels, port-register clocks (with the tree's aim of 40 ps and the offset of the top's mean from the die's), SLVT share, utilization and channels, and the flat static drop |
+| `make flat-timing`, `make port-clocks`, `make path-classes`, `make level-figures`, `make flat-ir` | Flat timing across both levels, port-register clocks (with the tree's aim of 40 ps and the offset of the top's mean from the die's), the worst setup and hold paths into and out of each of the top's own units (mark arbiters, rank counters, report unit, register file), SLVT share, utilization and channels, and the flat static drop |
 | `make scan-part`, `make scan-top`, `make fourstate-netlist-part`, `make fourstate-netlist-top` | Scan chains of the final netlists held against the chain plan drawn from the synthesized netlists, their shift simulation, and four-state runs of the final netlists |
 | `make equivalence-top`, `make bypass-proof` | The top's final netlist proved equal to the RTL, and each kept reset synchronizer proved equal to its RTL with `test_mode` free (`make bypass-proof-case` must fail); both run in `make signoff` |
 | `make handoff` | The current release's hand-off of both levels in `build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at three corners and the SDC of both modes, with the flat IR report and map, checked against each other and listed in `MANIFEST.csv` (`make handoff-collect` on an existing build) |
