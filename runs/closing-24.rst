@@ -52,6 +52,8 @@ that ``--record`` had written:
 .. code-block:: text
 
    part-release-24 (14:21 to 14:49): SIGNOFF PASS ckd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @@TOPREL@@
+   top-release-24 (from 15:13): no verdict; it had passed 14 check groups, lock to rtl, when the machine was stopped at about 16:20
 
-Both excerpts are in the sign-off report files of ``doc/reports``.
+The top's release run was made again on the build of closing-25, a fresh
+clone whose layouts equal these (``runs/closing-25.rst``). Both excerpts are in
+the sign-off report files of ``doc/reports``.

@@ -73,3 +73,7 @@ top-release-23,2026-12-22,58a28a5,ckd_top,signoff,,,,,,,,release run (--release)
 top-classes-25,2026-12-22,4f2336f,ckd_top,final,36.8,0,10.2,,,,,make path-classes on closing-25's build (layouts equal to release 2.0's digests): every class passes; worst setup mark arbiters 48.0 rank counters 42.8 report unit 47.9 register file 36.8 ps at SS; hold 10.2 to 12.2 ps at FF; the 900 ps case fails on all four
 top-release-24,2026-12-22,3ddc2cb,ckd_top,signoff,,,,,,,,release run (--release) on top-final-24: no verdict; 14 check groups (lock to rtl) had passed when the machine was stopped at about 16:20
 top-scanout-26,2026-12-22,25d08f4-dirty,ckd_top,final,6.3,0,10.1,,,,,trial: scan output margin at the measured offset (21 ps); offset -4.3 ps SS; flat func setup fell from 36.8 to 6.3 ps; not taken; no sign-off
+part-signoff-25,2026-12-22,4f2336f,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,closing-25 partition sign-off with --record: SIGNOFF PASS (28 passed); runs/signoff.csv unchanged
+top-release-25,2026-12-22,4f2336f,ckd_top,signoff,60.8,0,8.4,0,0,4117.4,83.7,release run (--release) on top-final-25 (equal to release 2.0's digests): SIGNOFF PASS (30 passed incl. record and levels); 63 min
+part-release-25,2026-12-22,4f2336f,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,release run (--release) on part-final-25: SIGNOFF PASS (29 passed incl. record)
+closing-25,2026-12-22,4f2336f,both,signoff,,,,,,,,fresh clone: make signoff-part --record and signoff-layouts then both release runs; both SIGNOFF PASS; layouts equal release 2.0's digests
