@@ -376,7 +376,9 @@ found the cases below, and each changed the plan.
        and each run records the offset.
      - Flat timing in both modes (``make flat-timing``), with the offset
        printed by ``make port-clocks`` in each run (-9.9 ps in top-final-18,
-       +1.0 ps in closing-23)
+       +1.0 ps in closing-23, for which the rule asks 21 ps where 20 ps is
+       set; a layout at 21 ps, run record top-scanout-26, was not taken, and
+       the shortfall is an open item of the README)
    * - S4
      - The lock now holds the 900 MHz limits and release 1.1's bench. At
        commit 4976b3e the limits read 1.25 ns and the bench is release 1.0's,

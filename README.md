@@ -30,12 +30,13 @@ every project check passed: flat timing in both modes at both corners, port
 clocks, flat IR at all eight placements, scan shift, four-state netlist runs,
 level figures, the top's equivalence and both reset bypass proofs.
 Run closing-24, the same command on a fresh clone of commit 3ddc2cb (3 h 8 min),
-repeated every recorded figure and every project check line exactly. Its
-partition release run `signoff run --release` gives SIGNOFF PASS with nothing
-open and its figures within the record (part-release-24, 29 checks). The top's
-release run (top-release-24) had passed its first checks and not yet ended when
-this README was written; closing-23's top release run had no verdict, since the
-machine was shut down during it (section Open).
+repeated every recorded figure and every project check line exactly. The
+release runs `signoff run --release`, each apart with its own output folder,
+give SIGNOFF PASS with nothing open and every figure within the record: the
+top with 30 checks (top-release-25) and the partition with 29 (part-release-24
+and part-release-25). They ran in closing-25, on a fresh clone of commit
+4f2336f whose rebuilt layouts equal release 2.0's view digests and whose
+partition run with `--record` left the record unchanged.
 The recorded figures are in `runs/signoff.csv`, and the sign-off output is
 excerpted in `doc/reports/signoff_ckd_part.txt` and
 `doc/reports/signoff_ckd_top.txt`.
@@ -129,7 +130,10 @@ Runs that decided something, failed ones included, have records in `runs/`:
 bench-2.0-01, part-final-17, top-cts-17, top-final-18, top-final-20,
 closing-21 (stopped on the top's scan budgets of 800 MHz), closing-22 (its top
 sign-off was stopped by a process kill of the session's own, not by a fault),
-closing-23 (the release run) and closing-24 (closing-23 repeated, with the release runs).
+closing-23 (the release run), closing-24 (closing-23 repeated, with the
+partition's release run), closing-25 (both release runs on a rebuild),
+top-classes-25 (the top's own units read as path classes) and top-scanout-26
+(a trial of the scan output rule, not taken).
 
 `make handoff` on closing-23's build wrote release 2.0's hand-off into
 `build/handoff/`, every view check passed at both levels, and its 28 views'
@@ -309,22 +313,20 @@ closing runs and the release runs).
 
 ## Open
 
-- Release 2.0's top release run: top-release-24, `signoff run
-  signoff/ckd_top.toml --release` on closing-24's layouts, had passed its
-  first checks and had not ended when this README was written; closing-23's
-  (top-release-23) ended without a verdict when the machine was shut down,
-  after its bench, ir and coverage checks had passed. Both levels' whole
-  sign-off runs and the partition's release run pass.
 - The top's register mean is +1.0 ps after the die's port-register mean at SS
   in closing-23, so the flow's scan output rule would ask for 21 ps where 20 ps
   is set (from top-final-18's -9.9 ps); sign-off and flat timing hold the scan
-  outputs from the die's mean, and both pass.
+  outputs from the die's mean, and both pass. A layout with 21 ps met the rule
+  (offset -4.3 ps) but moved the top's tree and repair, and its flat setup
+  slack fell from +36.8 to +6.3 ps, so it was not taken (top-scanout-26).
 - Hold is +8.0 ps at the partition and +8.4 ps at the top at FF in sign-off,
   above the +5 ps aim but with little room; flat hold is +10.1 ps.
-- No run record reads the top's mark arbiters' and report unit's paths as a
-  class at 900 MHz; they lie within the top's sign-off setup slack of
-  +60.8 ps, and the worst top paths in the layout runs were the ports into the
-  partitions (top-cts-17) and the return outputs (top-final-20).
+- The top's own units pass as path classes with little spread: setup at SS
+  +36.8 ps (register file), +42.8 (rank counters), +47.9 (report unit), +48.0
+  (mark arbiters), hold at FF +10.2 to +12.2 ps (top-classes-25). The register
+  file's read data from a partition's `mrk_ready` or `mrk_rvalid` is the
+  die's worst setup path and the one that a changed layout moves most
+  (top-scanout-26).
 - The surviving control mutants are argued, not killed: top 91 and 106 and
   partition 104 are equivalent changes, partition 94 only reorders retry
   requests between subchannels, which the interface leaves free, and partition
