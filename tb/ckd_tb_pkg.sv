@@ -1071,10 +1071,12 @@ package ckd_tb_pkg;
         check_cor(cycle, out);
         check_rty(cycle, out);
         check_readies(cycle, out);
-        if (hold_armed)
-          check_hold(out);
         hold_armed = 1;
       end
+
+      // payloads hold while their valids are low through a core reset as well
+      if (hold_armed)
+        check_hold(out);
       last_out = out;
 
       // scheduler
