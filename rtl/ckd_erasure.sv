@@ -156,7 +156,7 @@ module ckd_erasure
 
   ckd_clock_gate u_rdata_gate (
     .clk       (clk),
-    .enable    (read_pending),
+    .enable    (read_pending && rst_pin_n),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );

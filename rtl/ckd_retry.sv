@@ -244,7 +244,7 @@ module ckd_retry
 
   // plain enables, because the load follows the late rty_ready
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (pop && rst_pin_n) begin
       {rty_sub, rty_slot, rty_row, rty_bank, rty_rank, rty_tag} <= load_entry;
     end
   end

@@ -201,7 +201,7 @@ module ckd_return
 
   ckd_clock_gate u_ret_gate (
     .clk       (clk),
-    .enable    (ret_next_valid),
+    .enable    (ret_next_valid && rst_pin_n),
     .scan_en   (scan_en),
     .gated_clk (ret_clk)
   );
@@ -213,7 +213,7 @@ module ckd_return
 
   ckd_clock_gate u_cor_gate (
     .clk       (clk),
-    .enable    (cor_next_valid),
+    .enable    (cor_next_valid && rst_pin_n),
     .scan_en   (scan_en),
     .gated_clk (cor_clk)
   );
@@ -224,7 +224,7 @@ module ckd_return
 
   ckd_clock_gate u_err_gate (
     .clk       (clk),
-    .enable    (err_next_valid),
+    .enable    (err_next_valid && rst_pin_n),
     .scan_en   (scan_en),
     .gated_clk (err_clk)
   );
