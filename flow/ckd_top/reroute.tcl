@@ -86,10 +86,18 @@ foreach buffer $retrimmed {
 }
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reroute/drc_retrim.rpt -verbose 1
+puts "reroute: [llength $retrimmed] trim buffers on extracted wires, [detailed_route_num_drvs] markers"
+
+# repair on extracted wires
+# hold is repaired only once the partitions are trimmed: repaired with them 40 ps early at FF, as they come
+# out of detailed routing, the return outputs took two hold buffers each and missed setup at SS
+repair_on_extracted_wires $setup_margin $hold_margin $platform_dir/rcx_patterns.rules $build_dir/reroute/drc_repair.rpt
+puts "reroute: [detailed_route_num_drvs] markers after repair"
+set report $build_dir/reroute/drc_repair.rpt
+
+# fill
 filler_placement $filler_cells
 global_connect
-puts "reroute: [llength $retrimmed] trim buffers on extracted wires, [detailed_route_num_drvs] markers"
-set report $build_dir/reroute/drc_retrim.rpt
 
 # nets named at the router's markers
 proc marker_nets {report} {

@@ -35,10 +35,6 @@ report_worst_slack -min -digits 1
 detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
 puts "route: [detailed_route_num_drvs] markers after detailed routing"
 
-# repair on extracted wires
-repair_on_extracted_wires $setup_margin $hold_margin $platform_dir/rcx_patterns.rules $build_dir/route/drc.rpt
-puts "route: [detailed_route_num_drvs] markers after repair"
-
 # fill
 filler_placement $filler_cells
 global_connect
