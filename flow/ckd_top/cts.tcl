@@ -16,7 +16,31 @@ skip_crosstalk_repair
 set_wire_rc -clock -layer $clock_wire_layer
 
 # clock trees of clk_core and pclk
+set block [ord::get_db_block]
+set port [$block findBTerm clk_core]
+set port_box [$port getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 unset_dont_use [get_lib_cells [concat $clock_buffers [list $clock_delay_buffer]]]
+
+# the partitions' clock pins leave the clock while the tree is built, since they go on a spine of their own
+# below; as sinks with 280 ps of insertion delay in their views, they made the tree builder delay the top's
+# registers inside the tree, over 351 buffers where the top's registers alone take 80
+foreach cell [get_cells -filter "ref_name == ckd_part"] {
+  [[$block findInst [get_full_name $cell]] findITerm clk_core] disconnect
+}
+
+# the tree's root beside the clock port
+# left to itself, the tree builder once put its root 167 um west of the port, as a BUFx4: the port's wire
+# carried 43 fF at 335 ps of slew, and the east half of the tree came 55 ps late; a strong buffer below the
+# port, under the spine's root, now starts the tree
+set tree_root [get_full_name [insert_buffer -buffer_cell [lindex $clock_buffers end] -net clk_core \
+  -buffer_name clkbuf_tree_root -net_name clknet_tree_root]]
+set tree_root [$block findInst $tree_root]
+$tree_root setLocation [expr {round([$port_box xCenter] - [[$tree_root getMaster] getWidth] / 2.0)}] \
+  [expr {round([$port_box yMin] - 8 * $row_height)}]
+$tree_root setPlacementStatus PLACED
+[$block findGroup centre_fence] addInst $tree_root
+detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # port budgets follow the tree from here on
@@ -26,17 +50,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 hold_inputs_at_fast_mean
 report_clock_skew -digits 1
-report_partition_latency cts
 
 # partition clocks against the top's registers
 # the tree builder balances each partition's clock pin against the latest register inside it, over branches
 # whose long wires leave the fast corner behind; it put four pins 45 to 55 ps late there, which cost 4,618
 # hold buffers on the DFI inputs, and partitions hung on its trunk slowed the whole tree by 140 ps once routed;
-# the pins move instead to a spine of their own from the clock port, a root buffer, a branch buffer over each half of the die
+# the pins go instead on a spine of their own from the clock port, a root buffer, a branch buffer over each half of the die
 # and a leaf buffer at each pin, and trim buffers then bring the middle of each partition's insertion delay level
 # with the top's mean less that delay, within the settings' margin at each corner; the spine's root buffer
 # below the port keeps its wires off the port's net, which feeds the tree too
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc spine_buffer {name master x y input group} {
   set block [ord::get_db_block]
@@ -53,9 +75,6 @@ proc spine_buffer {name master x y input group} {
 }
 
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ckd_part"] {get_full_name $cell}]]
-set port [$block findBTerm clk_core]
-set port_box [$port getBBox]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_bottom [expr {[[[$block findInst [lindex $partitions 0]] getBBox] yMax] + 2 * $row_height}]
 set root_net [spine_buffer clkbuf_spine_root $clock_spine_root [$port_box xCenter] \
   [expr {[$port_box yMin] - 4 * $row_height}] [$port getNet] [$block findGroup centre_fence]]
@@ -70,7 +89,6 @@ foreach side {west east} members [list [lrange $partitions 0 $half-1] [lrange $p
   foreach name $members {
     set partition_pin [[$block findInst $name] findITerm clk_core]
     set pin_box [$partition_pin getBBox]
-    $partition_pin disconnect
     set leaf [spine_buffer clkbuf_spine_$name $clock_spine_leaf [$pin_box xCenter] [$pin_box yMax] $branch \
       [$block findGroup ${name}_fence]]
     $partition_pin connect $leaf
@@ -98,7 +116,7 @@ for {set count 0} {1} {incr count} {
   if {!$late} {
     break
   }
-  if {$count == $clock_trim_limit} {
+  if {$count == $clock_delay_limit} {
     flow_fail "the partitions' clock pins are still late behind $count delay buffers at the tree's root"
   }
   set buffer [get_full_name [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $tree_load \

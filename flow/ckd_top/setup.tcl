@@ -131,14 +131,14 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.65
 
 # clock tree, in ps
-# the tree balances the top's registers against the partitions' clock pins less the insertion delay that
-# their timing views state; the partitions' clocks carry 57 ps of wire in their spine and their own trees, so
-# they are 1.62 times slower at SS than at FF, against 1.75 for a tree of LVT buffers alone, which put the
-# top's registers 55 to 80 ps after the partitions' at SS once they were level at FF; SLVT buffers (1.62)
-# let the top's own tree follow the partitions at both corners
+# the top's registers come level with the partitions' clock pins plus the insertion delay that their timing
+# views state; the tree of the top's own registers is built in SLVT buffers (1.6 times slower at SS than at
+# FF), and the chain of delay buffers ahead of its root that waits for the spine in LVT (1.75), so that the
+# whole comes near the partitions' clocks, which are 1.72 times slower at SS with their spine; with SLVT
+# delay buffers the top's registers stood 25 ps after the partitions' at FF once level at SS
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
 
@@ -154,6 +154,8 @@ set clock_trim_tolerance {slow 13 fast 8}
 # so the trims now aim level at both corners
 set clock_trim_early {slow 0 fast 0}
 set clock_trim_limit 10
+# the top's own tree comes out some 270 ps ahead of the spine and the partitions' insertion delay
+set clock_delay_limit 24
 
 # repair, in ps
 set setup_margin 30
