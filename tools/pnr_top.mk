@@ -109,7 +109,7 @@ $(TOP_BUILD)/cts/ckd_top.odb: $(TOP_BUILD)/place/ckd_top.odb $(TOP_FLOW) $(TOP_F
 	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/cts.tcl >$(@D)/cts.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/cts.log; exit 1; }
 	@grep '^cts:\|^worst slack\|^tns' $(@D)/cts.log
 
-# global and detailed route, repair on extracted wires, fill
+# global and detailed route, fill
 route-top: $(TOP_BUILD)/route/ckd_top.odb
 
 $(TOP_BUILD)/route/ckd_top.odb: $(TOP_BUILD)/cts/ckd_top.odb $(TOP_FLOW) flow/common/checks.tcl flow/ckd_top/route.tcl
@@ -117,7 +117,8 @@ $(TOP_BUILD)/route/ckd_top.odb: $(TOP_BUILD)/cts/ckd_top.odb $(TOP_FLOW) flow/co
 	$(TOP_LATE_ENV) $(TOP_LAYPNR) flow/ckd_top/route.tcl >$(@D)/route.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/route.log; exit 1; }
 	@grep '^route:\|^worst slack\|GRT-0096\|GRT-9011' $(@D)/route.log
 
-# the nets at the router's last markers taken up and routed again
+# the partitions' clock pins trimmed again on extracted wires, repair on extracted wires, fill, and the nets at
+# the router's last markers taken up and routed again
 reroute-top: $(TOP_BUILD)/reroute/ckd_top.odb
 
 $(TOP_BUILD)/reroute/ckd_top.odb: $(TOP_BUILD)/route/ckd_top.odb $(TOP_FLOW) flow/ckd_top/reroute.tcl
