@@ -13,6 +13,6 @@ set_false_path -setup -from $test_ports
 # the flow times the top against the mean clock arrival of its own registers, the flat die against that of the
 # die's port registers, most of them the partitions'; the scan outputs of chains 0 to 15 are launched by the
 # top's registers, so the flow holds them tighter by the measured offset between the two means at SS, where it
-# is positive, plus 20 ps; the port-clock check prints the offset (-9.9 ps in run top-final-18)
+# is positive, plus 20 ps; the port-clock check prints the offset (+6.4 ps in run top-final-27, which set it)
 set scan_out_offset 6.4
 set_output_delay {*}$core_outside -max [expr {$core_period / 2 + max($scan_out_offset, 0) + 20}] $core_scan_out
