@@ -297,12 +297,14 @@ in-flight table has fewer than two free entries, and from the cycle in which
 ``ret_cor_verdict`` shows retry until every read that failed so far has been
 re-issued. It is therefore low no later than the cycle in which the retry
 request is first presented. A table entry is in use from its read's transfer
-until the partition releases it. Entries are released in issue order, one a
-cycle, once the read's verdict is out and is not retry, or one cycle after its
-retry request is taken, so ``rdi_ready`` can stay low for some cycles after the
-verdicts that free the room. No new read of the channel is taken between a retry request and its
-re-issue, so the re-issued read comes ahead of every younger read to its bank.
-Reads taken before the verdict are already at the DRAM and are not reordered.
+until the partition releases it. An entry whose verdict at ``ret_cor_valid`` in
+cycle ``t`` is not retry is released in cycle ``t+1`` at the earliest, and one
+whose retry request is taken in cycle ``u`` in cycle ``u+3`` at the earliest.
+Each table releases its entries in issue order, one a cycle, and ``rdi_ready``
+reflects the releases up to the cycle before. No new read of the channel is
+taken between a retry request and its re-issue, so the re-issued read comes
+ahead of every younger read to its bank. Reads taken before the verdict are
+already at the DRAM and are not reordered.
 
 ``rdi_retry_ready`` is high while at least one retry request that was taken
 waits to be re-issued, and low during reset and the clear. It does not depend
@@ -314,11 +316,22 @@ Retry port
 
 A retry request is presented with ``rty_valid`` and keeps ``rty_valid`` and its
 payload until it is taken at a rising edge where ``rty_ready`` is high. The
-scheduler may hold ``rty_ready`` low for any time. A failing first attempt
-always gets a retry request, whatever the number of requests that wait: no read
-is poisoned before its second attempt. Requests of one subchannel are presented
-in the order in which their reads were issued; the order between the two
-subchannels is free.
+scheduler may hold ``rty_ready`` low for any time. A first attempt whose burst
+is uncorrectable always gets a retry request, whatever the number of requests
+that wait. A framing error is poisoned at once (section DFI framing). Requests
+of one subchannel are presented in the order in which their reads were issued;
+the order between the two subchannels is free.
+
+Behind the port the partition keeps a queue of eight requests. A request that
+finds the queue full, or an older request of its subchannel waiting in the
+in-flight table, waits in its table entry instead. It is read back into the
+queue in a cycle in which its subchannel's table has no write and no
+read-ahead. A request that waits in the queue is presented in the cycle after
+the request ahead of it is taken. A request that waits in its table entry is
+presented at most 113 cycles after the request ahead of it is taken. It waits
+that long only while the scheduler re-issues reads of its subchannel one every
+two cycles and that subchannel's bursts arrive every two cycles, because the
+writes and read-ahead of the table then take every cycle.
 
 Writes and retries
 ------------------
@@ -367,39 +380,49 @@ retry requests it took before the reset, since ``rdi_retry_ready`` will not
 rise for them.
 
 ``presetn`` resets the ``pclk`` domain alone. The register values of the core
-domain survive it. An access in progress is ended, and the crossing returns to
-idle without repeating any access. From the third ``pclk`` edge after
-``presetn`` falls until it rises, ``apb_pready`` and ``apb_pslverr`` are low,
-since the reset passes two synchronizer stages first.
+domain survive it. An access in progress is ended, and it takes effect once or
+not at all. From the third ``pclk`` edge after ``presetn`` falls until it rises,
+``apb_pready`` and ``apb_pslverr`` are low, since the reset passes two
+synchronizer stages first.
 
 No port takes a transfer while the logic behind it is in reset.
 
 At the top, ``rst_core_n`` passes two synchronizer stages and the partition's
 pin register, so the outputs and readies of the core domain go low within four
 cycles of the pin falling, and the clear ends between 256 and 264 cycles after
-the pin rises.
+the pin rises. ``STATUS`` bit 0 falls at the second ``pclk`` edge after the
+third ``clk_core`` edge that samples ``rst_core_n`` low, and rises at the second
+``pclk`` edge after the 266th ``clk_core`` edge that samples it high.
 
 Register file
 -------------
 
 APB4 accesses take at least two ``pclk`` cycles. Registers other than ``ID``
 and ``STATUS`` live in the core domain, and ``apb_pready`` stays low while the
-access crosses to it and back. While the core domain is in reset or clearing its
-map, such an access ends at once with ``apb_pslverr`` high and no effect. A
-write changes only the bytes whose ``apb_pstrb`` bit is set. An address not
-listed reads 0 and ignores writes, without error. Bits outside the listed fields
-read 0, and an address whose two low bits are not 0 counts as not listed. ``apb_pprot`` is ignored.
+access crosses to it and back. While ``STATUS`` bit 0 is 0 (section Reset and
+clear), every access other than to ``ID`` and ``STATUS``, listed or not, ends at
+once with ``apb_pslverr`` high and no effect. A write changes only the bytes
+whose ``apb_pstrb`` bit is set. A write to a read-only register changes nothing
+and ends without error. An address not listed reads 0 and ignores writes,
+without error. Bits outside the listed fields read 0, and an address whose two
+low bits are not 0 counts as not listed. ``apb_pprot`` is ignored.
+
+``pclk`` may stop between accesses, but runs while ``presetn`` is low. For an
+access whose setup phase ends at one of the first two ``pclk`` edges after it
+runs again, ``STATUS`` and the ``apb_pslverr`` answer can still show the core
+domain's state from before the stop.
 
 ======== ============== ====== ========================================================
 Address  Name           Access Content
 ======== ============== ====== ========================================================
 0x000    ID             RO     0x434B_0001
-0x004    STATUS         RO     Bit 0: core domain ready (out of reset, clear done)
+0x004    STATUS         RO     Bit 0: core domain ready (section Reset and clear)
 0x008    CONTROL        RW     Bit 0: marking enable (reset 1)
 0x00C    THRESHOLD      RW     Bits 7:0: count at which a device is marked (reset 4);
                                0 disables marking
 0x010    LEAK_INTERVAL  RW     Bits 23:0: cycles between leak steps (reset 0: no leak)
-0x020    MAP_SELECT     RW     Bits 10:8 channel, bits 7:0 entry index
+0x020    MAP_SELECT     RW     Bits 10:8 channel (reset 0), bits 7:0 entry index
+                               (reset 0)
 0x024    MAP_DATA       RW     A write writes the selected entry; a read reads it
 0x100    RANK_COUNT     RO     64 words at ``0x100 + 4*(8*channel + 4*sub + rank)``:
                                bits 3:0 device 0, 11:4 count 0, 19:16 device 1,
@@ -438,14 +461,21 @@ device and a count. On an error report of kind corrected naming device ``d``:
    another.
 
 When marking is enabled and ``THRESHOLD`` is nonzero, a pair whose count
-reaches ``THRESHOLD`` or more after counting up marks its device: the entry ``{sub, rank, row}`` of the report
-that reached it is written with state 1 and the device, and the pair's count
-returns to 0. The mark writes the whole entry, with bits 31 to 6 at 0. Each
-channel queues up to four marks for its partition; a mark that finds the queue
-full is lost, and the pair still returns to 0.
+reaches ``THRESHOLD`` or more after rule 1 or 2 marks its device: the entry
+``{sub, rank, row}`` of the report that reached it is written with state 1 and
+the device, and the pair's count returns to 0. The mark writes the whole entry,
+with bits 31 to 6 at 0. Each channel queues up to four marks for its partition;
+a mark that finds the queue full is lost, and the pair still returns to 0.
 
 Every ``LEAK_INTERVAL`` cycles, when it is nonzero, each nonzero count counts
-down by one, except a count that counts up in the same cycle.
+down by one, except a count that counts up in the same cycle. A pair whose
+count returns to 0 keeps its device.
+
+A write of ``LEAK_INTERVAL``, whose cycle ``A`` is given in section Lost marks,
+governs the steps from cycle ``A+3``. It does not restart the timer, which
+counts from the last step, or from cycle ``A+2`` of the write that started the
+leak. The next step comes ``LEAK_INTERVAL`` cycles after that, or in cycle
+``A+3`` if that has passed.
 
 A counter mark and an APB write that reach the same channel's arbiter in the
 same cycle are both performed, the mark first, so the APB value remains.
@@ -540,17 +570,27 @@ Arbiter takes the access, cycle ``A`` ends       5th
 ================================================ ================================
 
 This holds when the core domain is out of reset and its clear, the crossing is
-idle, and the clocks run at their periods of 1.111 ns and 10 ns. An access may
-follow another access that crossed to the core domain with no idle ``pclk``
-cycle between them, so that ``E`` is the second ``pclk`` edge after the edge at
-which the previous ``apb_pready`` rose. The acknowledge of the previous access
-has then not yet fallen at ``E``, so the request rises one ``pclk`` cycle later
-and every edge in the table counts from the next ``pclk`` edge instead of
-``E``. With one idle ``pclk`` cycle or more there is no such delay.
+idle, and the clocks run at their periods of 1.111 ns and 10 ns. The crossing
+is idle again once the core domain has finished an access that ``presetn``
+ended, so the first access after ``presetn`` can reach its cycle ``A`` later
+than the table gives. An access may follow another access that crossed to the
+core domain with no idle ``pclk`` cycle between them, so that ``E`` is the
+second ``pclk`` edge after the edge at which the previous ``apb_pready`` rose.
+The acknowledge of the previous access has then not yet fallen at ``E``, so the
+request rises one ``pclk`` cycle later and every edge in the table counts from
+the next ``pclk`` edge instead of ``E``. With one idle ``pclk`` cycle or more
+there is no such delay.
 
-A read of ``LOST_COUNT`` or ``LOST_MARK`` crosses in the same way and returns
-the value at the start of its own cycle ``A``. It therefore includes every mark
-lost before that cycle and not one lost in it.
+Every access to a core register reaches the core in its cycle ``A`` as above. A
+read returns ``RANK_COUNT``, ``ERROR_COUNT``, ``LOG_DATA`` and ``LOG_OVERFLOW``
+with every error report up to cycle ``A-3`` (the cycle of its ``ret_cor_valid``,
+or cycle 5 or 6 of dropped data) and none later. It returns ``CONTROL``,
+``THRESHOLD``, ``LEAK_INTERVAL``, ``MAP_SELECT``, ``LOST_COUNT`` and
+``LOST_MARK`` as they stand at the start of cycle ``A``, so a lost-mark word
+includes every mark lost before that cycle and not one lost in it. A write of
+``CONTROL``, ``THRESHOLD``, ``LEAK_INTERVAL`` or ``MAP_SELECT`` changes it at
+the end of cycle ``A``. ``CONTROL`` and ``THRESHOLD`` then act on the reports
+whose ``ret_cor_valid`` is in cycle ``A+1`` or later.
 
 Report unit
 -----------
@@ -559,3 +599,8 @@ Each error report counts in its channel's ``ERROR_COUNT`` word of its kind.
 Events of kind retry, poison and dropped data also enter a 16-entry log. The
 log takes at most one event a cycle, the lowest channel number first; an event
 that is not taken, or that finds the log full, counts in ``LOG_OVERFLOW``.
+
+The log takes or refuses an event in the cycle after its error report. A
+``LOG_DATA`` read returns the oldest entry as it stands at the start of cycle
+``A-1`` and frees it at the end of cycle ``A``, so an event that finds the log
+full in cycle ``A`` counts in ``LOG_OVERFLOW``.
