@@ -77,3 +77,8 @@ part-signoff-25,2026-12-22,4f2336f,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,
 top-release-25,2026-12-22,4f2336f,ckd_top,signoff,60.8,0,8.4,0,0,4117.4,83.7,release run (--release) on top-final-25 (equal to release 2.0's digests): SIGNOFF PASS (30 passed incl. record and levels); 63 min
 part-release-25,2026-12-22,4f2336f,ckd_part,signoff,55.2,0,8.0,0,0,3866.4,52.91,release run (--release) on part-final-25: SIGNOFF PASS (29 passed incl. record)
 closing-25,2026-12-22,4f2336f,both,signoff,,,,,,,,fresh clone: make signoff-part --record and signoff-layouts then both release runs; both SIGNOFF PASS; layouts equal release 2.0's digests
+top-final-27a,2026-12-23,48ece9a,ckd_top,final,-14.1,-396.1,7.2,0,0,,,payload mend laid out with release 2.0's flow: return outputs behind two hold buffers from the route stage's repair; flat func setup -9.6 ps; not signed off
+top-final-27b,2026-12-23,d2777f8,ckd_top,final,9.2,0,10.2,0,0,,,repair after the trims: flat func setup +12.1 hold +10.2 ps; port registers 73.3 / 92.1 ps from mean (bar 55.6); tree 351 buffers 118 ps; not signed off
+top-final-27c,2026-12-23,d2777f8-dirty,ckd_top,final,1.5,0,3.8,0,0,,,partitions' pins off the tree: root BUFx4 167 um west of the port; skew 99.8 ps; port registers 42.9 ps SS; flat +5.4 / +8.5 ps; not signed off
+top-final-27d,2026-12-23,d2777f8-dirty,ckd_top,final,30.3,0,10.1,0,0,,,root buffer at the port: tree 31.9 ps; flat +12.9 / +10.1 ps; port registers 25.5 / 41.8 ps (aim 40); SLVT delay chain; not signed off
+top-final-27e,2026-12-23,c4154d8,ckd_top,final,25.4,0,10.3,0,0,,,LVT delay chain: port registers 27.8 / 25.6 ps; flat +3.3 ps at scan_out[1]; offset +6.4 ps against a 20 ps margin; not signed off
