@@ -23,16 +23,15 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 unset_dont_use [get_lib_cells [concat $clock_buffers [list $clock_delay_buffer]]]
 
 # the partitions' clock pins leave the clock while the tree is built, since they go on a spine of their own
-# below; as sinks with 280 ps of insertion delay in their views, they made the tree builder delay the top's
-# registers inside the tree, over 351 buffers where the top's registers alone take 80
+# below; as sinks with their views' insertion delay they make the tree builder delay the top's registers
+# inside the tree, over four times the buffers that the top's registers alone take
 foreach cell [get_cells -filter "ref_name == ckd_part"] {
   [[$block findInst [get_full_name $cell]] findITerm clk_core] disconnect
 }
 
 # the tree's root beside the clock port
-# left to itself, the tree builder once put its root 167 um west of the port, as a BUFx4: the port's wire
-# carried 43 fF at 335 ps of slew, and the east half of the tree came 55 ps late; a strong buffer below the
-# port, under the spine's root, now starts the tree
+# a strong buffer below the port, under the spine's root, starts the tree, since the tree builder may place
+# its own root far from the port, where the port's wire slows the clock and the far half of the tree lags
 set tree_root [get_full_name [insert_buffer -buffer_cell [lindex $clock_buffers end] -net clk_core \
   -buffer_name clkbuf_tree_root -net_name clknet_tree_root]]
 set tree_root [$block findInst $tree_root]

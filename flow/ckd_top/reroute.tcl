@@ -89,8 +89,8 @@ detailed_route -output_drc $build_dir/reroute/drc_retrim.rpt -verbose 1
 puts "reroute: [llength $retrimmed] trim buffers on extracted wires, [detailed_route_num_drvs] markers"
 
 # repair on extracted wires
-# hold is repaired only once the partitions are trimmed: repaired with them 40 ps early at FF, as they come
-# out of detailed routing, the return outputs took two hold buffers each and missed setup at SS
+# hold is repaired only once the partitions are trimmed, since the routed spine leaves them some 40 ps ahead
+# of the top at FF until then, and hold buffers on the return outputs then cost setup at SS
 repair_on_extracted_wires $setup_margin $hold_margin $platform_dir/rcx_patterns.rules $build_dir/reroute/drc_repair.rpt
 puts "reroute: [detailed_route_num_drvs] markers after repair"
 set report $build_dir/reroute/drc_repair.rpt

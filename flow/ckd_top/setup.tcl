@@ -134,8 +134,7 @@ set place_density 0.65
 # the top's registers come level with the partitions' clock pins plus the insertion delay that their timing
 # views state; the tree of the top's own registers is built in SLVT buffers (1.6 times slower at SS than at
 # FF), and the chain of delay buffers ahead of its root that waits for the spine in LVT (1.75), so that the
-# whole comes near the partitions' clocks, which are 1.72 times slower at SS with their spine; with SLVT
-# delay buffers the top's registers stood 25 ps after the partitions' at FF once level at SS
+# whole comes near the partitions' clocks, which are 1.72 times slower at SS with their spine
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
