@@ -401,7 +401,9 @@ APB4 accesses take at least two ``pclk`` cycles. Registers other than ``ID``
 and ``STATUS`` live in the core domain, and ``apb_pready`` stays low while the
 access crosses to it and back. While ``STATUS`` bit 0 is 0 (section Reset and
 clear), every access other than to ``ID`` and ``STATUS``, listed or not, ends at
-once with ``apb_pslverr`` high and no effect. A write changes only the bytes
+once with ``apb_pslverr`` high and no effect. An access that is still
+crossing when ``STATUS`` bit 0 falls ends two or three ``pclk`` cycles later,
+with ``apb_pslverr`` high. A write changes only the bytes
 whose ``apb_pstrb`` bit is set. A write to a read-only register changes nothing
 and ends without error. An address not listed reads 0 and ignores writes,
 without error. Bits outside the listed fields read 0, and an address whose two
