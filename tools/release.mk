@@ -135,3 +135,26 @@ release-1.1-manifest:
 	@$(release_11_outside)
 	$(call release_11_links,$(RELEASE_11_ROOT)/source_views,$(RELEASE_11_SOURCE))
 	$(VIEW_DIGESTS) --build $(RELEASE_11_ROOT)/source_views --out $(RELEASE_11_MANIFEST)
+
+# release 2.0 rebuilt from its own commit, exported outside the checkout and laid out there by its own targets;
+# its layouts are held to releases/2.0/views.csv without the hand-off views, and no sign-off runs, since main's
+# bench and RTL are release 2.1's
+RELEASE_20_COMMIT = 382085a
+RELEASE_20_DIR ?= /var/tmp/ochre-ckd-release-2.0
+# closing-23 laid out release 2.0 on 8 threads, and a layout repeats only at the thread count it was made with
+RELEASE_20_THREADS ?= 8
+RELEASE_20_ROOT = $(abspath $(RELEASE_20_DIR))
+RELEASE_20_TREE = $(RELEASE_20_ROOT)/tree
+RELEASE_20_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_20_TREE) BUILD=build \
+  THREADS=$(RELEASE_20_THREADS) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: release-2.0
+release-2.0:
+	@root="$(RELEASE_20_ROOT)"; case "$$(realpath -m "$${root:-/}")/" in "$$(realpath $(CURDIR))"/*|/|//) \
+	  echo "release-2.0: RELEASE_20_DIR must be a folder outside $(CURDIR)"; exit 2;; esac
+	rm -rf $(RELEASE_20_TREE) && mkdir -p $(RELEASE_20_TREE)
+	git archive --format=tar -o $(RELEASE_20_ROOT)/tree.tar $(RELEASE_20_COMMIT)
+	tar -xf $(RELEASE_20_ROOT)/tree.tar -C $(RELEASE_20_TREE) && rm $(RELEASE_20_ROOT)/tree.tar
+	cd $(RELEASE_20_TREE) && FLOW_HOME=$(FLOW_HOME) bash tools/install.sh
+	$(RELEASE_20_MAKE) signoff-layouts
+	$(VIEW_DIGESTS) --build $(RELEASE_20_TREE)/build --check releases/2.0/views.csv --skip-handoff
