@@ -82,3 +82,12 @@ top-final-27b,2026-12-23,d2777f8,ckd_top,final,9.2,0,10.2,0,0,,,repair after the
 top-final-27c,2026-12-23,d2777f8-dirty,ckd_top,final,1.5,0,3.8,0,0,,,partitions' pins off the tree: root BUFx4 167 um west of the port; skew 99.8 ps; port registers 42.9 ps SS; flat +5.4 / +8.5 ps; not signed off
 top-final-27d,2026-12-23,d2777f8-dirty,ckd_top,final,30.3,0,10.1,0,0,,,root buffer at the port: tree 31.9 ps; flat +12.9 / +10.1 ps; port registers 25.5 / 41.8 ps (aim 40); SLVT delay chain; not signed off
 top-final-27e,2026-12-23,c4154d8,ckd_top,final,25.4,0,10.3,0,0,,,LVT delay chain: port registers 27.8 / 25.6 ps; flat +3.3 ps at scan_out[1]; offset +6.4 ps against a 20 ps margin; not signed off
+top-final-27,2026-12-23,f9a75ae,ckd_top,final,24.7,0,10.1,0,0,,,trial f: scan output margin 26.4 ps; flat func setup +21.3 hold +10.1 shift +864.2 ps; across partitions +37.7 / +12.8 ps; port registers 29.9 / 24.9 ps of mean; offset +5.4 ps SS; laid out twice with the same DEF; not signed off
+part-signoff-27,2026-12-23,b42c26b,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.9,closing-27 partition sign-off with --record: SIGNOFF PASS (28 passed); hold +9.5 FF +22.0 TT +33.1 SS; 12.663 mW; drop 0.405%; port skew 15.3 ps; mutants 100/85%; layout byte for byte top-final-27's partition
+closing-27,2026-12-23,b42c26b,both,signoff,,,,,,,,make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record on a fresh clone: partition 0; layouts equal to top-final-27; no verdict at the top: 21 check groups had passed when the machine was shut down after 2 h 10 min of the top's sign-off; its build was lost with the machine
+part-release-27,2026-12-23,b42c26b,ckd_part,signoff,,,,,,,,release run (--release) on part-final-27: no verdict; started 5 min before the machine was shut down
+release-2.0-rebuild-27,2026-12-23,382085a,both,final,,,,,,,,fresh clone of release 2.0's last commit: make signoff-layouts THREADS=8 then make check-release RELEASE=2.0 RELEASE_HANDOFF=no: 14 same 0 differs; release 2.0 rebuilds from its commit
+release-2.0-rebuild-28,2026-12-23,7eacfce,both,final,,,,,,,,make release-2.0 on a fresh machine (commit 382085a exported outside the checkout and laid out on 8 threads): 14 same 0 differs against releases/2.0/views.csv
+bench-2.1-01,2026-12-23,48ece9a,ckd_top,sim,,,,,,,,bench with the payload check in every cycle: on 2d53ba8 (release 2.0 RTL) core_reset and random seed 2 FAIL in the simulator (40 and 11 payload changes) and the other ten pass; on the mend all twelve pass in the simulator and Verilator; 8000 codewords per kcycle
+part-final-28,2026-12-23,51aaa43,ckd_part,final,54.1,0,10.2,0,0,3865.7,52.91,closing-28 layout on a fresh clone (make gds-part check-floorplan-final THREADS=8): flow and sign-off figures equal to those of the partition of top-final-27 and part-signoff-27
+part-signoff-28,2026-12-23,51aaa43,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.91,closing-28 whole sign-off with --record: SIGNOFF PASS (28 passed); hold +9.5 FF +22.0 TT +33.1 SS; 12.66 mW; drop 0.405% 2.84 mV; port skew 15.3 ps; clock slew 42.4 ps TT; mutants 100/85%; coverage 100/100%; every figure equal to part-signoff-27's

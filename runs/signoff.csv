@@ -1,17 +1,17 @@
 name,figure,value
 ckd_part,bench_codewords_per_kcycle,8000
-ckd_part,cell_area_um2,3866.38
+ckd_part,cell_area_um2,3865.7
 ckd_part,core_area_um2,8395.05
 ckd_part,die_area_um2,8419.78
 ckd_part,excepted_endpoints,0
 ckd_part,exceptions,4
-ckd_part,hold_slack_ns,0.007991
+ckd_part,hold_slack_ns,0.009469
 ckd_part,period_ns,1.111
-ckd_part,power_mw,12.6592
-ckd_part,setup_slack_ns,0.05521
+ckd_part,power_mw,12.6626
+ckd_part,setup_slack_ns,0.065171
 ckd_part,synth_cells,15858
 ckd_part,timed_endpoints,27022
-ckd_part,wire_length_um,227733
+ckd_part,wire_length_um,226506
 ckd_top,bench_codewords_per_kcycle,8000
 ckd_top,cell_area_um2,4117.42
 ckd_top,core_area_um2,85446.3
