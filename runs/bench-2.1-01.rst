@@ -19,19 +19,20 @@ well. The twelve bench runs were made on two fresh clones with ``make sim``
      - Release 2.0's RTL
      - Mended RTL
    * - ``+test=core_reset``
-     - BENCH FAIL: 16 ``ret``, 20 ``ret_cor`` and 4 ``rty`` payload changes
+     - BENCH FAIL, 190 errors; the 40 printed before the bench stops
+       printing are 16 ``ret``, 20 ``ret_cor`` and 4 ``rty`` payload changes
        with the valid low, in cycles 427, 428, 750, 751 and 1064
      - BENCH PASS
    * - ``+test=random +seed=2``
-     - BENCH FAIL: 5 ``ret``, 5 ``ret_cor`` and 1 ``rty`` payload change, in
-       cycles 2036 and 2037
+     - BENCH FAIL, 11 errors: 5 ``ret``, 5 ``ret_cor`` and 1 ``rty`` payload
+       change, in cycles 2036 and 2037
      - BENCH PASS
    * - the other ten runs
      - BENCH PASS
      - BENCH PASS
 
 The simulator and Verilator gave the same verdicts and the same error counts
-on both RTLs. Every change falls in the two cycles after the partitions'
+on both RTLs. Every printed change falls in the two cycles after the partitions'
 ``rst_core_n`` pin falls, as the cause predicts. The first lines of the failing
 run:
 
@@ -42,6 +43,6 @@ run:
    ERROR cycle 427: channel 1: ret_cor payload changed while ret_cor_valid was low
 
 On the mended RTL, Verilator's runs took 23.5 s in all and report 8,000
-codewords per 1,000 cycles on the workload. No ``err`` payload change was seen
+codewords per 1,000 cycles on the workload. No ``err`` payload change was printed
 on release 2.0's RTL in these runs; its load is gated in the same way, since
 its valid is forced low by the same pin.
