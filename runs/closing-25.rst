@@ -44,6 +44,6 @@ top) and every other check. Their figures, as the command printed them:
    ckd_part: synth_cells=15858 cell_area_um2=3866.4 power_mw=12.659 period_ns=1.111 setup_slack_ns=0.05521 hold_slack_ns=0.007991 timed_endpoints=27022
 
 With top-release-25, both levels of release 2.0 have a release run that gives
-SIGNOFF PASS. The excerpts are in ``doc/reports/signoff_ckd_top.txt`` and
-``doc/reports/signoff_ckd_part.txt``. The same build served the path classes
+SIGNOFF PASS. The excerpts are in ``doc/reports/signoff_ckd_top_2.0.txt`` and
+``doc/reports/signoff_ckd_part_2.0.txt``. The same build served the path classes
 of the top (top-classes-25).
