@@ -91,3 +91,4 @@ release-2.0-rebuild-28,2026-12-23,7eacfce,both,final,,,,,,,,make release-2.0 on 
 bench-2.1-01,2026-12-23,48ece9a,ckd_top,sim,,,,,,,,bench with the payload check in every cycle: on 2d53ba8 (release 2.0 RTL) core_reset and random seed 2 FAIL in the simulator (40 and 11 payload changes) and the other ten pass; on the mend all twelve pass in the simulator and Verilator; 8000 codewords per kcycle
 part-final-28,2026-12-23,51aaa43,ckd_part,final,54.1,0,10.2,0,0,3865.7,52.91,closing-28 layout on a fresh clone (make gds-part check-floorplan-final THREADS=8): flow and sign-off figures equal to those of the partition of top-final-27 and part-signoff-27
 part-signoff-28,2026-12-23,51aaa43,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.91,closing-28 whole sign-off with --record: SIGNOFF PASS (28 passed); hold +9.5 FF +22.0 TT +33.1 SS; 12.66 mW; drop 0.405% 2.84 mV; port skew 15.3 ps; clock slew 42.4 ps TT; mutants 100/85%; coverage 100/100%; every figure equal to part-signoff-27's
+part-release-28,2026-12-23,29af8ff,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.91,release run (--release) on part-final-28 after its record was committed: SIGNOFF PASS (29 passed incl. record 15 of 15); 33 min
