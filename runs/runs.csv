@@ -92,3 +92,6 @@ bench-2.1-01,2026-12-23,48ece9a,ckd_top,sim,,,,,,,,bench with the payload check 
 part-final-28,2026-12-23,51aaa43,ckd_part,final,54.1,0,10.2,0,0,3865.7,52.91,closing-28 layout on a fresh clone (make gds-part check-floorplan-final THREADS=8): flow and sign-off figures equal to those of the partition of top-final-27 and part-signoff-27
 part-signoff-28,2026-12-23,51aaa43,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.91,closing-28 whole sign-off with --record: SIGNOFF PASS (28 passed); hold +9.5 FF +22.0 TT +33.1 SS; 12.66 mW; drop 0.405% 2.84 mV; port skew 15.3 ps; clock slew 42.4 ps TT; mutants 100/85%; coverage 100/100%; every figure equal to part-signoff-27's
 part-release-28,2026-12-23,29af8ff,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.91,release run (--release) on part-final-28 after its record was committed: SIGNOFF PASS (29 passed incl. record 15 of 15); 33 min
+top-final-28,2026-12-23,51aaa43,ckd_top,final,24.7,0,10.1,0,0,4100.3,83.7,closing-28 layout on a fresh clone (make views-part synth-top gds-top THREADS=8): every flow and flat figure and the picture equal to top-final-27's; flat func setup +21.3 hold +10.1 shift +864.2 ps; port registers 29.9 / 24.9 ps of mean; offset +5.4 ps SS; flat IR 1.346% VDD (u_part3) 1.369% VSS (u_part5); SLVT die 0.09%
+top-signoff-28,2026-12-23,51aaa43,ckd_top,signoff,44.3,0,10.0,0,0,4100.3,83.7,closing-28 whole sign-off with --record: SIGNOFF PASS (29 passed); hold +10.0 FF +19.4 TT +27.0 SS; 107.09 mW; drop 1.244% 8.71 mV; port skew 18.4 ps; clock slew 44.5 ps TT skew 40.8 ps; crossings 86; excepted 5646 of 38652; mutants 100/85% (control survivors 91 105 108); coverage 99.73/99.65%; 145,307 cells both levels; 67 min
+top-classes-28,2026-12-23,51aaa43,ckd_top,final,21.3,0,10.1,,,,,make path-classes on closing-28's build: every class passes; setup at SS mark arbiters 57.3 rank counters 21.3 report unit 83.4 register file 31.5 ps; hold at FF 10.1 to 12.2 ps
