@@ -7,6 +7,8 @@ step function_top finish_job function_top
 step function_part finish_job function_part
 step fourstate make fourstate
 step bench_mutations make bench-mutations
+step part_hold make part-hold
+step part_hold_case make part-hold-case
 
 # partition: synthesis, floorplan, placement and its checks
 step synth_part make synth-part
