@@ -46,3 +46,37 @@ On the mended RTL, Verilator's runs took 23.5 s in all and report 8,000
 codewords per 1,000 cycles on the workload. No ``err`` payload change was printed
 on release 2.0's RTL in these runs; its load is gated in the same way, since
 its valid is forced low by the same pin.
+
+The partitions' own ports
+-------------------------
+
+The bench sees only the die's ports. The partitions' ``err`` report and
+``mrk_rdata`` go to the top's own logic, which samples them only while their
+valids are high, so the bench cannot see them change. The partition hold
+check (``make part-hold``) binds a watcher of every payload group to each of
+the eight partitions and runs the twelve bench runs with it. It was run on
+both RTLs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs that fail
+     - Payloads flagged
+   * - Release 2.0's (commit 2d53ba8)
+     - ``core_reset`` (523 messages), ``test_mode`` (54) and ``random
+       +seed=2`` (37); the other nine pass
+     - ``ret``, ``ret_cor``, ``rty`` and ``err``, all in the two cycles after
+       a core reset; ``mrk_rdata`` never
+   * - Mended (commit 8c810e3)
+     - none
+     - none
+
+So the ``err`` report broke the rule at the partition's ports in release 2.0
+as the die's payloads did, and its gate in the mend is backed by a failing
+run. No run shows ``mrk_rdata`` change at a core reset on release 2.0's RTL,
+so its gate rests on the shared cause alone. The check fails on its two cases
+(``make part-hold-case``): the read data's gate held open fails the marks run
+with ``mrk_rdata changed while mrk_rvalid was low``, and the error report's
+gate held open fails the retry run with ``err_kind changed while err_valid was
+low``, while the bench alone passes both.
