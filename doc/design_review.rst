@@ -359,10 +359,11 @@ found the cases below, and each changed the plan.
        reads 40 ps or less at SS and FF.
      - The port-clock script (``make port-clocks``), which holds the die's
        port registers to the tree's aim of 40 ps, on the extracted top of each
-       layout run (19.0 ps at SS and 32.8 ps at FF in closing-23). The clock
-       stage itself is judged by the flow's partition-pin report, since the
-       flat script needs the final netlists and parasitics of both levels.
-       Run records top-cts-17, top-final-18, top-final-20, closing-23
+       layout run (19.0 ps at SS and 32.8 ps at FF in closing-23, 29.9 ps and
+       24.9 ps in closing-28). The clock stage itself is judged by the flow's
+       partition-pin report, since the flat script needs the final netlists
+       and parasitics of both levels. Run records top-cts-17, top-final-18,
+       top-final-20, closing-23, top-final-27, closing-28
    * - S3
      - The flow and the top's sign-off count from the mean of the top's own
        registers (596.3 ps at SS in release 1.0), the flat script from the
@@ -376,9 +377,9 @@ found the cases below, and each changed the plan.
        and each run records the offset.
      - Flat timing in both modes (``make flat-timing``), with the offset
        printed by ``make port-clocks`` in each run (-9.9 ps in top-final-18,
-       +1.0 ps in closing-23, for which the rule asks 21 ps where 20 ps is
-       set; a layout at 21 ps, run record top-scanout-26, was not taken, and
-       the shortfall is an open item of the README)
+       +1.0 ps in closing-23 with 20 ps set, which the rule missed by 1 ps,
+       run record top-scanout-26; +6.4 ps in top-final-27e, which set the
+       margin to 26.4 ps, and +5.4 ps in closing-28, within it)
    * - S4
      - The lock now holds the 900 MHz limits and release 1.1's bench. At
        commit 4976b3e the limits read 1.25 ns and the bench is release 1.0's,

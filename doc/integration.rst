@@ -7,26 +7,30 @@ and the shared logic in a band along its north edge. It sits between the PHY at
 its south edge and the scheduler and fabric at its north edge, and it is fed by
 bumps over its whole area.
 
-These notes describe release 2.0, which runs ``clk_core`` at 900 MHz (1.111 ns)
-to carry DDR5-7200 and holds release 1.1's function in its sources. It keeps
-release 1.0's outline, partition pitch, pin map, bump map and grid structure,
-so the placement, pin and grid tables below hold for it, although some of them
-name release 1.0's runs.
+These notes describe release 2.1, which runs ``clk_core`` at 900 MHz (1.111 ns)
+to carry DDR5-7200. Release 2.1 is release 2.0 with the partition's payload
+registers (``ret``, ``ret_cor``, ``err``, ``rty`` and ``mrk_rdata``) held
+through a core reset, and both levels laid out again from the RTL by the flow.
+It holds release 1.1's function in its sources and keeps release 1.0's outline,
+partition pitch, pin map, bump map and grid structure, so the placement, pin
+and grid tables below hold for it, although some of them name release 1.0's
+runs.
 
-Release 2.0's figures come from its closing run closing-23 at commit 58a28a5,
-whose layouts are part-final-23 and top-final-23. The sign-off runs
-part-signoff-23 and top-signoff-23 end in SIGNOFF PASS, and the project's
-checks that the same run made on the final layouts pass. The layouts are
-identical bit for bit to those of closing-22 and of top-final-20. These notes
-name the flat figures by the layout, top-final-23. The top's own sign-off
-figures (setup +60.8 ps, hold +8.4 ps, 107.3 mW, a drop of 1.230% at peak)
-are given with the rest in the README, section Targets and results.
+Release 2.1's figures come from its closing run closing-28 on a fresh clone of
+commit 51aaa43, whose layouts are part-final-28 and top-final-28. They equal
+the last trial layout top-final-27 in every figure of the flow and of the
+project's checks, and in their pictures byte for byte, so these notes name the
+flat figures by top-final-27, where the run record gives their derivation. The
+sign-off runs part-signoff-28 and top-signoff-28 end in SIGNOFF PASS, and the
+project's checks on the final layouts pass. The top's own sign-off figures
+(setup +44.3 ps, hold +10.0 ps, 107.09 mW, a drop of 1.244% at peak) are given with the rest in the README, section Targets and
+results.
 
 Figures of release 1.0 come from its closing run at commit 82462bd, with the
 layouts part-final-14 and top-final-14 and the sign-off runs part-signoff-14
 and top-signoff-14, which end in SIGNOFF PASS at both levels. Release 1.1
-changed only the top, and its figures are in section Release 1.1. What the
-sign-off of releases 1.0 and 1.1 leaves open is listed in the last section.
+changed only the top, and its figures are in section Release 1.1. What
+sign-off leaves open is listed in the last section.
 
 Deliverables
 ------------
@@ -87,7 +91,7 @@ The eight partitions stand side by side in orientation R0 at a pitch of 50.112
 um, which the PHY's channels must match along the south edge. Subchannel A is
 in the west half of every placement, and DFI runs in device order from west to
 east. The channels of 4.320 um between the partitions hold no cells (all
-seven in run top-final-23). A band along the south edge holds the DFI port
+seven in run top-final-27). A band along the south edge holds the DFI port
 buffers, and a band along the north edge holds the shared logic and the other
 port buffers, each band one empty row away from the partitions. The derivation of these sizes is in the
 specification, section Floorplan.
@@ -459,10 +463,11 @@ The PHY of channel ``N`` therefore faces placement ``u_partN``.
 
 The top's own 128 ports enter the north edge. The clocks, resets, test
 controls, APB and scan chain 16 stand at the centre, between the crowded
-middles of the pin columns of ``u_part3`` and ``u_part4``. The scan inputs of
-chains 0 to 15 stand above ``u_part0``, whose chains they enter, and their
-outputs above ``u_part7``. Positions are from the die's west edge (run
-top-final-14).
+middles of the pin columns of ``u_part3`` and ``u_part4``. The floorplan stage
+of the layout spreads these ports over that span, so their positions can move
+from one layout to the next. The scan inputs of chains 0 to 15 stand above
+``u_part0``, whose chains they enter, and their outputs above ``u_part7``.
+Positions are from the die's west edge (run top-final-27).
 
 .. list-table::
    :header-rows: 1
@@ -475,35 +480,35 @@ top-final-14).
      - x (um)
    * - Clocks
      - ``clk_core``, ``pclk``
-     - M3
+     - M5, M3
      - 2
-     - 210.033, 216.225
+     - 213.900, 214.353
    * - Resets
      - ``rst_core_n``, ``presetn``
      - M3
      - 2
-     - 213.417, 214.497
+     - 185.337, 214.137
    * - Test controls
      - ``scan_en``, ``test_mode``
      - M3, M5
      - 2
-     - 208.377, 206.604
+     - 206.505, 199.212
    * - APB inputs
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
-     - M3 38, M5 16
+     - M3 37, M5 17
      - 54
-     - 185.409 to 216.153
+     - 185.481 to 216.492
    * - APB outputs
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - M3 22, M5 12
      - 34
-     - 214.209 to 216.588
+     - 214.284 to 216.588
    * - Scan chain 16
      - ``scan_in[16]``, ``scan_out[16]``
-     - M3
+     - M3, M5
      - 2
-     - 185.337, 186.345
+     - 185.409, 205.068
    * - Scan inputs, chains 0 to 15
      - ``scan_in[15:0]``
      - M3 8, M5 8
@@ -524,22 +529,28 @@ Clock spine
 ``clk_core`` and ``pclk`` enter at the centre of the north edge. ``pclk``
 feeds only the top's own tree. ``clk_core`` feeds the top's own tree and,
 apart from it, a spine that reaches the eight partitions' clock pins, each in
-the middle of its partition's north edge. The spine is built after the top's
-tree, which is balanced against the partitions' clock pins less the insertion
-delay that their timing view states. Trim buffers then bring the middle of
-each partition's insertion delay level with the mean arrival at the top's own
-registers, at the slow and the fast corner. The trim is done once on
-estimated wires after the tree and once more on the extracted routed top.
+the middle of its partition's north edge. The top's tree is built for the
+top's registers alone, from a root buffer below the port, with the partitions'
+clock pins off the clock while it is built. A chain of delay buffers between
+the port and that root then holds the top's registers back until every
+partition's clock pin arrives ahead of its target, the mean arrival at the
+top's own registers less the insertion delay that the partition's timing view
+states. Trim buffers ahead of each pin bring the middle of each partition's
+insertion delay level with that mean, at the slow and the fast corner. The
+trim is done once on estimated wires after the tree and once more on the
+extracted routed top, and setup and hold are repaired on extracted wires only
+after the second trim. Release 2.0 built its tree with the partitions' pins as
+sinks and no delay chain, and repaired before the second trim.
 
-Release 2.0 keeps this structure and builds the top's own tree again for
-release 1.1's registers, from 145 SLVT buffers with no delay buffer ahead of it
-(run top-final-23). The spine, its trims and the partitions stay LVT. Its trims
-aim level at both corners, and the DFI inputs keep their hold through their
-port buffer and the band's wire. Release 1.0 trimmed the fast corner to stop
-short of that level, because a partition that arrives late at the fast corner
-costs a hold buffer on each of its 640 DFI inputs. The cells and places in the
-table below are release 1.0's, and so are the trim counts, since release 2.0
-sets its trims on its own layout.
+The trees of ``clk_core`` and ``pclk`` take 91 SLVT buffers: 77 leaves, 13
+inner buffers and the root of the ``clk_core`` tree. The delay chain, the spine
+and its trims are LVT. SLVT cells make up 94 of the top's 32,176 cells
+(0.29%), 12 of the partition's 21,280 (0.06%) and 190 of the die's 202,416
+(0.09%), fill, taps and macros not counted (run top-final-27). The trims aim
+level at both corners, and the DFI inputs keep their hold through their port
+buffer and the band's wire. The table gives the elements between the
+``clk_core`` port and the partitions' clock pins, and the head of the top's
+tree. Places are the cells' origins in the top's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -547,11 +558,11 @@ sets its trims on its own layout.
 
    * - Element
      - Cell
-     - Place (run top-final-14)
+     - Place (run top-final-27)
      - Count
    * - Spine root
      - BUFx16f
-     - Below the ``clk_core`` port, at (209.628, 215.460)
+     - Below the ``clk_core`` port, at (212.868, 216.270)
      - 1
    * - Branches
      - BUFx16f
@@ -565,19 +576,27 @@ sets its trims on its own layout.
    * - Trim after the tree
      - BUFx4
      - Between the leaf and the pin
-     - 1, 1, 1, 1, 1, 2, 2, 1 for ``u_part0`` to ``u_part7``
+     - 0, 1, 1, 0, 1, 2, 2, 1 for ``u_part0`` to ``u_part7``
    * - Trim on extracted wires
      - BUFx4
      - At the pin, after the first trim
-     - 2 for each placement
+     - 3, 3, 3, 4, 3, 2, 2, 3 for ``u_part0`` to ``u_part7``
    * - Delay ahead of the top's tree
      - BUFx4
-     - Between the port and the root of the top's own tree, off the spine
-     - 2 (none in release 2.0)
+     - Between the port and the root of the top's own tree, off the spine,
+       below the port from x = 211.086 to 214.218
+     - 12
+   * - Root of the top's tree
+     - BUFx12f, SLVT
+     - Below the ``clk_core`` port, at (213.300, 215.460)
+     - 1
 
-One trim buffer adds about 24.4 ps at the slow corner and 14.1 ps at the fast
-corner (run top-final-14). The path from the port to a partition's clock pin is
-therefore the root, one branch, one leaf and three or four trim buffers.
+The flow inserts the root of the top's tree as a BUFx16f, and top-final-27
+holds a BUFx12f in its place. One trim buffer adds 24.3 to 26.7 ps at the slow
+corner and 14.0 to 15.2 ps at the fast corner, as the reroute stage estimates
+it (run top-final-27). The path from the port to a partition's clock pin is
+therefore the spine root, one branch, one leaf and four trim buffers, or three
+for ``u_part0``.
 
 Insertion delay of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -596,35 +615,33 @@ of its constraints, and ran at SS and FF only.
      - Timing view, shortest to longest (ps)
      - Middle (ps)
      - Partition alone, every sink, mean and range (ps)
-     - Partition alone, 1,472 port registers, mean and range (ps)
+     - Partition alone, 1,473 port registers, mean and range (ps)
    * - SS
-     - 246.8 to 300.1
-     - 273.4
-     - 294.7, 281.6 to 324.9
-     - 295.5, 288.4 to 311.0
+     - 250.1 to 310.1
+     - 280.1
+     - 305.6, 292.3 to 337.8
+     - 307.6, 295.2 to 321.5
    * - TT
-     - 183.9 to 222.5
-     - 203.2
+     - 186.0 to 228.7
+     - 207.4
      - not analysed
      - not analysed
    * - FF
-     - 147.8 to 178.5
-     - 163.2
-     - 167.7, 160.7 to 185.6
-     - 167.9, 161.7 to 178.3
+     - 148.0 to 182.5
+     - 165.2
+     - 172.5, 164.0 to 190.5
+     - 174.5, 164.3 to 179.1
 
-All figures of this table are release 1.0's, from run part-final-14. In
-release 2.0 the flow takes an insertion delay of 252.3 ps at SS and 152.3 ps
-at FF from the partition's timing view, and the partition's own port registers
-lie within 14.7 ps (SS) and 6.4 ps (FF) of their mean (run top-final-23). The
-partition's sign-off figures of its clock are given in section Partition
-sign-off.
+The figures of this table come from the timing views and the port-register
+check of part-final-28. The middle at SS and FF is the insertion delay that the
+top's flow takes from the view. The partition's own port registers lie within
+13.9 ps (SS) and 10.3 ps (FF) of their mean. The partition's sign-off figures
+of its clock are given in section Partition sign-off.
 
 The same view gives the delay from the ``clk_core`` pin to each output, which
 includes the insertion delay. The table gives the shortest early and the
 longest late arc of each group at a clock slew of 20 ps, with no load beyond
-the pin's own wire. Its figures are release 1.0's (run part-final-14), and
-release 2.0's are read from its own timing view.
+the pin's own wire (timing views of part-final-28).
 
 .. list-table::
    :header-rows: 1
@@ -637,52 +654,53 @@ release 2.0's are read from its own timing view.
      - FF (ps)
    * - ``rdi_ready``, ``rdi_retry_ready``
      - 2
-     - 416.3 to 443.1
-     - 299.0 to 314.9
-     - 232.4 to 242.6
+     - 406.4 to 445.3
+     - 289.5 to 312.4
+     - 222.4 to 237.9
    * - ``rty_*`` outputs
      - 24
-     - 388.9 to 475.7
-     - 281.1 to 333.8
-     - 219.3 to 254.4
+     - 390.9 to 467.2
+     - 280.4 to 326.8
+     - 217.0 to 247.9
    * - ``ret_valid``, ``ret_tag``, ``ret_status``, ``ret_data``
      - 525
-     - 375.7 to 561.7
-     - 270.8 to 386.5
-     - 211.6 to 305.0
+     - 375.5 to 483.8
+     - 270.7 to 341.3
+     - 210.5 to 264.9
    * - ``ret_cor_*``
      - 81
-     - 391.3 to 556.2
-     - 280.9 to 387.1
-     - 218.3 to 301.2
+     - 391.4 to 464.3
+     - 281.4 to 335.6
+     - 218.2 to 266.8
    * - ``err_*``
      - 20
-     - 374.1 to 467.9
-     - 269.0 to 327.9
-     - 209.3 to 250.2
+     - 399.4 to 453.7
+     - 285.2 to 318.3
+     - 220.6 to 242.0
    * - ``mrk_ready``, ``mrk_rvalid``, ``mrk_rdata``
      - 34
-     - 369.2 to 463.2
-     - 266.7 to 327.2
-     - 208.1 to 251.1
+     - 377.6 to 464.4
+     - 270.7 to 325.4
+     - 209.7 to 248.7
    * - ``scan_out``
      - 16
-     - 373.2 to 576.1
-     - 269.1 to 397.3
-     - 209.5 to 297.1
+     - 382.2 to 479.6
+     - 275.1 to 337.1
+     - 213.5 to 257.0
 
 Arrival at each placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The target of each clock pin is the mean arrival at the top's own registers
 less the middle of the partition's insertion delay. At the final stage of run
-top-final-23, on extracted wires, the top's registers arrive at a mean of
-511.6 ps at SS and 314.5 ps at FF. The partitions' clock pins arrive at 247.8
-to 257.5 ps at SS and 139.1 to 148.8 ps at FF, against an insertion delay of
-252.3 ps and 152.3 ps in the partition's timing view. The table gives the mean
+top-final-27, on extracted wires, the top's registers arrive at a mean of
+563.2 ps at SS and 332.2 ps at FF. The partitions' clock pins arrive at 267.2
+to 290.9 ps at SS and 155.9 to 169.2 ps at FF, against an insertion delay of
+280.1 ps and 165.2 ps in the partition's timing view. The table gives the mean
 arrival at each placement's port registers against the mean of the die's
-11,776 port registers of ``clk_core`` in the flat analysis of the whole die
-(run top-final-23).
+11,800 port registers of ``clk_core`` in the flat analysis of the whole die,
+each placement's two groups of port registers weighted by their counts (run
+top-final-27).
 
 .. list-table::
    :header-rows: 1
@@ -692,36 +710,37 @@ arrival at each placement's port registers against the mean of the die's
      - Port registers from the die's mean, SS (ps)
      - Port registers from the die's mean, FF (ps)
    * - ``u_part0``
-     - +5.4
-     - +5.2
+     - -17.5
+     - -8.4
    * - ``u_part1``
-     - +1.1
-     - +1.5
+     - +6.1
+     - +4.2
    * - ``u_part2``
-     - +1.6
-     - +1.6
+     - +4.0
+     - +2.9
    * - ``u_part3``
-     - +3.7
-     - +3.9
+     - +5.9
+     - +4.9
    * - ``u_part4``
-     - -1.5
-     - -1.5
+     - +1.8
+     - +0.5
    * - ``u_part5``
-     - -4.3
-     - -4.5
+     - -1.4
+     - -2.4
    * - ``u_part6``
-     - -4.1
-     - -4.5
+     - -1.5
+     - -2.6
    * - ``u_part7``
-     - -2.0
-     - -2.0
+     - +2.3
+     - +0.8
 
-The partition's own sign-off cannot see these offsets. Release 2.0's partition
-budgets each give up 25 ps for them, and its trims must hold the mean of every
+The partition's own sign-off cannot see these offsets, so each of its budgets
+gives up 25 ps for them, and the trims must hold the mean of every
 placement within 25 ps of the die's mean at SS and at FF (specification,
-section Timing budgets). Every placement lies within 5.4 ps of it at both
-corners. In release 1.0 the port registers of ``u_part5`` and ``u_part6``
-arrived about 13 ps after the die's mean at SS (run top-final-14).
+section Timing budgets). Every placement lies within 17.5 ps of it at both
+corners. The earliest is ``u_part0``, behind three trim buffers where the
+others have four. In release 1.0 the port registers of ``u_part5`` and
+``u_part6`` arrived about 13 ps after the die's mean at SS (run top-final-14).
 
 Insertion delay of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,11 +748,11 @@ Insertion delay of the block
 The chip balances its own clock tree against the top's timing view, which
 ``make handoff`` writes at the slow, typical and fast corners. No run record
 holds the figures of that view, so the table gives the flat analysis of the
-die's port registers of ``clk_core`` at the final stage of run top-final-23,
+die's port registers of ``clk_core`` at the final stage of run top-final-27,
 with the partitions' own extracted wires, and no typical figure. In the top's
 own timing, with the partitions as timing models, the port budgets refer to
-the mean over the top's own 4,042 registers of ``clk_core``, 511.6 ps at SS
-and 314.5 ps at FF at the same stage.
+the mean over the top's own 4,042 registers of ``clk_core``, 563.2 ps at SS
+and 332.2 ps at FF at the same stage.
 
 .. list-table::
    :header-rows: 1
@@ -745,27 +764,32 @@ and 314.5 ps at FF at the same stage.
      - Range (ps)
      - Farthest from the mean (ps)
    * - SS
-     - 11,776
-     - 510.7
-     - 491.6 to 525.1
-     - 19.0
+     - 11,800
+     - 557.8
+     - 527.9 to 577.8
+     - 29.9
    * - FF
-     - 11,776
-     - 300.4
-     - 289.5 to 333.1
-     - 32.8
+     - 11,800
+     - 325.2
+     - 306.5 to 350.1
+     - 24.9
+
+Over all 54,578 sinks of ``clk_core`` the flat analysis gives a mean of
+556.3 ps and a range of 525.0 to 594.1 ps at SS, and 323.8 ps and 306.3 to
+352.5 ps at FF.
 
 The flat timing of the whole die across both levels gives a setup slack of
-+36.8 ps in the mode ``func`` and +863.0 ps in the mode ``shift`` at SS, and
-a hold slack of +10.1 ps at FF in both modes (run top-final-23). On the paths
-across the partition boundary the slacks in ``func`` are +36.8 ps for setup
-and +15.2 ps for hold. The die's port registers lie within 19.0 ps (SS) and
-32.8 ps (FF) of their mean, against the flow's aim of 40 ps and the bar of
-55.6 ps, the larger of 5% of the period and 30 ps. In release 1.0 the flat
-setup slack was +31.6 ps in ``func`` and the hold slack +6.3 ps, and the port
-registers lay up to 50.8 ps from their mean at SS against the bar of 62.5 ps
-at 800 MHz, the latest of them the top's 16 registers that launch
-``scan_out[15:0]`` (run top-final-14).
++21.3 ps in the mode ``func`` and +864.2 ps in the mode ``shift`` at SS, and
+a hold slack of +10.1 ps at FF in both modes (run top-final-27). The worst
+path in ``func`` runs from a rank counter register of the top to
+``scan_out[0]``. On the paths across the partition boundary the slacks in
+``func`` are +37.7 ps for setup and +12.8 ps for hold. The die's port
+registers lie within 29.9 ps (SS) and 24.9 ps (FF) of their mean, against the
+flow's aim of 40 ps and the bar of 55.6 ps, the larger of 5% of the period and
+30 ps. In release 1.0 the flat setup slack was +31.6 ps in ``func`` and the
+hold slack +6.3 ps, and the port registers lay up to 50.8 ps from their mean
+at SS against the bar of 62.5 ps at 800 MHz, the latest of them the top's 16
+registers that launch ``scan_out[15:0]`` (run top-final-14).
 
 Port budgets
 ------------
@@ -841,18 +865,16 @@ section Timing budgets. The budgets are those of the top's locked limits and of
 
 The top's layout flow and sign-off time the top against the mean arrival at
 its own registers, while the flat timing of the die counts from the mean of the
-die's port registers, most of them the partitions'. In release 2.0 the top's
-mean lies 1.0 ps after the die's at SS and 14.1 ps after it at FF (run
-top-final-23). In release 1.0 the top's mean was 596.3 ps at SS against the
-die's 557.3 ps. The scan outputs of chains 0 to 15 are launched by the top's
-own registers, so the flow holds ``scan_out[15:0]`` tighter than their budget
-by the offset at SS, where it is positive, plus 20 ps, and each run records the
-offset. The flow's constraint still carries the offset of -9.9 ps measured in
-run top-final-18, so its margin is 20 ps. The offset of +1.0 ps in
-top-final-23 is covered by the flat timing, which holds the scan outputs to
-their budget from the die's mean and passes. Release 1.0's flow used a fixed
-120 ps (745 ps at 1.25 ns). Sign-off and the flat timing hold them to the
-budget itself.
+die's port registers, most of them the partitions'. In top-final-27 the top's
+mean lies 5.4 ps after the die's at SS and 7.0 ps after it at FF. In release
+1.0 the top's mean was 596.3 ps at SS against the die's 557.3 ps. The scan
+outputs of chains 0 to 15 are launched by the top's own registers, so the flow
+holds ``scan_out[15:0]`` tighter than their budget by the offset at SS, where
+it is positive, plus 20 ps, and each run records the offset. The flow's
+constraint carries the offset of +6.4 ps measured in the trial layout
+top-final-27e, a margin of 26.4 ps, and the final layout's offset of +5.4 ps
+lies within it. Release 1.0's flow used a fixed 120 ps (745 ps at 1.25 ns).
+Sign-off and the flat timing hold the scan outputs to the budget itself.
 
 Each input was timed with a BUFx2 driving it and each output into 10 fF for
 the neighbour's pin and wire. A weaker driver or a heavier load must be timed
@@ -945,7 +967,7 @@ Each partition has its own grid with its M6 straps as supply pins. The top
 feeds them from M7 straps over the whole die, spreads the bumps' current on M8
 and M9, and has a grid of its own in the two bands. The pitch below is that of
 each pair of VDD and VSS straps. The grid is that of runs part-final-14 and
-top-final-14, and release 2.0 keeps its structure.
+top-final-14, and release 2.1 keeps its structure.
 
 .. list-table::
    :header-rows: 1
@@ -1025,14 +1047,13 @@ on 76 straps and ``VSS`` on 77, and the top's LVS check passes with them (run
 top-signoff-14).
 
 The requirements limit the static drop to 3% of each rail at 1.25 times peak
-power, analysed flat at every placement. That is 2.4% at peak, which release
-2.0's locked limits share as 0.5% for the partition, from its M6 pins, and
-1.9% for the top, from the bumps to the partition pins. Releases 1.0 and 1.1
-shared it as 0.4% and 2.0%, and the specification, section Power, gives the
-reason for the change. Each level's sign-off measures its own share at its own
-peak power, and a script of the project (``make flat-ir``) analyses the whole
-die flat at 1.25 times the sign-off power. The table gives release 2.0's
-results against its own limits.
+power, analysed flat at every placement. That is 2.4% at peak, which the
+locked limits share as 0.5% for the partition, from its M6 pins, and 1.9% for
+the top, from the bumps to the partition pins. Releases 1.0 and 1.1 shared it
+as 0.4% and 2.0%, and the specification, section Power, gives the reason for
+the change. Each level's sign-off measures its own share at its own peak
+power, and a script of the project (``make flat-ir``) analyses the whole die
+flat at 1.25 times the sign-off power. The table gives release 2.1's results.
 
 .. list-table::
    :header-rows: 1
@@ -1044,16 +1065,16 @@ results against its own limits.
      - Run
    * - Partition, sign-off, at peak
      - 0.5%
-     - 0.454% (3.18 mV)
-     - part-signoff-23
+     - 0.405% (2.84 mV)
+     - part-signoff-28
    * - Top, sign-off, at peak
      - 1.9%
-     - 1.230% (8.61 mV)
-     - top-signoff-23
+     - 1.244% (8.71 mV)
+     - top-signoff-28
    * - Whole die, flat, 1.25 times sign-off power
      - 3% per rail
-     - VDD 1.355% (9.48 mV, ``u_part3``), VSS 1.368% (9.58 mV, ``u_part5``)
-     - part-final-23, top-final-23
+     - VDD 1.346% (9.42 mV, ``u_part3``), VSS 1.369% (9.58 mV, ``u_part5``)
+     - part-final-28, top-final-28
    * - Top grid alone, 1.25 times the estimated peak
      - 2.5%
      - VDD 1.339%, VSS 1.164%
@@ -1062,10 +1083,8 @@ results against its own limits.
 The figures of releases 1.0 and 1.1 for the top and the whole die are given in
 section Release 1.1.
 
-The flat analysis reads the sign-off power of both levels. Release 2.0's takes
-the top's from the top sign-off of closing-21, which reached its power check on
-the same layout, because the top sign-off of closing-22 was stopped before its
-power check (run record closing-22). It takes the SRAMs at 1.125 mW for each
+The flat analysis reads the sign-off power of both levels, from
+part-signoff-28 and top-signoff-28. It takes the SRAMs at 1.125 mW for each
 fakeram7_64x28 (16 on the die) and 2.25 mW for each fakeram7_256x32 (8 on the
 die) at one access a cycle, before the factor of 1.25. These are release 1.0's
 1.0 mW and 2.0 mW scaled to 900 MHz (specification, section Power). The
@@ -1081,43 +1100,44 @@ partition's own sign-off power is given in section Partition sign-off.
      - VSS (%)
    * - ``u_part0``
      - 23.288
-     - 0.983
-     - 1.071
+     - 0.850
+     - 0.982
    * - ``u_part1``
      - 23.176
-     - 1.056
-     - 1.341
+     - 1.052
+     - 1.337
    * - ``u_part2``
      - 23.064
-     - 1.248
-     - 1.304
+     - 1.244
+     - 1.300
    * - ``u_part3``
      - 22.952
-     - 1.355
-     - 1.090
+     - 1.346
+     - 1.002
    * - ``u_part4``
      - 22.840
-     - 1.025
-     - 1.252
+     - 1.026
+     - 1.259
    * - ``u_part5``
      - 22.728
-     - 1.006
-     - 1.368
+     - 0.981
+     - 1.369
    * - ``u_part6``
      - 22.616
-     - 1.267
-     - 1.048
+     - 1.263
+     - 1.016
    * - ``u_part7``
      - 22.504
-     - 1.157
-     - 1.257
+     - 1.154
+     - 1.255
    * - Top bands
      -
-     - 0.974
-     - 0.982
+     - 0.927
+     - 0.926
 
-This table is release 2.0's flat analysis of the layouts of part-final-23 and
-top-final-23 at 1.25 times the sign-off power. Every placement and the top are
+This table is release 2.1's flat analysis of the layouts of part-final-28 and
+top-final-28 at 1.25 times the sign-off power (``doc/reports/flat_ir.rpt``).
+Release 2.0's is in ``doc/reports/flat_ir_2.0.rpt``. Every placement and the top are
 within 3% on both rails. The worst point of VDD lies over table B of
 ``u_part3`` and that of VSS over table A of ``u_part5``, both at the
 partition's north edge.
@@ -1161,13 +1181,14 @@ in all. At the top, chain ``j`` of 0 to 15 runs through chain ``j`` of
      - 92
      - as shifted in
 
-The lengths in the table are release 2.0's, from the final netlists of runs
-part-final-23 and top-final-23, 54,646 registers in all, every one on a chain.
+The lengths in the table are release 2.1's, from the final netlists of runs
+part-final-28 and top-final-28, 54,646 registers in all, every one on a chain,
+as in release 2.0.
 Release 1.0's core chains were ten flops shorter (3,394 and 3,403), and
 release 1.1 added its ten registers to each. The scan check holds each chain
 to a plan drawn from the synthesized netlists, not from the netlist under
 test, and a shift simulation of each final netlist returns the expected
-pattern from every chain (runs part-final-23 and top-final-23).
+pattern from every chain (runs part-final-28 and top-final-28).
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate, so
 the whole chain shifts. ``test_mode`` passes ``rst_core_n`` and ``presetn``
@@ -1185,8 +1206,8 @@ synchronizers that the bypass hands back to still hold scan data.
 Partition sign-off
 ------------------
 
-The partition's sign-off run of release 2.0, part-signoff-23 on the layout
-part-final-23, ends in SIGNOFF PASS with 28 checks. Timing is at 1.111 ns and
+The partition's sign-off run of release 2.1, part-signoff-28 on the layout
+part-final-28, ends in SIGNOFF PASS with 28 checks. Timing is at 1.111 ns and
 power on the peak workload.
 
 .. list-table::
@@ -1196,21 +1217,21 @@ power on the peak workload.
    * - Figure
      - Result
    * - Setup slack, SS, ``func``
-     - +55.2 ps
+     - +65.2 ps
    * - Hold slack, FF, TT and SS
-     - +8.0 ps, +18.5 ps and +30.4 ps
+     - +9.5 ps, +22.0 ps and +33.1 ps
    * - Power
      - 12.66 mW (internal 10.11 mW, switching 2.16 mW, leakage 0.39 mW)
    * - Power of the macros by their Liberty, and of the clock
      - 7.66 mW and 0.96 mW
    * - Clock latency, SS and FF
-     - 289 ps and 170 ps
+     - 302.7 ps and 172.0 ps
    * - Clock skew
-     - 31.4 ps
+     - 27.1 ps
    * - Clock slew at the registers, TT
-     - 40.5 ps
-   * - Port skew
-     - 13.8 ps
+     - 42.4 ps
+   * - Port skew, SS
+     - 15.3 ps
    * - Line and branch coverage
      - 100% and 100%
    * - Mutants killed
@@ -1229,9 +1250,9 @@ Release 1.1 was built at commit 4976b3e as an ECO on the released top. The
 partitions, their views, the floorplan, the pin map, the bump map, the grid
 and every unchanged cell of the top kept their release 1.0 layout, and
 ``releases/1.0/views.csv`` holds the digests that the partition's views were
-compared with (runs closing-15 and closing-16). Release 2.0 carries the same
-registers and reset bypass in its sources and lays out both levels again, so
-the ECO's clock twins are not part of it.
+compared with (runs closing-15 and closing-16). Releases 2.0 and 2.1 carry the
+same registers and reset bypass in their sources and lay out both levels again,
+so the ECO's clock twins are not part of them.
 
 New registers
 ~~~~~~~~~~~~~
@@ -1315,7 +1336,7 @@ and its report ``doc/reports/flat_ir_1.1.rpt``.
 What was not checked
 --------------------
 
-The items below come from the sign-off of releases 1.0 and 1.1.
+The items below hold for release 2.1 where they name no earlier release.
 
 - Release 1.0's top sign-off run top-signoff-14 passes every check (29), among
   them routing with no marker, crossings 8 of 8, LVS, and the clocks, sdc,
@@ -1334,11 +1355,11 @@ The items below come from the sign-off of releases 1.0 and 1.1.
   the partition's and the top's slow and fast timing views, are estimates.
 - The SRAMs have no layout in the kit, only an abstract, so DRC and LVS see
   them at their LEF pins. Their power in the IR analysis is assumed, 1.0 mW
-  and 2.0 mW in releases 1.0 and 1.1 and 1.125 mW and 2.25 mW in release 2.0
-  (section Power).
-- The partition's DRC deck ran on 36 of its 95 windows, and 18,098 markers in
-  11 rules that the kit's stock blocks also break were not judged (runs
-  part-signoff-14 and part-release-14). The kit has no LVS deck, so LVS traces
+  and 2.0 mW in releases 1.0 and 1.1 and 1.125 mW and 2.25 mW in releases 2.0
+  and 2.1 (section Power).
+- The partition's DRC deck ran on 36 of its 95 windows, and 16,047 markers in
+  10 rules that the kit's stock blocks also break were not judged (run
+  part-signoff-28). The kit has no LVS deck, so LVS traces
   the GDS's metal and vias to the cells' pins and extracts no device.
 - Signal integrity was not analysed. No crosstalk delay or noise analysis ran
   at either level or flat, and the top's flow does no crosstalk repair. The
@@ -1347,8 +1368,8 @@ The items below come from the sign-off of releases 1.0 and 1.1.
 - Only static drop was analysed, with ideal supplies at the partition's pins
   and at the bumps' feed points. No dynamic drop and no electromigration
   analysis ran.
-- Antennas were not checked, because the kit has no antenna rules (run
-  part-signoff-14).
+- Antennas were not checked, because the kit has no antenna rules (runs
+  part-signoff-28 and top-signoff-28).
 - The flat timing and port-register analyses ran at SS and FF only. No run
   gives a typical-corner figure of the top's clocks.
 - Sign-off times the modes ``func`` and ``shift``. Capture with ``test_mode``
@@ -1356,15 +1377,20 @@ The items below come from the sign-off of releases 1.0 and 1.1.
   ``test_mode`` free, so the flow times those paths, but no sign-off figure
   exists for them. The equivalence check compares the netlists with
   ``scan_en`` and ``test_mode`` low and leaves the scan outputs out (run
-  part-signoff-14), so the scan paths rest on the scan check and the shift
+  part-signoff-28), so the scan paths rest on the scan check and the shift
   simulation (section Test). No test patterns were generated and no fault
   coverage is known.
-- Five control mutants survive and are argued rather than killed (run
-  mutants-03). Mutants 91 and 106 of the top (retry read-back, capture's
-  syndrome valid) and 104 of the partition (lane 1's location load) are argued
+- Three control mutants of each level survive the sign-off mutant run (17 of
+  20 caught, runs part-signoff-28 and top-signoff-28). Mutants 91 and 108 of
+  the top (retry read-back, capture's syndrome valid, 106 in the earlier
+  draws) and 104 of the partition (lane 1's location load) are argued
   equivalent. Mutants 94 and 105 of the partition are argued unobservable at
-  the ports. Mutant 94 changes only the order of retry requests between
-  subchannels, which the Interface leaves free, and mutant 105 needs 128
-  requests taken and not yet re-issued, which cannot occur. Mutant 99 of the
-  top (mark arbiter queue) is killed by the marks run. Release 2.0's
-  partition leaves the same three of its mutants alive (run part-signoff-23).
+  the ports (run mutants-03). Mutant 94 changes only the order of retry
+  requests between subchannels, which the Interface leaves free, and mutant
+  105 needs 128 requests taken and not yet re-issued, which cannot occur.
+  Mutant 105 of the top holds the erasure map's read-data gate open, so
+  ``mrk_rdata`` loads in every cycle while ``mrk_rvalid`` is low. The top
+  samples it only with ``mrk_rvalid``, so no die port shows it, and the
+  partition hold check, which applies the rule of section Conventions of the
+  Interface at each partition's own ports, kills it. Mutant 99 of the top
+  (mark arbiter queue) is killed by the marks run.
