@@ -95,3 +95,5 @@ part-release-28,2026-12-23,29af8ff,ckd_part,signoff,65.2,0,9.5,0,0,3865.7,52.91,
 top-final-28,2026-12-23,51aaa43,ckd_top,final,24.7,0,10.1,0,0,4100.3,83.7,closing-28 layout on a fresh clone (make views-part synth-top gds-top THREADS=8): every flow and flat figure and the picture equal to top-final-27's; flat func setup +21.3 hold +10.1 shift +864.2 ps; port registers 29.9 / 24.9 ps of mean; offset +5.4 ps SS; flat IR 1.346% VDD (u_part3) 1.369% VSS (u_part5); SLVT die 0.09%
 top-signoff-28,2026-12-23,51aaa43,ckd_top,signoff,44.3,0,10.0,0,0,4100.3,83.7,closing-28 whole sign-off with --record: SIGNOFF PASS (29 passed); hold +10.0 FF +19.4 TT +27.0 SS; 107.09 mW; drop 1.244% 8.71 mV; port skew 18.4 ps; clock slew 44.5 ps TT skew 40.8 ps; crossings 86; excepted 5646 of 38652; mutants 100/85% (control survivors 91 105 108); coverage 99.73/99.65%; 145,307 cells both levels; 67 min
 top-classes-28,2026-12-23,51aaa43,ckd_top,final,21.3,0,10.1,,,,,make path-classes on closing-28's build: every class passes; setup at SS mark arbiters 57.3 rank counters 21.3 report unit 83.4 register file 31.5 ps; hold at FF 10.1 to 12.2 ps
+top-release-28,2026-12-23,65c12a9,ckd_top,signoff,44.3,0,10.0,0,0,4100.3,83.7,release run (--release) on top-final-28 after its record was committed: SIGNOFF PASS (30 passed incl. record 16 of 16 and levels); mutants 100/85% with the same survivors 91 105 108; 63 min
+closing-28,2026-12-23,51aaa43,both,signoff,,,,,,,,release 2.1's closing run on a fresh clone after the machine was replaced: the steps of make signoff by hand side by side (THREADS=8) then both release runs and make handoff; part-signoff-28 28 passed top-signoff-28 29 passed part-release-28 29 top-release-28 30; every project check passed; layouts equal to top-final-27's; 06:08 to 08:49
