@@ -1,85 +1,182 @@
 # Ochre-CKD
 
 Ochre-CKD is the chipkill read-correct-and-retry path of an eight-channel DDR5
-controller, in ASAP7. Release 2.0, the current one, runs `clk_core` at
-900 MHz (the DDR5-7200 speed grade); releases 1.0 and 1.1 ran it at 800 MHz.
-Each channel's partition `ckd_part` captures DFI read data, returns every
-64-byte line to the fabric at once, decodes its eight RS(10,8) codewords over
-GF(2^8), and follows the line with a verdict and, where one x4 device has
-failed, that device's corrected bytes. An uncorrectable line is read again with
-the device marked in the erasure map erased, and a second failure returns
-poison. The top `ckd_top` holds the eight partitions, the APB4 register file
-with its clock crossing, the per-rank error counters that mark failing devices
-with their lost-mark counts, and the error report. It is fed by bumps over its
-whole area.
+controller, in ASAP7. Release 2.1, the current one, runs `clk_core` at
+900 MHz (the DDR5-7200 speed grade), as release 2.0 did; releases 1.0 and 1.1
+ran it at 800 MHz. Each channel's partition `ckd_part` captures DFI read data,
+returns every 64-byte line to the fabric at once, decodes its eight RS(10,8)
+codewords over GF(2^8), and follows the line with a verdict and, where one x4
+device has failed, that device's corrected bytes. An uncorrectable line is
+read again with the device marked in the erasure map erased, and a second
+failure returns poison. The top `ckd_top` holds the eight partitions, the APB4
+register file with its clock crossing, the per-rank error counters that mark
+failing devices with their lost-mark counts, and the error report. It is fed by
+bumps over its whole area.
 
 ![ckd_top routed at 900 MHz: eight partitions, the south DFI band and the north band](doc/images/ckd_top_routed.png)
 
-The routed top of release 2.0 (top-final-23), drawn at 0.5 um a pixel without
+The routed top of release 2.1 (top-final-28), drawn at 0.5 um a pixel without
 its supply straps; `doc/images/ckd_part_routed.png` shows the routed partition
-(part-final-23). The documents are in `doc/`: the specification, the
+(part-final-28). The documents are in `doc/`: the specification, the
 interface, the integration notes and the design review table.
 
 ## Targets and results
 
-Release 2.0 is signed off at 900 MHz. `make signoff SIGNOFF_FLAGS=--record`
-on a fresh clone of commit 58a28a5 (run closing-23, 1 h 32 min on 8 threads
-and 7 sign-off jobs) rebuilt both levels from the RTL to GDS and gave
-**SIGNOFF PASS** at `ckd_part` (28 checks) and at `ckd_top` (29 checks), and
-every project check passed: flat timing in both modes at both corners, port
-clocks, flat IR at all eight placements, scan shift, four-state netlist runs,
-level figures, the top's equivalence and both reset bypass proofs.
-Run closing-24, the same command on a fresh clone of commit 3ddc2cb (3 h 8 min),
-repeated every recorded figure and every project check line exactly. The
-release runs `signoff run --release`, each apart with its own output folder,
-give SIGNOFF PASS with nothing open and every figure within the record: the
-top with 30 checks (top-release-25) and the partition with 29 (part-release-24
-and part-release-25). They ran in closing-25, on a fresh clone of commit
-4f2336f whose rebuilt layouts equal release 2.0's view digests and whose
-partition run with `--record` left the record unchanged.
-The recorded figures are in `runs/signoff.csv`, and the sign-off output is
-excerpted in `doc/reports/signoff_ckd_part.txt` and
-`doc/reports/signoff_ckd_top.txt`.
+Release 2.1 is signed off at 900 MHz. Its layouts and runs come from commit
+51aaa43: run closing-28, on a fresh clone of that commit with `build/` a link
+to an empty folder, 8 threads, built both levels from the RTL to GDS and gave
+**SIGNOFF PASS** at `ckd_part` (28 checks) and at `ckd_top` (29 checks),
+and every project check passed: flat timing in both modes at both corners,
+port clocks, flat IR at all eight placements, scan shift, four-state netlist
+runs, level figures, path classes, the top's equivalence and both reset bypass
+proofs. The release runs `signoff run --release`, each with its own output
+folder, give SIGNOFF PASS with nothing open and every figure within the
+record: the partition with 29 checks (part-release-28) and the top with
+30 (top-release-28). The recorded figures are in `runs/signoff.csv`, the
+sign-off output is excerpted in `doc/reports/signoff_ckd_part.txt` and
+`doc/reports/signoff_ckd_top.txt`, and the run record is
+`runs/closing-28.rst`. The commits after 51aaa43 add run records, pictures,
+documents, the view digests `releases/2.1/views.csv`, `make release-2.0` and
+the partition hold check, and change no RTL, constraint or flow script. CI
+(`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME:
+19 steps passed and none failed, in 18 minutes at 4 threads (commit 05fe248).
 
-| Target | Specification | Release 2.0, 900 MHz | Run | Release 1.1, 800 MHz |
+| Target | Specification | Release 2.1, 900 MHz | Run | Release 2.0, 900 MHz |
 |---|---|---|---|---|
-| Clock, partition | 900 MHz at SS with scan, 5% OCV, uncertainty | setup +55.2 ps, hold +8.0 ps FF, +18.5 TT, +30.4 SS (sign-off) | part-signoff-23 | +150.3 ps, +6.5 ps (1.0's partition) |
-| Clock, top | 900 MHz at SS with 5% OCV, uncertainty | setup +60.8 ps, hold +8.4 ps FF, +21.0 TT, +33.3 SS (sign-off) | top-signoff-23 | +50.1 ps, +0.9 ps |
-| Clock, flat across both levels | 900 MHz at SS, both modes | setup +36.8 ps func, +863.0 ps shift; hold +10.1 ps (flat) | top-final-23 | +16.6 / +852.1 ps; +0.8 ps |
-| Sustained rate | 8,000 codewords per 1,000 cycles per channel | 8,000 (sign-off goal, workload run) | top-signoff-23 | 8,000 |
-| Speculative data | within 3 cycles (3.33 ns) of the last beat | 2, or 3 for B behind A (bench assertion, in every bench run) | top-signoff-23 | the same in cycles |
-| Verdict, correction, retry | within 6 cycles (6.67 ns) | 5, or 6 for B behind A (bench assertion) | top-signoff-23 | the same in cycles |
-| Coverage, lines / branches | 90% | partition 100% / 100%, top 99.73% / 99.65% (sign-off) | part-signoff-23, top-signoff-23 | 100% / 100%, 99.73% / 99.65% |
-| Mutants, all / control | 85% / 70% | partition 100% / 85%, top 100% / 90% (sign-off) | part-signoff-23, top-signoff-23 | 100% / 85%, 100% / 90% |
-| Partition utilization | 52% | 52.91% routed | part-signoff-23 | 51.65% |
-| Die area (outline frozen) | at most 8,420 um2 and 87,000 um2 | 8,419.8 um2 and 86,866.9 um2 (sign-off goals) | part-signoff-23, top-signoff-23 | the same |
-| Channels between partitions | at most 10 um | 4.320 um, all seven (flat) | top-final-23 | the same |
-| Static IR, partition's share | 0.5% at peak | 0.454%, 3.18 mV (sign-off) | part-signoff-23 | 0.363% (limit 0.4%) |
-| Static IR, top's share | 1.9% at peak | 1.230%, 8.61 mV (sign-off) | top-signoff-23 | 1.099% (limit 2.0%) |
-| Static IR, flat, every placement | 3% per rail at 1.25 times peak | worst 1.355% VDD (u_part3), 1.368% VSS (u_part5), top 0.974% / 0.982% (flat, `doc/reports/flat_ir.rpt`) | top-final-23 | 1.218% VDD, 1.236% VSS |
-| Power on the peak workload | (SRAMs 1.125 and 2.25 mW at 900 MHz) | partition 12.66 mW, top 107.26 mW (sign-off) | part-signoff-23, top-signoff-23 | 11.90 mW, 101.2 mW |
-| SLVT share | at most 28% of cells | partition 0.09%, top 0.45%, die 0.15% (flat) | top-final-23 | 0.11%, 0.57%, 0.19% |
-| Port-register skew | 5% of the period or 30 ps, the larger (55.6 ps at 900 MHz) | sign-off port skew 13.8 ps and 19.3 ps; flat, the die's port registers within 19.0 ps (SS) and 32.8 ps (FF) of their mean, under the tree's aim of 40 ps | closing-23 | 60.8 / 34.5 ps (limit 62.5 ps) |
-| Clock at the top's registers (sign-off) | slew at most 60 ps | slew 44.2 ps at TT, skew 40.7 ps at SS | top-signoff-23 | 43.6 ps, 89.6 ps |
-| Scan | 16 chains a partition, 17 at the top | every synthesized register on its planned chain, every chain shifts | top-final-23 | the same |
-| Routing, DRC, LVS | no marker | 0 router and deck markers, LVS passes, at both levels (sign-off) | closing-23 | the same |
-| Cells | 16,000 per partition, 18,000 top logic; the top at most 36,000 | 15,858 and 18,581; 145,307 at both levels (sign-off) | part-signoff-23, top-signoff-23 | 15,818 and 18,676; 145,082 |
-| Excepted endpoints of the top (sign-off) | | 5,646 of 38,652 | top-signoff-23 | the same |
+| Clock, partition | 900 MHz at SS with scan, 5% OCV, uncertainty | setup +65.2 ps, hold +9.5 ps FF, +22.0 TT, +33.1 SS (sign-off) | part-signoff-28 | +55.2 ps, +8.0 ps FF |
+| Clock, top | 900 MHz at SS with 5% OCV, uncertainty | setup +44.3 ps, hold +10.0 ps FF, +19.4 TT, +27.0 SS (sign-off) | top-signoff-28 | +60.8 ps, +8.4 ps FF |
+| Clock, flat across both levels | 900 MHz at SS, both modes | setup +21.3 ps func, +864.2 ps shift; hold +10.1 ps (flat) | top-final-28 | +36.8 / +863.0 ps; +10.1 ps |
+| Sustained rate | 8,000 codewords per 1,000 cycles per channel | 8,000 (sign-off goal, workload run) | top-signoff-28 | 8,000 |
+| Speculative data | within 3 cycles (3.33 ns) of the last beat | 2, or 3 for B behind A (bench assertion, in every bench run) | top-signoff-28 | the same |
+| Verdict, correction, retry | within 6 cycles (6.67 ns) | 5, or 6 for B behind A (bench assertion) | top-signoff-28 | the same |
+| Payloads held while their valids are low | interface, section Conventions | in every cycle, through core resets, at the die's ports (bench check, in every bench run) and at each partition's ports (partition hold check) | bench-2.1-01, top-signoff-28 | broken for two cycles at each core reset that meets traffic |
+| Coverage, lines / branches | 90% | partition 100% / 100%, top 99.73% / 99.65% (sign-off) | part-signoff-28, top-signoff-28 | 100% / 100%, 99.73% / 99.65% |
+| Mutants, all / control | 85% / 70% | partition 100% / 85%, top 100% / 85% (sign-off) | part-signoff-28, top-signoff-28 | 100% / 85%, 100% / 90% |
+| Partition utilization | 52% | 52.91% routed | part-signoff-28 | 52.91% |
+| Die area (outline frozen) | at most 8,420 um2 and 87,000 um2 | 8,419.8 um2 and 86,866.9 um2 (sign-off goals) | part-signoff-28, top-signoff-28 | 8,419.8 and 86,866.9 um2 |
+| Channels between partitions | at most 10 um | 4.320 um, all seven (flat) | top-final-28 | the same |
+| Static IR, partition's share | 0.5% at peak | 0.405%, 2.84 mV (sign-off) | part-signoff-28 | 0.454% |
+| Static IR, top's share | 1.9% at peak | 1.244%, 8.71 mV (sign-off) | top-signoff-28 | 1.230% |
+| Static IR, flat, every placement | 3% per rail at 1.25 times peak | worst 1.346% VDD (u_part3), 1.369% VSS (u_part5), top 0.927% / 0.926% (flat, `doc/reports/flat_ir.rpt`) | top-final-28 | 1.355% VDD, 1.368% VSS |
+| Power on the peak workload | (SRAMs 1.125 and 2.25 mW at 900 MHz) | partition 12.66 mW, top 107.09 mW (sign-off) | part-signoff-28, top-signoff-28 | 12.66 mW, 107.26 mW |
+| SLVT share | at most 28% of cells | partition 0.06%, top 0.29%, die 0.09% (flat) | top-final-28 | 0.09%, 0.45%, 0.15% |
+| Port-register skew | 5% of the period or 30 ps, the larger (55.6 ps at 900 MHz) | sign-off port skew 15.3 ps and 18.4 ps; flat, the die's port registers within 29.9 ps (SS) and 24.9 ps (FF) of their mean, under the tree's aim of 40 ps | closing-28 | 13.8 / 19.3 ps; 19.0 / 32.8 ps |
+| Clock at the top's registers (sign-off) | slew at most 60 ps | slew 44.5 ps at TT, skew 40.8 ps at SS | top-signoff-28 | 44.2 ps, 40.7 ps |
+| Scan | 16 chains a partition, 17 at the top | every synthesized register on its planned chain, every chain shifts | top-final-28 | the same |
+| Routing, DRC, LVS | no marker | 0 router and deck markers, LVS passes, at both levels (sign-off) | closing-28 | the same |
+| Cells | 16,000 per partition, 18,000 top logic; the top at most 36,000 | 15,858 and 18,581; 145,307 at both levels (sign-off) | part-signoff-28, top-signoff-28 | 15,858 and 18,581; 145,307 |
+| Excepted endpoints of the top (sign-off) | | 5,646 of 38,652 | top-signoff-28 | 5,646 of 38,652 |
 
 Figures marked "sign-off" are the sign-off command's; "flat" figures are the
 project's own scripts on both levels' final netlists and parasitics. The run
-names are those of `runs/runs.csv`. Release 1.1's column is closing-16's
-(section Release 1.1), whose partition is release 1.0's.
+names are those of `runs/runs.csv`. Release 2.0's column is closing-23's
+(section Release 2.0).
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with one rule of the interface mended, and both
+levels laid out again and signed off. Interface, section Conventions: every
+payload output keeps its last value while its valid is low. In release 2.0 the
+partition forced `ret_valid`, `ret_cor_valid`, `err_valid` and `rty_valid` low
+from its `rst_core_n` pin, one cycle before the registered reset reached the
+output stage, while the payload registers behind them still loaded on the next
+item. At a core reset that met traffic, the payloads of `ret`, `ret_cor` and
+`rty` changed in the two cycles after the pin fell, with their valids low. No
+transfer was lost, but every consumer that relies on the rule saw it broken.
+
+- **The test.** The bench's payload check now runs in every cycle once a
+  channel has run, through a core reset as well (commit 2d53ba8). On release
+  2.0's RTL `+test=core_reset` and `+test=random +seed=2` end in BENCH FAIL,
+  and the other ten runs pass (run record bench-2.1-01).
+- **The mend.** The clock-gate enables of the `ret`, `ret_cor`, `err` and
+  `mrk_rdata` payload registers and the load of the `rty` request register are
+  gated by the `rst_core_n` pin, as their valids are (commit 48ece9a, five
+  gates of RTL). All twelve bench runs then pass in the simulator and in
+  Verilator, at 8,000 codewords per 1,000 cycles (bench-2.1-01).
+- **The partitions' own ports.** The `err` report and `mrk_rdata` go from
+  each partition to the top's own logic, not to a die port, so the bench
+  cannot see them. A checker bound to each partition (`make part-hold`, in
+  CI) applies the rule to all five payload groups at the partition's ports in
+  every bench run. On release 2.0's RTL it fails three runs, with the `err`
+  report among the payloads that change; on the mend all twelve pass
+  (bench-2.1-01).
+- **A new layout, not an ECO.** The mend changes the partition's netlist, so
+  each of the eight placements, the partition's timing views and the top's
+  balance to them change with it; an ECO would have to harden the partition
+  again and re-time the top in any case. The flow lays out both levels from
+  the RTL in minutes and repeats a layout exactly at a fixed thread count, so
+  release 2.1 is a new layout run of both levels at the same outline, pitch,
+  pin map, bump map and grid.
+- **The top's flow follows the new partition.** The partition's clock came out
+  slower (the middle of its insertion delay 280.1 ps at SS and 165.2 ps at FF,
+  against 252.3 and 152.3 ps), and with release 2.0's flow the return outputs
+  missed setup by 9.6 ps flat behind hold buffers that the route stage had
+  added before the second trim (trial top-final-27a). Three changes of the
+  top's flow closed it (run record top-final-27): the repair on extracted
+  wires runs after the second trim (commit d2777f8); the top's own tree is
+  built from a root buffer at the clock port, with the partitions' clock pins
+  off the clock while it is built, and a chain of 12 LVT delay buffers ahead
+  of that root holds the top's registers level with the partitions (commit
+  c4154d8); and the scan outputs' flow margin takes the measured offset of
+  +6.4 ps, 26.4 ps in all (commit f9a75ae).
+
+Against release 2.0, the partition gains 10.0 ps of setup and 1.5 ps of hold
+at FF in its sign-off. The top loses 16.5 ps of setup in its own sign-off and
+15.5 ps in flat timing, where the worst path now runs from a rank counter
+register to `scan_out[0]`. The die's port registers lie 29.9 ps (SS) and 24.9
+ps (FF) from their mean, against 19.0 and 32.8 ps. Power and cell counts stay
+within 1% of release 2.0's. The partition's own drop falls from 0.454% to
+0.405% and the top's rises from 1.230% to 1.244%. The SLVT share of the die
+falls from 0.15% to 0.09%, because the top's tree now takes 91 SLVT buffers
+where it took 145.
+
+No ECO script or metal patch is retired by release 2.1: the flow's stages are
+all in use, release 1.1's ECO stays at commit 4976b3e (`make release-1.1`),
+and release 2.0 is rebuilt from its own commit 382085a by `make release-2.0`,
+outside the checkout and outside CI, which gave 14 views equal to
+`releases/2.0/views.csv` and none different (release-2.0-rebuild-28).
+
+`make handoff` on closing-28's build wrote release 2.1's hand-off into
+`build/handoff/`, every view check passed at both levels, and its views'
+digests are in `releases/2.1/views.csv` (`make check-release RELEASE=2.1`).
+
+Runs that decided something, failed ones included, have records in `runs/`:
+bench-2.1-01 (the bench and the partition hold check on release 2.0's RTL and
+on the mend), top-final-27 (trials a to f of the top's flow) and closing-28
+(the release run). `runs/runs.csv` also has closing-27, the first closing run,
+whose partition sign-off passed (part-signoff-27) and whose top sign-off was
+cut off when the machine was shut down, and whose build was lost with it.
+
+What was not run, as for the earlier releases: a capture-mode timing or ATPG
+run, signal integrity or noise, dynamic drop and electromigration, and checks
+inside the SRAMs.
 
 ## Release 2.0
 
 Release 2.0 is a full re-implementation of both levels at 900 MHz, with
 release 1.1's function (lost-mark counts and the one-cell reset bypasses)
 folded into the sources. Its layouts and runs come from commit 58a28a5
-(closing-23); the commits after it hold records, pictures, documents and the
-view digests `releases/2.0/views.csv`. No RTL change was needed: the ports and
-APB registers keep every cycle of release 1.1, and the locked bench's twelve
-runs pass at 1.111 ns as they did at 1.25 ns (run record bench-2.0-01).
+(closing-23); the commits after it, up to 382085a, hold records, pictures,
+documents and the view digests `releases/2.0/views.csv`. `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone of 58a28a5 (closing-23, 1 h 32 min
+on 8 threads and 7 sign-off jobs) gave SIGNOFF PASS at `ckd_part` (28 checks)
+and `ckd_top` (29 checks), and every project check passed; closing-24
+repeated every figure at 3ddc2cb. The release runs gave SIGNOFF PASS with
+nothing open: the top with 30 checks (top-release-25) and the partition with
+29 (part-release-24 and part-release-25). Its sign-off output is excerpted in
+`doc/reports/signoff_ckd_part_2.0.txt` and
+`doc/reports/signoff_ckd_top_2.0.txt`, its flat drop is in
+`doc/reports/flat_ir_2.0.rpt` with the map `doc/images/flat_ir_2.0.png`, and
+its routed levels are `doc/images/ckd_top_routed_2.0.png` and
+`doc/images/ckd_part_routed_2.0.png`. Its figures are the Release 2.0 column
+of the table in section Targets and results. `make release-2.0` lays it out
+again from commit 382085a outside the checkout and holds its layouts to
+`releases/2.0/views.csv` (release-2.0-rebuild-28: 14 same, 0 differ).
+
+Release 2.0 needed no RTL change: the ports and APB registers keep every cycle
+of release 1.1, and release 1.1's bench's twelve runs pass at 1.111 ns as they
+did at 1.25 ns (run record bench-2.0-01). Release 2.1's bench adds the payload
+check through core resets, which release 2.0's RTL fails (bench-2.1-01).
 
 What changed, and what each change gained:
 
@@ -129,7 +226,7 @@ What changed, and what each change gained:
 Runs that decided something, failed ones included, have records in `runs/`:
 bench-2.0-01, part-final-17, top-cts-17, top-final-18, top-final-20,
 closing-21 (stopped on the top's scan budgets of 800 MHz), closing-22 (its top
-sign-off was stopped by a process kill of the session's own, not by a fault),
+sign-off was stopped by a kill of its process, not by a fault),
 closing-23 (the release run), closing-24 (closing-23 repeated, with the
 partition's release run), closing-25 (both release runs on a rebuild),
 top-classes-25 (the top's own units read as path classes) and top-scanout-26
@@ -167,7 +264,7 @@ is excerpted in `doc/reports/signoff_ckd_part_1.0.txt` and
 | Channels between partitions | at most 10 um | 4.320 um, all seven (flat) | top-final-14 |
 | Static IR, partition's share | 0.4% at peak | 0.363% (sign-off) | part-signoff-14 |
 | Static IR, top's share | 2.0% at peak | 1.101% (sign-off) | top-signoff-14 |
-| Static IR, flat, every placement | 3% per rail at 1.25 times peak | worst 1.214% VDD (u_part3), 1.234% VSS (u_part5) (flat, `doc/reports/flat_ir.rpt`) | top-final-14 |
+| Static IR, flat, every placement | 3% per rail at 1.25 times peak | worst 1.214% VDD (u_part3), 1.234% VSS (u_part5) (flat, `doc/reports/flat_ir_1.0.rpt`) | top-final-14 |
 | SLVT share | at most 28% of cells | partition 0.11%, top 0.47%, die 0.17% (flat) | top-final-14 |
 | Port-register skew | 5% of the period or 30 ps, the larger (62.5 ps at 800 MHz) | sign-off port skew 16.7 ps and 15.1 ps; flat, the die's port registers within 50.8 ps (SS) and 31.7 ps (FF) of their mean | closing-14 |
 | Scan | 16 chains a partition, 17 at the top | every synthesized register on its planned chain (6,314 and 54,486), every chain shifts | top-final-14 |
@@ -313,26 +410,47 @@ closing runs and the release runs).
 
 ## Open
 
-- The top's register mean is +1.0 ps after the die's port-register mean at SS
-  in closing-23, so the flow's scan output rule would ask for 21 ps where 20 ps
-  is set (from top-final-18's -9.9 ps); sign-off and flat timing hold the scan
-  outputs from the die's mean, and both pass. A layout with 21 ps met the rule
-  (offset -4.3 ps) but moved the top's tree and repair, and its flat setup
-  slack fell from +36.8 to +6.3 ps, so it was not taken (top-scanout-26).
-- Hold is +8.0 ps at the partition and +8.4 ps at the top at FF in sign-off,
-  above the +5 ps aim but with little room; flat hold is +10.1 ps.
-- The top's own units pass as path classes with little spread: setup at SS
-  +36.8 ps (register file), +42.8 (rank counters), +47.9 (report unit), +48.0
-  (mark arbiters), hold at FF +10.2 to +12.2 ps (top-classes-25). The register
-  file's read data from a partition's `mrk_ready` or `mrk_rvalid` is the
-  die's worst setup path and the one that a changed layout moves most
-  (top-scanout-26).
-- The surviving control mutants are argued, not killed: top 91 and 106 and
-  partition 104 are equivalent changes, partition 94 only reorders retry
-  requests between subchannels, which the interface leaves free, and partition
-  105 needs a count that the tables cannot reach (run record mutants-03). Top
-  mutant 99 is killed by the marks run. In release 1.1's mutant run the same
-  two top survivors stand, 91 and 107 (106 in 1.0's numbering).
+- Flat setup in the mode `func` is +21.3 ps at SS, against +36.8 ps in
+  release 2.0. The worst path runs from a rank counter register of the top to
+  `scan_out[0]`; as path classes, setup at SS is +21.3 ps into and out of the
+  rank counters, +31.5 ps for the register file, +57.3 ps for the mark
+  arbiters and +83.4 ps for the report unit, and hold at FF +10.1 to +12.2 ps
+  (make path-classes on closing-28's build, top-classes-28).
+- `u_part0`'s port registers arrive 17.5 ps (SS) and 8.4 ps (FF) before the
+  die's mean, within the 25 ps that each partition budget gives up for its
+  placement's offset but with 7.5 ps left; it has three trim buffers where the
+  other placements have four (top-final-27, closing-28).
+- Hold is +9.5 ps at the partition and +10.0 ps at the top at FF in
+  sign-off, above the +5 ps aim but with little room; flat hold is +10.1 ps.
+- No run shows `mrk_rdata` change at a core reset on release 2.0's RTL, so
+  its gate in the mend rests on the cause that it shares with the other
+  payloads, not on a failing run; the `err` report's gate is backed by the
+  partition hold check, which fails on release 2.0's RTL (bench-2.1-01).
+- The sign-off mutant run leaves three control mutants of each level alive
+  (17 of 20 caught, top-signoff-28 and part-signoff-28). Top 91 (retry
+  read-back) and 108 (capture's syndrome valid, 106 in release 2.0's draw)
+  and partition 104 (lane 1's location load) are argued equivalent, and
+  partition 94 (table B's head bypass) and 105 (bit 7 of the retry count)
+  unobservable at the ports (run record mutants-03). Top 105 holds the
+  erasure map's read-data gate open, so `mrk_rdata` loads in every cycle; the
+  top samples it only with `mrk_rvalid`, so the bench cannot see it, and the
+  partition hold check (`make part-hold`, in CI) kills it in five of the
+  twelve runs (case `part_hold_rdata_gate`). The sign-off figure stays 85%,
+  because the sign-off command draws and judges mutants with the bench alone.
+  Top mutant 99 is killed by the marks run.
+- The scan_en write block of the SRAMs is not observable at the ports, and no
+  ATPG or capture-mode run was made.
+- The SRAMs have no layout and only a typical timing view in the kit, so their
+  DRC and LVS are at their LEF pins and paths through them are estimates.
+- The sign-off command's DRC deck runs on a sample of windows, as the command
+  draws them: 176 of the top's 880 windows and 36 of the partition's 95 in
+  closing-28. The 149,437 and 16,047 markers in 14 and 10 rules that the kit's
+  stock blocks also break are not judged. Its routing check and its
+  comparison of GDS and database read the whole die.
+- Release 2.0 only: its flow's scan output margin of 20 ps missed the rule by
+  1 ps (offset +1.0 ps in closing-23); a layout with 21 ps met it but lost
+  30 ps of flat setup and was not taken (top-scanout-26). Release 2.1's
+  margin of 26.4 ps holds its offset of +5.4 ps.
 - Release 1.0 only: the core reset's bypass gate keeps a consensus arc from the
   raw reset to the core registers; the crossing check verifies the reset
   crossing into the synchronizer and takes that arc on its reason, which the
@@ -356,15 +474,6 @@ closing runs and the release runs).
   skew at the tree stage), and the flow held the core scan outputs 120 ps
   tighter than sign-off to cover it (run record closing-14); release 2.0 uses
   the measured offset plus 20 ps.
-- The scan_en write block of the SRAMs is not observable at the ports, and no
-  ATPG or capture-mode run was made.
-- The SRAMs have no layout and only a typical timing view in the kit, so their
-  DRC and LVS are at their LEF pins and paths through them are estimates.
-- The sign-off command's DRC deck runs on a sample of windows of the top (176
-  of the ECO'd top's 880 in eco-signoff-16; the sample of release 2.0's runs
-  is in their reports), as the command chooses; its
-  routing check (0 violations, shorts and opens over all 45,064 signal nets)
-  and its comparison of GDS and database read the whole die.
 
 ## Build and test
 
@@ -374,8 +483,9 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test suite run by CI: lock, design, bench, coverage and mutants at both levels, the four-state run, the bench's committed RTL mutations, synthesis, placement of the partition with its floorplan check, the scan and four-state runs of the placed netlist and their cases, equivalence, the partition's views and the abstract's case, and the early sign-off of both levels |
+| `make ci` | The test suite run by CI: lock, design, bench, coverage and mutants at both levels, the four-state run, the bench's committed RTL mutations, the partition hold check and its cases, synthesis, placement of the partition with its floorplan check, the scan and four-state runs of the placed netlist and their cases, equivalence, the partition's views and the abstract's case, and the early sign-off of both levels |
 | `make sim` | Every bench run in the simulator |
+| `make part-hold`, `make part-hold-case` | Every bench run with a checker bound to each partition that fails a run when a payload of `ret`, `ret_cor`, `rty`, `err` or `mrk_rdata` changes while its valid is low, and its two cases (the read-data gate and the error report's gate held open), which must fail it |
 | `make synth-part`, `make synth-top` | Synthesis of each level |
 | `make gds-part`, `make gds-top` | Each level from synthesis to GDS |
 | `make signoff` | Both levels to GDS, the sign-off command on `ckd_part` and `ckd_top`, then the project's own checks below on the final layouts and netlists (`SIGNOFF_FLAGS=--record` records the figures) |
@@ -384,7 +494,8 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 | `make equivalence-top`, `make bypass-proof` | The top's final netlist proved equal to the RTL, and each kept reset synchronizer proved equal to its RTL with `test_mode` free (`make bypass-proof-case` must fail); both run in `make signoff` |
 | `make handoff` | The current release's hand-off of both levels in `build/handoff/`: GDS, netlist, LEF abstract, Liberty and SPEF at three corners and the SDC of both modes, with the flat IR report and map, checked against each other and listed in `MANIFEST.csv` (`make handoff-collect` on an existing build) |
 | `make release-manifest RELEASE_BUILD=...` | The date-free digests of a build's views, GDS by its geometry, written to `RELEASE_OUT` |
-| `make check-release RELEASE=N` | The views of a build (`RELEASE_BUILD`, by default `build/`) held against release N's digests in `releases/N/views.csv`; `RELEASE_EXPECT_DIFFER=LEVEL` reports a level without failing on it, and `RELEASE_HANDOFF=no` leaves out the hand-off views |
+| `make check-release RELEASE=N` | The views of a build (`RELEASE_BUILD`, by default `build/`) held against release N's digests in `releases/N/views.csv` (N is 1.0, 1.1, 2.0 or 2.1; `make signoff handoff` builds release 2.1's); `RELEASE_EXPECT_DIFFER=LEVEL` reports a level without failing on it, and `RELEASE_HANDOFF=no` leaves out the hand-off views |
+| `make release-2.0` | Release 2.0 laid out again from commit 382085a outside the checkout (`RELEASE_20_DIR`, by default `/var/tmp/ochre-ckd-release-2.0`) and its layouts held against `releases/2.0/views.csv`, with no sign-off |
 | `make release-1.1` | Release 1.1 rebuilt from commit 4976b3e outside the checkout and its views held against `releases/1.1/views.csv`, with no sign-off |
 | `make release-1.1-manifest` | `releases/1.1/views.csv` written anew from a build of 4976b3e (`RELEASE_11_SOURCE`) |
 | `make check-release-case` | The case on which the release check must fail |
