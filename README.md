@@ -39,7 +39,8 @@ sign-off output is excerpted in `doc/reports/signoff_ckd_part.txt` and
 documents, the view digests `releases/2.1/views.csv`, `make release-2.0` and
 the partition hold check, and change no RTL, constraint or flow script. CI
 (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME:
-19 steps passed and none failed, in 18 minutes at 4 threads (commit 05fe248).
+19 steps passed and none failed, in 16 minutes at 4 threads (commit 78803ca,
+whose successors change only this README).
 
 | Target | Specification | Release 2.1, 900 MHz | Run | Release 2.0, 900 MHz |
 |---|---|---|---|---|
