@@ -41,7 +41,7 @@ named in its release record.
        side's reset state synchronized to the other, ``apb_pslverr`` at once
        while the core is in reset or clearing, and core-read registers kept in
        the core domain.
-     - ``+test=apb_reset``
+     - ``+test=apb_reset``, ``make cdc-reset``
    * - R3
      - A combinational ready for each bank leaves 1250 - 560 - 560 - 35 = 95 ps
        for two band crossings and a bank compare. A queued retry's bank still

@@ -97,3 +97,4 @@ top-signoff-28,2026-12-23,51aaa43,ckd_top,signoff,44.3,0,10.0,0,0,4100.3,83.7,cl
 top-classes-28,2026-12-23,51aaa43,ckd_top,final,21.3,0,10.1,,,,,make path-classes on closing-28's build: every class passes; setup at SS mark arbiters 57.3 rank counters 21.3 report unit 83.4 register file 31.5 ps; hold at FF 10.1 to 12.2 ps
 top-release-28,2026-12-23,65c12a9,ckd_top,signoff,44.3,0,10.0,0,0,4100.3,83.7,release run (--release) on top-final-28 after its record was committed: SIGNOFF PASS (30 passed incl. record 16 of 16 and levels); mutants 100/85% with the same survivors 91 105 108; 63 min
 closing-28,2026-12-23,51aaa43,both,signoff,,,,,,,,release 2.1's closing run on a fresh clone after the machine was replaced: the steps of make signoff by hand side by side (THREADS=8) then both release runs and make handoff; part-signoff-28 28 passed top-signoff-28 29 passed part-release-28 29 top-release-28 30; every project check passed; layouts equal to top-final-27's; 06:08 to 08:49
+cdc-reset-01,2026-12-24,4aa80fc,ckd_top,sim,,,,,,,,crossing reset run: rst_core_n swept from -28 to +26 ns about an APB access in 109 trials; 34 finished 66 crossing 9 refused and no error in the simulator and the same trials in Verilator; the crossing's acknowledge reset to 1 fails all 66 crossing trials

@@ -9,6 +9,8 @@ step fourstate make fourstate
 step bench_mutations make bench-mutations
 step part_hold make part-hold
 step part_hold_case make part-hold-case
+step cdc_reset make cdc-reset
+step cdc_reset_case make cdc-reset-case
 
 # partition: synthesis, floorplan, placement and its checks
 step synth_part make synth-part

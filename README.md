@@ -36,8 +36,9 @@ record: the partition with 29 checks (part-release-28) and the top with
 sign-off output is excerpted in `doc/reports/signoff_ckd_part.txt` and
 `doc/reports/signoff_ckd_top.txt`, and the run record is
 `runs/closing-28.rst`. The commits after 51aaa43 add run records, pictures,
-documents, the view digests `releases/2.1/views.csv`, `make release-2.0` and
-the partition hold check, and change no RTL, constraint or flow script. CI
+documents, the view digests `releases/2.1/views.csv`, `make release-2.0`,
+the partition hold check and the crossing reset run, and change no RTL,
+constraint or flow script. CI
 (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME:
 19 steps passed and none failed, in 16 minutes at 4 threads (commit 78803ca,
 whose successors change only this README).
@@ -439,6 +440,18 @@ closing runs and the release runs).
   twelve runs (case `part_hold_rdata_gate`). The sign-off figure stays 85%,
   because the sign-off command draws and judges mutants with the bench alone.
   Top mutant 99 is killed by the marks run.
+- The bench's core reset run judges only the APB accesses that begin more
+  than 40 cycles after `rst_core_n` falls, and those after the clear, so a
+  fault of the crossing that resets its acknowledge to 1 passed every bench
+  run: the access still crossing when `STATUS` falls then ends without
+  `apb_pslverr`. The crossing reset run (`make cdc-reset`, in CI) sweeps the
+  reset across an access in 109 trials and fails that fault in all 66
+  crossing trials (case `cdc_reset_acknowledge`; run record cdc-reset-01, at
+  commit 4aa80fc, whose RTL is release 2.1's). No trial ended three `pclk`
+  cycles after `STATUS` fell, which the interface allows, and an access that
+  follows a crossed one with no idle cycle, or a `presetn` with the core
+  reset, is not in the sweep. The sign-off mutant figures are unchanged,
+  since the sign-off command judges mutants with the bench alone.
 - The scan_en write block of the SRAMs is not observable at the ports, and no
   ATPG or capture-mode run was made.
 - The SRAMs have no layout and only a typical timing view in the kit, so their
@@ -484,9 +497,10 @@ and is required; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test suite run by CI: lock, design, bench, coverage and mutants at both levels, the four-state run, the bench's committed RTL mutations, the partition hold check and its cases, synthesis, placement of the partition with its floorplan check, the scan and four-state runs of the placed netlist and their cases, equivalence, the partition's views and the abstract's case, and the early sign-off of both levels |
+| `make ci` | The test suite run by CI: lock, design, bench, coverage and mutants at both levels, the four-state run, the bench's committed RTL mutations, the partition hold check and its cases, the crossing reset run and its case, synthesis, placement of the partition with its floorplan check, the scan and four-state runs of the placed netlist and their cases, equivalence, the partition's views and the abstract's case, and the early sign-off of both levels |
 | `make sim` | Every bench run in the simulator |
 | `make part-hold`, `make part-hold-case` | Every bench run with a checker bound to each partition that fails a run when a payload of `ret`, `ret_cor`, `rty`, `err` or `mrk_rdata` changes while its valid is low, and its two cases (the read-data gate and the error report's gate held open), which must fail it |
+| `make cdc-reset`, `make cdc-reset-case` | A directed run of the top that drops `rst_core_n` at 109 offsets across an APB access to a core register and holds each access to the interface's rules at the die's ports (refused at once, ended with `apb_pslverr` two or three `pclk` cycles after `STATUS` falls, or finished without error with the right data), and its case (the crossing's acknowledge reset to 1), which must fail it |
 | `make synth-part`, `make synth-top` | Synthesis of each level |
 | `make gds-part`, `make gds-top` | Each level from synthesis to GDS |
 | `make signoff` | Both levels to GDS, the sign-off command on `ckd_part` and `ckd_top`, then the project's own checks below on the final layouts and netlists (`SIGNOFF_FLAGS=--record` records the figures) |
