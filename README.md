@@ -40,8 +40,8 @@ documents, the view digests `releases/2.1/views.csv`, `make release-2.0`,
 the partition hold check and the crossing reset run, and change no RTL,
 constraint or flow script. CI
 (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME:
-19 steps passed and none failed, in 16 minutes at 4 threads (commit 78803ca,
-whose successors change only this README).
+21 steps passed and none failed, in 20 minutes at 4 threads (commit bf882c7,
+whose successor changes only this README).
 
 | Target | Specification | Release 2.1, 900 MHz | Run | Release 2.0, 900 MHz |
 |---|---|---|---|---|
