@@ -6,8 +6,8 @@ stream of APB accesses, but judges only the accesses that begin more than 40
 cycles after the reset falls and end before the clear does, and those after
 the clear. The access that is crossing when the reset falls is not judged. A
 fault of the crossing that resets its ``acknowledge`` to 1 instead of 0
-(``rtl/ckd_cdc.sv``, the core side's reset branch) therefore passed every CI
-step: the core reset then hands the ``pclk`` side an acknowledge at the same
+(``rtl/ckd_cdc.sv``, the core side's reset branch) therefore passes every
+bench run: the core reset then hands the ``pclk`` side an acknowledge at the same
 edge at which ``STATUS`` bit 0 falls, and the crossing access ends without
 ``apb_pslverr``, with the register file's read data.
 

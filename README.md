@@ -442,7 +442,7 @@ closing runs and the release runs).
   Top mutant 99 is killed by the marks run.
 - The bench's core reset run judges only the APB accesses that begin more
   than 40 cycles after `rst_core_n` falls, and those after the clear, so a
-  fault of the crossing that resets its acknowledge to 1 passed every bench
+  fault of the crossing that resets its acknowledge to 1 passes every bench
   run: the access still crossing when `STATUS` falls then ends without
   `apb_pslverr`. The crossing reset run (`make cdc-reset`, in CI) sweeps the
   reset across an access in 109 trials and fails that fault in all 66
