@@ -41,7 +41,7 @@ the partition hold check and the crossing reset run, and change no RTL,
 constraint or flow script. CI
 (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME:
 21 steps passed and none failed, in 20 minutes at 4 threads (commit bf882c7,
-whose successor changes only this README).
+whose successors change only this README and the run record cdc-reset-01).
 
 | Target | Specification | Release 2.1, 900 MHz | Run | Release 2.0, 900 MHz |
 |---|---|---|---|---|
